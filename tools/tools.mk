@@ -36,14 +36,36 @@ run_reference = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(CELL_LIB_SLOW) $(
 # $(call run_pnr,SCRIPT,LOG,RECORD,CHECKS)
 run_pnr = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(4)" \
           $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
-          --run-record $(3) --no-guess $(PNR_ALLOW) -log $(2) tools/stage.tcl > /dev/null 2>&1
+          --run-record $(3) --no-guess $(PNR_ALLOW) $(PNR_ALLOW_$(stage_of)) -log $(2) tools/stage.tcl > /dev/null 2>&1
+stage_of = $(notdir $(patsubst %/,%,$(dir $(3))))
 
 # End-of-run checks by stage
 FLOORPLAN_CHECKS := clocked timed
 PDN_CHECKS       := power_grid
 PLACE_CHECKS     := placement power_grid clocked timed
+SCAN_CHECKS      := placement power_grid clocked timed
+CTS_CHECKS       := placement power_grid clocked timed
+GRT_CHECKS       := placement power_grid clocked timed
+DRT_CHECKS       := placement power_grid routed route_violations antennas
+# The platform's Liberty of the 512x64 SRAM gives its read data a capacitance
+# limit of none ("6.4e-14" pF), which no load meets, so the finish stage
+# leaves limits to its own report and to sign-off
+FINISH_CHECKS    := placement power_grid routed route_violations antennas clocked timed setup hold
 
 PNR_ALLOW :=
+
+# The stages after placement load the slow and fast corners, and the
+# end-of-run timing checks, which name no corner, take the first (STA-1556).
+# The tree builder reports the SRAM clock latency as removed once it has
+# built it as skew, which is the intent of the clock tree stage (CTS-9357).
+PNR_ALLOW_cts := --allow CTS-9357,STA-1556
+PNR_ALLOW_grt := --allow STA-1556
+# The router holds no rule for preferred via enclosure, metal density or
+# current density (DRT-9890); density and drop are judged at sign-off
+PNR_ALLOW_drt := --allow STA-1556,DRT-9890
+# The last reports time the faster revision's clock, which replaces the
+# base clock of the same name (STA-9735)
+PNR_ALLOW_finish := --allow STA-1556,STA-9735,DRT-9890
 
 # ----------------------------------------------------------------------------
 # Equivalence
