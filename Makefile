@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place ci-flow early equiv check-floorplan clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -47,6 +47,8 @@ MACROS        := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 macro_view     = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
 MACRO_LEFS    := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lef,.lef))
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_slow_1p08V_125C.lib))
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_fast_1p32V_m55C.lib))
 
 # ----------------------------------------------------------------------------
 # Design
@@ -58,7 +60,7 @@ SDC_FUNC     := constraints/mctf_func.sdc
 UNIT_MODULES := pix_in ridge bgest devtrk blend axi_master regs
 
 export TOP THREADS RTL_FILES SDC_FUNC UNIT_MODULES
-export TECH_LEF CELL_LEF CELL_LIB_SLOW LAYER_RC MACRO_LEFS MACRO_LIBS_SLOW
+export TECH_LEF CELL_LEF CELL_LIB_SLOW LAYER_RC MACRO_LEFS MACRO_LIBS_SLOW CELL_LIB_FAST MACRO_LIBS_FAST
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -153,12 +155,179 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/key
 place: $(PLACE_DIR)/$(TOP).odb
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+SCAN_DIR := $(BUILD)/scan
+export SCAN_DIR
+
+export SCAN_CORE_CHAINS  := 7
+export SCAN_STRIPE       := 20
+export SCAN_IN_CELL      := sg13g2_dlygate4sd3_1
+export SCAN_OUT_CELL     := sg13g2_dlygate4sd3_1
+export SCAN_ENABLE_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+$(SCAN_DIR)/key: FORCE | $(PLACE_DIR)/$(TOP).odb
+	$(call stage_key,$(PLACE_DIR)/$(TOP).odb $(SDC_FUNC) flow/libraries.tcl flow/scan.tcl tools/tools.mk tools/stage.tcl,\
+	  $(SCAN_CORE_CHAINS) $(SCAN_STRIPE) $(SCAN_IN_CELL) $(SCAN_OUT_CELL) $(SCAN_ENABLE_CELLS) $(PLACE_DONT_USE) $(LAYOUT_ENV))
+
+$(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/key
+	$(LAYOUT_ENV) $(call run_pnr,flow/scan.tcl,$(SCAN_DIR)/scan.log,$(SCAN_DIR)/run.json,$(SCAN_CHECKS))
+	test ! -s $(SCAN_DIR)/unconstrained.rpt
+
+scan: $(SCAN_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_DIR := $(BUILD)/cts
+export CTS_DIR
+
+export CTS_BUFFERS        := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER    := sg13g2_buf_16
+export CTS_CLUSTER_SIZE   := 8
+export CTS_MAX_SKEW       := 0.3
+export CLOCK_TRUNK_LEVELS := 4
+export SRAM_CLOCK_LEAD    := 0.4
+export HOLD_MARGIN        := 0.05
+export HOLD_MARGIN_SRAM   := 0.1
+
+$(CTS_DIR)/key: FORCE | $(SCAN_DIR)/$(TOP).odb
+	$(call stage_key,$(SCAN_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
+	  flow/cts.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+	  $(CLOCK_TRUNK_LEVELS) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(PLACE_DONT_USE) $(LAYOUT_ENV))
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/key
+	$(LAYOUT_ENV) $(call run_pnr,flow/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_DIR)/run.json,$(CTS_CHECKS))
+	test ! -s $(CTS_DIR)/unconstrained.rpt
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+GRT_DIR := $(BUILD)/grt
+export GRT_DIR
+
+# Share of each layer's tracks that global routing leaves to detailed routing
+export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+export ANTENNA_DIODE   := sg13g2_antennanp
+export ANTENNA_MARGIN  := 30
+
+$(GRT_DIR)/key: FORCE | $(CTS_DIR)/$(TOP).odb
+	$(call stage_key,$(CTS_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
+	  flow/grt.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(GRT_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(PLACE_DONT_USE) $(LAYOUT_ENV))
+
+$(GRT_DIR)/$(TOP).odb: $(GRT_DIR)/key
+	$(LAYOUT_ENV) $(call run_pnr,flow/grt.tcl,$(GRT_DIR)/grt.log,$(GRT_DIR)/run.json,$(GRT_CHECKS))
+	test ! -s $(GRT_DIR)/unconstrained.rpt
+
+grt: $(GRT_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+DRT_DIR := $(BUILD)/drt
+export DRT_DIR
+
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+$(DRT_DIR)/key: FORCE | $(GRT_DIR)/$(TOP).odb
+	$(call stage_key,$(GRT_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl \
+	  flow/drt.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(FILL_CELLS) $(MAX_ROUTING_LAYER) $(LAYOUT_ENV))
+
+$(DRT_DIR)/$(TOP).odb: $(DRT_DIR)/key
+	$(LAYOUT_ENV) $(call run_pnr,flow/drt.tcl,$(DRT_DIR)/drt.log,$(DRT_DIR)/run.json,$(DRT_CHECKS))
+
+drt: $(DRT_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+FINISH_DIR := $(BUILD)/finish
+export FINISH_DIR
+
+export RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+export FASTER_PERIOD := 8.33
+
+$(FINISH_DIR)/key: FORCE | $(DRT_DIR)/$(TOP).odb
+	$(call stage_key,$(DRT_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
+	  flow/finish.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FASTER_PERIOD) $(LAYOUT_ENV))
+
+$(FINISH_DIR)/$(TOP).odb: $(FINISH_DIR)/key
+	$(LAYOUT_ENV) $(call run_pnr,flow/finish.tcl,$(FINISH_DIR)/finish.log,$(FINISH_DIR)/run.json,$(FINISH_CHECKS))
+	test ! -s $(FINISH_DIR)/unconstrained.rpt
+
+finish: $(FINISH_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
+# Layout stream and picture
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+LAYER_MAP  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS  := $(foreach macro,$(MACROS),$(call macro_view,$(macro),gds,.gds))
+GDS        := $(FINISH_DIR)/$(TOP).gds
+
+export PICTURE       := runs/layout.png
+export PICTURE_WIDTH := 640
+
+$(FINISH_DIR)/gds.key: FORCE | $(FINISH_DIR)/$(TOP).odb
+	$(call stage_key,$(FINISH_DIR)/$(TOP).def scripts/merge_gds.py $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS),\
+	  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(GDS): $(FINISH_DIR)/gds.key
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINISH_DIR)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(FINISH_DIR)/gds.log 2>&1
+
+gds: $(GDS)
+
+picture: $(FINISH_DIR)/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
+	  > $(FINISH_DIR)/picture.log 2>&1
+	test -s $(PICTURE)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --limits signoff/mctf.limits.toml
+
+# The same floorplan check on the routed block: outline, pins, macros and the
+# growth of utilization through scan, the clock tree and repair
+check-floorplan-final: $(FINISH_DIR)/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(FINISH_DIR)/$(TOP).def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --limits signoff/mctf.limits.toml
+
+check-clock: $(FINISH_DIR)/$(TOP).odb
+	python3 scripts/check_clock.py --def $(FINISH_DIR)/$(TOP).def --spef $(FINISH_DIR)/$(TOP).spef \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(SDC_FUNC) --layer-rc $(LAYER_RC) --threads $(THREADS)
+
+check-scan: $(FINISH_DIR)/$(TOP).odb
+	python3 scripts/check_scan.py $(FINISH_DIR)/$(TOP).v --build $(BUILD)/scan_check --threads $(THREADS)
+
+# A static IR-drop estimate of the placed block at the feed points of
+# signoff/mctf.toml, before routing; sign-off measures the routed block
+IR_DIR := $(BUILD)/ir_estimate
+export IR_DIR
+
+ir-estimate: $(PLACE_DIR)/$(TOP).odb
+	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	IR_CONFIG=signoff/mctf.toml $(call run_pnr,scripts/check_ir.tcl,$(IR_DIR)/ir.log,$(IR_DIR)/run.json,)
+	cat $(IR_DIR)/ir.rpt
 
 early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/mctf.toml --early $(PLACE_DIR)/$(TOP).def
@@ -177,7 +346,7 @@ equiv: $(PLACE_DIR)/$(TOP).odb
 	$(call run_equiv,$(EQUIV_DIR),rtl.yaml,rtl.log)
 	$(call run_equiv,$(EQUIV_DIR),layout.yaml,layout.log)
 
-ci-flow: place check-floorplan equiv early
+ci-flow: place check-floorplan equiv early finish check-floorplan-final check-clock check-scan
 
 # ----------------------------------------------------------------------------
 # Function
@@ -189,7 +358,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 bench:
-	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/bench
 
 xprop:
@@ -204,4 +373,5 @@ ci: tools-present model-test bench ci-flow xprop
 all: place
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(SCAN_DIR) $(CTS_DIR) \
+	  $(GRT_DIR) $(DRT_DIR) $(FINISH_DIR) $(BUILD)/scan_check

@@ -93,7 +93,7 @@ def read_lef(paths):
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
-                    masters[name]["class"] = words[1]
+                    masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
                 elif words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -295,9 +295,12 @@ def main():
             missing_masters.add(master)
             continue
         width, height = masters[master]["size"]
-        if masters[master]["class"] == "BLOCK":
+        if masters[master]["class"].startswith("BLOCK"):
             macro_area += width * height
             macros[name] = component
+        elif masters[master]["class"] == "CORE SPACER":
+            # Fill cells take the space that is left, and count for nothing
+            pass
         else:
             cell_area += width * height
             cells.append((name, component))

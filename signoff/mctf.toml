@@ -8,7 +8,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mctf.v"
-def   = "build/place/mctf.def"
+def   = "build/finish/mctf.def"
+gds   = "build/finish/mctf.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -488,6 +489,23 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]",
+          "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]",
+          "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+          "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "bursts start on 64-bit beats (address bits 31:3) and hold 1 to 8 beats, so the low address bits and the top length bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pix_tdata[14]", "pix_tdata[15]", "reg_addr[0]", "reg_addr[1]"]
+reason = "pixels are 14 bits on the 16-bit stream, and register addresses are word aligned"
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
@@ -512,3 +530,21 @@ command = "make equiv"
 says    = "equiv] Error"
 needs   = ["build/synth/mctf.v", "build/floorplan/mctf.odb", "build/pdn/mctf.odb",
            "build/place/mctf.odb", "build/place/mctf.v"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sed -i '0,/[.]SCD([^)]*)/s//.SCD()/' build/finish/mctf.v"
+command = "make check-scan"
+says    = "scan: FAIL"
+needs   = ["build/synth/mctf.v", "build/floorplan/mctf.odb", "build/pdn/mctf.odb", "build/place/mctf.odb",
+           "build/scan/mctf.odb", "build/cts/mctf.odb", "build/grt/mctf.odb", "build/drt/mctf.odb",
+           "build/finish/mctf.odb", "build/finish/mctf.v"]
+
+[[fault]]
+name    = "sram_clock_on_root"
+build   = "sed -i -e 's/ ( u_ridge.u_lb0.u_mem A_CLK )//' -e 's/^    - clk_core ( PIN clk_core )/& ( u_ridge.u_lb0.u_mem A_CLK )/' build/finish/mctf.def"
+command = "make check-clock"
+says    = "FAIL  clock tree"
+needs   = ["build/synth/mctf.v", "build/floorplan/mctf.odb", "build/pdn/mctf.odb", "build/place/mctf.odb",
+           "build/scan/mctf.odb", "build/cts/mctf.odb", "build/grt/mctf.odb", "build/drt/mctf.odb",
+           "build/finish/mctf.odb", "build/finish/mctf.def", "build/finish/mctf.spef"]
