@@ -17,7 +17,9 @@ second reading of the plan, and DR-17 to DR-20 were found while the
 specification and the units were written. The fix of each row is in the
 specification or the interface document, and the last column names the test
 or run that covers it. A run marked "not run yet" is planned and has no
-result so far.
+result so far. Runs named R2 and S1 are recorded in the run records
+(*Scan, clock tree and routing of the placement* and *Sign-off of the routed
+block*).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -42,7 +44,7 @@ result so far.
      - high
      - After a core reset, frame 0 read a previous window, decimated frame and output that were never written, so vectors, tip and output changed from run to run.
      - A history flag, cleared by the core reset and by a change of geometry or base. A frame without history passes through with zero vectors, no matches and the window at the programmed tip (specification 3.4).
-     - Bench run ``first_frame``; gate-level runs from random and all-ones starts (not run yet).
+     - Bench run ``first_frame``; the same run on the synthesized and the routed netlist from three random starts and from all ones (sign-off run S1, gate-level simulation: passed).
    * - DR-4
      - high
      - A top-left tile with vector (-16, -16) read 32,800 bytes below its buffer, and dx = +16 at the right edge read into the next line and crossed a 4 KB boundary in one burst. The device vector, edge tiles, a tip at (10, 10) and the 7-tap kernels at the border did the same.
@@ -67,17 +69,17 @@ result so far.
      - medium
      - SRAM inputs need 0.85 to 1.0 ns of hold at the slow corner, so a scan flop's 0.32 ns clock-to-output gave -0.76 ns of hold slack on about 1,650 inputs.
      - The SRAM clock pins lead the flops by 0.4 ns, the flops' spread stays within the remaining 0.3 ns, a delay cell per SRAM input is budgeted, and every byte mask is tied high.
-     - Placed and routed timing at both corners, and the project's skew and insertion script (not run yet).
+     - Routed hold at the slow, typical and fast corners (run S1: worst hold +0.060 ns, fast corner), and ``make check-clock`` on the routed block (run R2: SRAM leads 0.39 to 0.49 ns, skew 0.610 ns).
    * - DR-9
      - medium
      - From the north clock pin to the pixel flops at the west end of band A is about 3.3 mm, and a stock tree reached about 3.7 ns of insertion against at most 3.0 ns.
      - A planned trunk of sg13g2_buf_16 about every 400 um down the east column, branches along the bands and leaves of 8, checked at first placement against 2.6 ns.
-     - Clock tree run on the placed floorplan with the insertion and skew script (not run yet).
+     - ``make check-clock`` on the routed block (run R2: 2.361 ns of insertion, 0.610 ns of skew over registers and SRAMs). The hand trunk was tried and spread the registers over 1.6 ns, so the tree builder's tree with the trunk rule on its upper levels stands in its place (specification 8.3).
    * - DR-10
      - medium
      - Repair stops at zero slack at 8.70 ns, so every path in the last 0.37 ns fails at 8.33 ns, and each SG13G2 size step moves neighbours that count as changed.
      - The 115 MHz flow repairs setup with a 0.3 ns margin, sign-off keeps 8.70 ns, and ECO rounds lock unchanged cells and count legalization moves.
-     - Routed timing against 8.33 ns before the first ECO round (not run yet).
+     - Routed and extracted timing against 8.33 ns (run R2: +0.627 ns setup at the slow corner, +0.057 ns hold at the fast corner, from the finish stage's timer). No ECO round has been run.
    * - DR-11
      - high
      - Pass 1 of frame n used base 0x10000000; during the up to 154,624 cycles of the device match, software wrote base 0x20000000 for frame n+1, and pass 2 of frame n then read memory that was never written.

@@ -672,6 +672,16 @@ west along each band, and leaves that drive at most 8 sinks, which is also the
 Liberty fanout limit. The placed floorplan is checked against 2.6 ns of
 insertion before the tree is built.
 
+The trunk was tried by hand and spread the registers over 1.6 ns, since each
+tap's subtree is balanced on its own (*Clock tree trials*, sections 1
+and 2). The tree of the flow is therefore the tree builder's own from the
+pin, with sg13g2_buf_16 at the root, leaves of at most 8 sinks, and the
+double-width, double-spaced rule on Metal4 and Metal5 for its upper four
+levels in place of the trunk. It reaches 2.361 ns of insertion with 0.610 ns
+of skew over the registers and SRAMs after routing (run R2), within both
+limits. The SRAM clock pins lead the median register by 0.4 ns (0.39 to
+0.49 ns in run R2), which covers their input hold (review finding DR-8).
+
 9 Clock domains and test
 ========================
 

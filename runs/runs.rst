@@ -9,7 +9,10 @@ Runs
 
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
-8.70 ns. A dash means that the stage did not reach the figure.
+8.70 ns; hold is the worse of the two corners, and DRC counts the router's
+markers, or for the sign-off rows the kit's deck. A dash means that the
+stage did not reach the figure. Runs R2, S1 and S2 are from the RTL of
+commit e72692e with the flow of the commit that adds their rows.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -42,3 +45,39 @@ slow corner with 5% derates and 0.25 ns of setup uncertainty, against
      - --
      - --
      - die 2,991.84 x 2,147.04 um, 54.7% placed
+   * - R1
+     - routed, SRAM lead 0.4, skew bound 0.5
+     - --
+     - +0.968
+     - 0
+     - +0.061
+     - 1 edge, free tracks
+     - 0
+     - 3.527 mm2, 56%; clock skew 0.672 ns; ``clock_tree.rst``
+   * - R2
+     - routed, lead 0.4, skew bound 0.3, scan enable tree
+     - 77,901
+     - +0.997
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 3.519 mm2, 56%; +0.627 ns at 8.33 ns; ``routing.rst``, ``signoff.rst``
+   * - S1
+     - whole sign-off of R2, both modes, three corners
+     - 77,901
+     - +0.985
+     - 0
+     - +0.060
+     - --
+     - 0
+     - 30 checks pass, ``rtl`` fails (tool); IR 0.08%, 61.9 mW; ``signoff.rst``
+   * - S2
+     - sign-off ``rtl`` alone on R2, no retimed list
+     - 77,901
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 812 of 19,537 registers differ by the check's naming; ``signoff.rst``
