@@ -370,7 +370,7 @@ xprop:
 
 ci: tools-present model-test bench ci-flow xprop
 
-all: place
+all: finish gds
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(SCAN_DIR) $(CTS_DIR) \
