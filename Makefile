@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -347,6 +347,20 @@ equiv: $(PLACE_DIR)/$(TOP).odb
 	$(call run_equiv,$(EQUIV_DIR),layout.yaml,layout.log)
 
 ci-flow: place check-floorplan equiv early finish check-floorplan-final check-clock check-scan
+
+# The 120 MHz revision: the same constraints with both 8.70 ns values (the
+# period and the crossing bound) at 8.33 ns, timed by sign-off on the routed
+# block
+FASTER_DIR := $(BUILD)/faster
+
+$(FASTER_DIR)/mctf_func.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed 's/8\.70/$(FASTER_PERIOD)/g' $< > $@
+	test $$(grep -c '$(FASTER_PERIOD)' $@) -eq 4
+
+signoff-faster: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb
+	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) -D func_sdc=$(FASTER_DIR)/mctf_func.sdc \
+	  --only slack,clocks,electrical,sdc,constrained --out $(BUILD)/signoff/faster
 
 # ----------------------------------------------------------------------------
 # Function

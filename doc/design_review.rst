@@ -17,7 +17,7 @@ second reading of the plan, and DR-17 to DR-20 were found while the
 specification and the units were written. The fix of each row is in the
 specification or the interface document, and the last column names the test
 or run that covers it. A run marked "not run yet" is planned and has no
-result so far. Runs named R2 and S1 are recorded in the run records
+result so far. Runs named R2, S1 and S3 are recorded in the run records
 (*Scan, clock tree and routing of the placement* and *Sign-off of the routed
 block*).
 
@@ -79,7 +79,7 @@ block*).
      - medium
      - Repair stops at zero slack at 8.70 ns, so every path in the last 0.37 ns fails at 8.33 ns, and each SG13G2 size step moves neighbours that count as changed.
      - The 115 MHz flow repairs setup with a 0.3 ns margin, sign-off keeps 8.70 ns, and ECO rounds lock unchanged cells and count legalization moves.
-     - Routed and extracted timing against 8.33 ns (run R2: +0.627 ns setup at the slow corner, +0.057 ns hold at the fast corner, from the finish stage's timer). No ECO round has been run.
+     - Sign-off timing of the routed block against 8.33 ns (run S3: +0.615 ns setup at the slow corner, +0.060 ns hold at the fast corner). No ECO round was needed or run.
    * - DR-11
      - high
      - Pass 1 of frame n used base 0x10000000; during the up to 154,624 cycles of the device match, software wrote base 0x20000000 for frame n+1, and pass 2 of frame n then read memory that was never written.

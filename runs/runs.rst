@@ -9,10 +9,11 @@ Runs
 
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
-8.70 ns; hold is the worse of the two corners, and DRC counts the router's
-markers, or for the sign-off rows the kit's deck. A dash means that the
-stage did not reach the figure. Runs R2, S1 and S2 are from the RTL of
-commit e72692e with the flow of the commit that adds their rows.
+8.70 ns, and S3 against 8.33 ns. Hold is the worse of the two corners, and
+DRC counts the router's markers, or for the sign-off rows the kit's deck. A
+dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
+from the RTL of commit e72692e with the flow of the commit that adds their
+rows.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -81,3 +82,12 @@ commit e72692e with the flow of the commit that adds their rows.
      - --
      - --
      - 812 of 19,537 registers differ by the check's naming; ``signoff.rst``
+   * - S3
+     - sign-off timing of R2 at 8.33 ns (120 MHz)
+     - 77,901
+     - +0.615
+     - 0
+     - +0.060
+     - --
+     - --
+     - slack, clocks, electrical, sdc, constrained pass; ``signoff.rst``

@@ -13,7 +13,8 @@ the RTL of commit e72692e and the bench of commit f3daf0a. It times the
 ``func`` and ``shift`` modes at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with the
 parasitics extracted from the routed wires, and took 3,614 s, most of it in
 the kit's DRC deck with its extra rules. Run S2 is ``--only rtl`` on the same
-layout with the configuration as committed. The figures below are copied
+layout with the configuration as committed, and run S3 times it at 8.33 ns
+(section 3). The figures below are copied
 from their reports (``build/signoff/*/report.json``); ``runs/signoff.csv``
 holds the recorded figures.
 
@@ -93,8 +94,26 @@ arbiter, from ``u_axi_master.u_write.slack_q[10]`` to
 ``u_axi_master.u_write.tightest_q[1]``; the worst hold path at the fast
 corner ends at a register behind ``m_axi_rdata``. Against 8.33 ns, the
 finish stage's timer gave +0.627 ns of setup at the slow corner and
-+0.057 ns of hold at the fast corner on the same layout (run R2); sign-off
-itself was run at 8.70 ns only.
++0.057 ns of hold at the fast corner on the same layout (run R2).
+
+Run S3 (``make signoff-faster``) timed the same layout for the 120 MHz
+revision: the ``func`` constraints with the period and the crossing bound at
+8.33 ns, through sign-off's ``slack``, ``clocks``, ``electrical``, ``sdc``
+and ``constrained`` checks, which all passed. The other checks were not run
+at 8.33 ns.
+
+.. table:: Worst slack of run S3 at 8.33 ns (ns)
+
+   ======  ===============  =======  =======
+   mode    corner           setup    hold
+   ======  ===============  =======  =======
+   func    slow_1p08V_125C  +0.615   +0.223
+   func    typ_1p20V_25C    +2.316   +0.130
+   func    fast_1p32V_m40C  +2.848   +0.060
+   ======  ===============  =======  =======
+
+The worst setup path is the same write arbiter path as at 8.70 ns, 0.37 ns
+closer, so the routed block needs no timing ECO for the faster clock.
 
 4 The rtl miss
 ==============

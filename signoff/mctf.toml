@@ -6,6 +6,10 @@
 include = "signoff/mctf.limits.toml"
 design = "design.json"
 
+# The 120 MHz revision is timed with -D func_sdc=build/faster/mctf_func.sdc
+[vars]
+func_sdc = "constraints/mctf_func.sdc"
+
 [files]
 synth = "build/synth/mctf.v"
 def   = "build/finish/mctf.def"
@@ -17,7 +21,7 @@ gds   = "build/finish/mctf.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/mctf_func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
