@@ -66,6 +66,9 @@ PNR_ALLOW_drt := --allow STA-1556,DRT-9890
 # The last reports time the faster revision's clock, which replaces the
 # base clock of the same name (STA-9735)
 PNR_ALLOW_finish := --allow STA-1556,STA-9735,DRT-9890
+# The timing model leaves out the clock-to-clock bounds between clk_reg and
+# clk_core, which only ever make a port arc tighter (LPN-0006)
+PNR_ALLOW_views := --allow LPN-0006
 
 # ----------------------------------------------------------------------------
 # Equivalence
