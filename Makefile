@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -270,6 +270,37 @@ $(FINISH_DIR)/$(TOP).odb: $(FINISH_DIR)/key
 finish: $(FINISH_DIR)/$(TOP).odb
 
 # ----------------------------------------------------------------------------
+# Views for the chip
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR := $(BUILD)/views
+export VIEWS_DIR
+
+CELL_LIB_TYP   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_typ_1p20V_25C.lib))
+VIEW_CORNERS   := slow typ fast
+
+view_cell_lib   = $(CELL_LIB_$(call upper,$(1)))
+view_macro_libs = $(MACRO_LIBS_$(call upper,$(1)))
+upper           = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
+
+$(VIEWS_DIR)/key: FORCE | $(FINISH_DIR)/$(TOP).odb
+	$(call stage_key,$(FINISH_DIR)/$(TOP).odb $(FINISH_DIR)/$(TOP).spef $(SDC_FUNC) flow/views.tcl tools/tools.mk \
+	  tools/stage.tcl,$(CELL_LIB_SLOW) $(CELL_LIB_TYP) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_TYP) \
+	  $(MACRO_LIBS_FAST))
+
+# Each corner's view in a session of its own
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/key
+	VIEW_CORNER=$* VIEW_CELL_LIB="$(call view_cell_lib,$*)" VIEW_MACRO_LIBS="$(call view_macro_libs,$*)" \
+	  $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/$*.log,$(VIEWS_DIR)/$*.json,)
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+	test -s $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
+
+# ----------------------------------------------------------------------------
 # Layout stream and picture
 # ----------------------------------------------------------------------------
 
@@ -384,7 +415,7 @@ xprop:
 
 ci: tools-present model-test bench ci-flow xprop
 
-all: finish gds
+all: finish gds views
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(SCAN_DIR) $(CTS_DIR) \

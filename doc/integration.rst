@@ -131,3 +131,34 @@ position of each pin.
 
 The north pins lie over the logic column at the east of the block, which is
 also where the clock tree's trunk starts.
+
+7 Views
+=======
+
+``make views`` writes the views that the chip reads from the routed block.
+They are listed below, and each is written from the extracted wires of the
+block with nominal rules.
+
+.. table:: Views of the block
+
+   =============================  ================================================
+   file                           contents
+   =============================  ================================================
+   ``build/views/mctf.lef``       outline, pins, supply straps and blockages
+   ``build/views/mctf_slow.lib``  timing at 1.08 V, 125 C
+   ``build/views/mctf_typ.lib``   timing at 1.20 V, 25 C
+   ``build/views/mctf_fast.lib``  timing at 1.32 V, -40 C
+   ``build/finish/mctf.gds``      the layout, with the kit's cell and SRAM layouts
+   ``build/finish/mctf.v``        the routed netlist
+   =============================  ================================================
+
+Each Liberty view is written in a session that holds only its own corner,
+because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the chip. The port drivers of the
+block's constraints are left out of the views, so that the chip's own
+drivers are not counted twice. The bounds on the paths between ``clk_reg``
+and ``clk_core`` stay inside the block and are not in the views, which can
+only make a port arc tighter. The chip must time the block's ports against
+the views at its own clock arrival, since the port budgets of the interface
+document assume the mean arrival of the block's tree.
+
