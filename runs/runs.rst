@@ -91,3 +91,21 @@ rows.
      - --
      - --
      - slack, clocks, electrical, sdc, constrained pass; ``signoff.rst``
+   * - M1
+     - bench, coverage and mutants with the bench of ``mutants.rst``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 93.3% and 90%, branches 98.48%; ``mutants.rst``
+   * - G1
+     - sign-off ``gatesim`` of R2 with the bench of M1
+     - 77,901
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 10 runs on the synthesized and routed netlists, 4 starts each, pass

@@ -153,4 +153,6 @@ pass on the routed netlist.
   with no port budget.
 * The bench took 207 s, over the 40 s that the statement of work aims at;
   this slows the gate-level and mutant checks.
-* Eight mutants survive: 1, 14, 18, 19, 99, 101, 106 and 107.
+* Eight mutants survived: 1, 14, 18, 19, 99, 101, 106 and 107. A later
+  bench catches 18, 19, 101 and 106 (run M1, *Surviving mutants and bench
+  time*).

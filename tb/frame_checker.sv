@@ -260,6 +260,32 @@ module frame_checker
         return 0;
     endfunction
 
+    // A lost beat takes the rest of its burst with it, and the pass 1 streams
+    // write each line in aligned bursts of eight beats, so within such a
+    // group no word may be written after a lost one
+    function automatic void check_lost_bursts(input int slot, input int buffer, input int offset,
+                                              input int stride, input int lines, input int words);
+        logic lost;
+        int   word;
+        for (int y = 0; y < lines; y++)
+            for (int group = 0; group < words / 8; group++) begin
+                lost = 1'b0;
+                for (int k = 0; k < 8; k++) begin
+                    word = offset + y * stride + 64 * group + 8 * k;
+                    if (!mctf_tb.u_store.current(slot, buffer, word)) begin
+                        lost = 1'b1;
+                    end else if (lost) begin
+                        mismatches++;
+                        errors++;
+                        if (mismatches <= SHOW_MISMATCHES)
+                            $display("BENCH ERROR record %0d %s: word %0d of line %0d %s", record,
+                                     buffer_name, 8 * group + k, y,
+                                     "written after a lost word of its burst");
+                    end
+                end
+            end
+    endfunction
+
     function automatic void check_damaged_frame(input frame_t f, input int index, input int slot);
         int width;
         int height;
@@ -282,6 +308,7 @@ module frame_checker
             for (int k = 0; k < out_words; k++)
                 lost += written_match(slot, BUF_RAW, OFFSET_RAW + 2048 * y + 8 * k,
                                       raw_beat(f, k, y), 4, k, y);
+        check_lost_bursts(slot, BUF_RAW, OFFSET_RAW, 2048, height, out_words);
         end_buffer();
 
         if (load(f.ves_file, height * ves_words, "vesselness")) begin
@@ -290,6 +317,7 @@ module frame_checker
                 for (int k = 0; k < ves_words; k++)
                     lost += written_match(slot, BUF_VES, OFFSET_VES + 1024 * y + 8 * k,
                                           expected[y * ves_words + k], 8, k, y);
+            check_lost_bursts(slot, BUF_VES, OFFSET_VES, 1024, height, ves_words);
             end_buffer();
         end
         if (load(f.dec_file, height / 4 * dec_words, "decimated")) begin
@@ -298,6 +326,7 @@ module frame_checker
                 for (int k = 0; k < dec_words; k++)
                     lost += written_match(slot, BUF_DEC, OFFSET_DEC + 256 * y + 8 * k,
                                           expected[y * dec_words + k], 8, k, y);
+            check_lost_bursts(slot, BUF_DEC, OFFSET_DEC, 256, height / 4, dec_words);
             end_buffer();
         end
 

@@ -105,7 +105,13 @@ module frame_store
 
     logic [63:0] r_beats [$];
     logic        r_lasts [$];
+    logic        r_swaps [$];
     longint      r_times [$];
+
+    // Words whose next read returns other data with SLVERR
+    int          swap_offsets [$];
+    logic [63:0] swap_words   [$];
+    logic        r_swapped;
 
     logic        aw_waiting;
     logic [31:0] aw_held_addr;
@@ -146,6 +152,7 @@ module frame_store
         w_held_last = 1'b0;
         ar_held_addr = '0;
         ar_held_len = '0;
+        r_swapped = 1'b0;
         for (int s = 0; s < SLOTS; s++) begin
             slot_base[s] = '0;
             slot_used[s] = 1'b0;
@@ -210,6 +217,13 @@ module frame_store
     function automatic void inject_errors(input int writes, input int reads);
         error_writes = writes;
         error_reads = reads;
+    endfunction
+
+    // The next read of the word at this region offset, in any slot, returns
+    // `word` with SLVERR, which the design must use as it came
+    function automatic void swap_read(input int offset, input logic [63:0] word);
+        swap_offsets.push_back(offset);
+        swap_words.push_back(word);
     endfunction
 
     function automatic void set_seed(input logic [31:0] seed);
@@ -430,6 +444,7 @@ module frame_store
         logic [15:0] word_state;
         logic [13:0] needed;
         logic [31:0] word_address;
+        int swap;
 
         ar_count++;
         if (check_burst("read", address, length, slot, buffer) >= 0) begin
@@ -447,13 +462,25 @@ module frame_store
                 assert (word_state[1] || (word_state[0] && word_state[15:2] >= needed)
                         || (lost_words_allowed && buffer != BUF_OUT))
                 else fail($sformatf("read of 0x%08h, which this frame has not written", word_address));
-                r_beats.push_back(memory[index]);
+                swap = -1;
+                foreach (swap_offsets[k])
+                    if (swap_offsets[k] == int'(word_address[22:0]) && swap < 0)
+                        swap = k;
+                if (swap >= 0) begin
+                    r_beats.push_back(swap_words[swap]);
+                    swap_offsets.delete(swap);
+                    swap_words.delete(swap);
+                end else begin
+                    r_beats.push_back(memory[index]);
+                end
+                r_swaps.push_back(swap >= 0);
                 r_lasts.push_back(i == int'(length));
                 r_times.push_back(cycle + longint'(LATENCY));
             end
         end else begin
             for (int i = 0; i <= int'(length); i++) begin
                 r_beats.push_back(64'hDEAD_DEAD_DEAD_DEAD);
+                r_swaps.push_back(1'b0);
                 r_lasts.push_back(i == int'(length));
                 r_times.push_back(cycle + longint'(LATENCY));
             end
@@ -476,6 +503,7 @@ module frame_store
         b_word_counts.delete();
         r_beats.delete();
         r_lasts.delete();
+        r_swaps.delete();
         r_times.delete();
         aw_beat = 0;
         aw_waiting = 1'b0;
@@ -564,10 +592,11 @@ module frame_store
             if (m_axi_arvalid && m_axi_arready)
                 take_read(m_axi_araddr, m_axi_arlen);
             if (m_axi_rvalid && m_axi_rready) begin
-                if (m_axi_rresp != 2'b00)
+                if (m_axi_rresp != 2'b00 && !r_swapped)
                     error_reads--;
                 void'(r_beats.pop_front());
                 void'(r_lasts.pop_front());
+                void'(r_swaps.pop_front());
                 void'(r_times.pop_front());
             end
 
@@ -591,7 +620,8 @@ module frame_store
                     m_axi_rvalid <= draw(r_percent);
                     m_axi_rdata <= r_beats[0];
                     m_axi_rlast <= r_lasts[0];
-                    m_axi_rresp <= (error_reads > 0) ? 2'b10 : 2'b00;
+                    m_axi_rresp <= (error_reads > 0 || r_swaps[0]) ? 2'b10 : 2'b00;
+                    r_swapped <= r_swaps[0];
                 end else begin
                     m_axi_rvalid <= 1'b0;
                 end

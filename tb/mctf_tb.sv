@@ -197,6 +197,7 @@ module mctf_tb;
 
     // Frames accepted and not yet done, oldest first
     int          pending [$];
+    int          last_queued;
     longint      last_pixel [MAX_RECORDS];
 
     int          quiet_aw;
@@ -218,6 +219,7 @@ module mctf_tb;
         quiet_aw = 0;
         quiet_ar = 0;
         quiet_frames = 0;
+        last_queued = 0;
         rst_core_n = 1'b1;
         rst_reg_n = 1'b1;
         for (int r = 0; r < MAX_RECORDS; r++)
@@ -605,6 +607,7 @@ module mctf_tb;
                 OP_SEND: begin
                     f = records[a];
                     u_source.queue_frame(f, int'(a), int'(b));
+                    last_queued = int'(a);
                     if (fate(f) == FATE_DAMAGED)
                         u_store.allow_lost_words(1'b1);
                     if (fate(f) == FATE_DONE || fate(f) == FATE_DAMAGED) begin
@@ -618,8 +621,8 @@ module mctf_tb;
                 OP_WAIT_LINE: begin
                     longint start;
                     start = cycle;
-                    while (!u_source.idle() && u_source.line < int'(a))
-                        wait_cycles_for("a line of the frame being sent", start);
+                    while (!u_source.idle() && u_source.reached[last_queued] < int'(a))
+                        wait_cycles_for("a line of the last frame queued", start);
                 end
                 OP_WAIT_FRAME: begin
                     longint start;
@@ -634,6 +637,7 @@ module mctf_tb;
                 OP_ACK_SWEEP:   acknowledge_sweep(int'(a));
                 OP_AXI_MODE:    u_store.set_mode(a, int'(b), c);
                 OP_BUS_ERRORS:  u_store.inject_errors(int'(a), int'(b));
+                OP_SWAP_READ:   u_store.swap_read(int'(a), {c, b});
                 OP_IDLE:        repeat (int'(a)) @(posedge clk_core);
                 OP_QUIET: begin
                     if (a == 1) begin

@@ -55,6 +55,7 @@ package mctf_tb_pkg;
     localparam int OP_QUIET       = 17;
     localparam int OP_BUS_ERRORS  = 18;
     localparam int OP_WAIT_FRAME  = 19;
+    localparam int OP_SWAP_READ   = 20;
 
     localparam int PENDING_GEOM   = 1;
     localparam int PENDING_BASE0  = 2;
@@ -67,6 +68,7 @@ package mctf_tb_pkg;
     localparam int PACE_GAPS      = 0;
     localparam int PACE_FULL      = 1;
     localparam int PACE_PERIOD    = 2;
+    localparam int PACE_STUTTER   = 3;
 
     localparam int FATE_DONE      = 0;
     localparam int FATE_DROPPED   = 1;

@@ -25,18 +25,17 @@ module pixel_source
     int          paces   [$];
 
     logic        busy;
-    int          line;
     longint      cycle;
     longint      frame_start;
     logic        periodic;
     logic [31:0] random_state;
 
-    // Records whose first pixel has been sent
-    logic        begun [MAX_RECORDS];
+    // Records whose first pixel has been sent, and the line each has reached
+    logic        begun   [MAX_RECORDS];
+    int          reached [MAX_RECORDS];
 
     initial begin
         busy = 1'b0;
-        line = 0;
         cycle = 0;
         frame_start = 0;
         periodic = 1'b0;
@@ -47,8 +46,10 @@ module pixel_source
         pix_tlast = 1'b0;
         sent_last = 1'b0;
         sent_record = -1;
-        for (int r = 0; r < MAX_RECORDS; r++)
+        for (int r = 0; r < MAX_RECORDS; r++) begin
             begun[r] = 1'b0;
+            reached[r] = -1;
+        end
     end
 
     always @(posedge clk)
@@ -68,6 +69,7 @@ module pixel_source
         records.push_back(record);
         paces.push_back(pace);
         begun[record] = 1'b0;
+        reached[record] = -1;
     endfunction
 
     function automatic logic idle();
@@ -133,7 +135,7 @@ module pixel_source
         periodic = pace == PACE_PERIOD;
 
         for (int y = 0; y < height && y <= cut_line; y++) begin
-            line = y;
+            reached[record] = y;
             if (kind == DEFECT_LOST_LINE && y == int'(f.defect_line))
                 continue;
             length = width;
@@ -148,6 +150,8 @@ module pixel_source
                     idle_cycle();
             for (int x = 0; x < length; x++) begin
                 if (pace == PACE_GAPS && random_below(16) == 0)
+                    idle_cycle();
+                if (pace == PACE_STUTTER && x % 3 == 0 && x > 0)
                     idle_cycle();
                 final_pixel = y == height - 1 && x == length - 1;
                 pixel_cycle(pixel_word(f, x, y), first, x == length - 1 && y != cut_line,
@@ -164,7 +168,7 @@ module pixel_source
         if (kind == DEFECT_TRAILING)
             for (int x = 0; x < int'(f.defect_arg); x++)
                 pixel_cycle(pixel_word(f, x, height), 1'b0, 1'b0, 1'b0, record);
-        line = height;
+        reached[record] = height;
     endtask
 
     initial begin

@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. mutants.rst
+.. Surviving mutants and the bench's run time
+.. ===========================================================================
+
+==================================
+Surviving mutants and bench time
+==================================
+
+The whole sign-off run S1 (*Sign-off of the routed block*) left eight of
+its drawn mutants alive (26 of 30 over all modules, 16 of 20 in control
+logic), and its bench runs took 207 s, 97 s of them outside the workload.
+Each survivor was traced in the RTL to the behaviour that it changes. Where
+a stimulus within the specification could show that change, the bench was
+given that stimulus and a check for it. The mutant was then applied by hand
+to a copy of the project, where the affected run failed, and the same run
+passed on the real RTL. The RTL is the frozen RTL of commit e72692e and was
+not changed.
+
+Run M1 is ``signoff run signoff/mctf.toml -j 10 --only
+lock,design,bench,coverage,mutants`` with the bench of this record. It drew
+the same mutants as S1, caught every mutant that S1 caught, and passed every
+check it ran.
+
+.. table:: Checks of run M1
+
+   ==========  ======  =====================================================
+   check       result  figure
+   ==========  ======  =====================================================
+   lock        pass    the locked limits equal the project's copy
+   design      pass    14 of 14 items
+   bench       pass    10 runs, 203 s in all
+   coverage    pass    lines 99.10% (2,101 of 2,120), branches 98.48%
+                       (908 of 922)
+   mutants     pass    28 of 30 (93.3%), control 18 of 20 (90%)
+   ==========  ======  =====================================================
+
+1 Survivors
+===========
+
+The table gives, for each survivor of run S1, the change, what it does to
+the design, and the run that now catches it or the reason why no run can.
+Mutants 18, 19, 101 and 106 are caught in run M1 by the runs named. Mutants
+1, 14, 99 and 107 survive run M1 as well.
+
+.. list-table:: Survivors of run S1
+   :header-rows: 1
+   :widths: 6 22 38 34
+
+   * - mutant
+     - change
+     - cause
+     - answer
+   * - 1
+     - ``u_regs.u_port_reg.u_ack_sync.stage1`` loses its reset
+     - The first flop of the acknowledge synchronizer then follows
+       ``core_ack`` through ``rst_reg_n``. That reset drops the internal
+       request, so ``core_ack`` falls within three ``clk_core`` cycles, while
+       the reset of at least two ``clk_reg`` cycles and its release through
+       ``reset_sync`` take over 100 ns. The flop therefore holds 0 at the
+       release, as it does with its reset.
+     - No test can exist under the stated clocks and reset width. Each
+       reset lasts at least two cycles of its own clock, and frame
+       processing goes on during ``rst_reg_n`` (*mctf interface*,
+       section 5). The mutant differs only if ``clk_core`` stops during
+       ``rst_reg_n``.
+   * - 14
+     - bit 3 of the constant ``9'h1FF`` in ``burst_slack[2]``
+     - That arm is taken only when the decimated stream's buffer has more
+       than 15 free words, but ``u_dec`` holds 12, so ``stream_free[2]``
+       never exceeds 12. Coverage lists this arm as never taken.
+     - Equivalent for every input, since the arm cannot be reached.
+   * - 18
+     - ``u_ridge.u_linebuf.resume_y[3]`` inverted
+     - The stored bit then toggles every cycle, so the row of a frame's first
+       vesselness pixel is right only when the ridge latency from the first
+       column request has one parity. Without an idle cycle among pixels 1
+       to 3 of row 3, it always had.
+     - Caught by ``first_frame``, whose first frame now has an idle cycle
+       before every third pixel of a line. The mutant writes vesselness
+       below the frame (``write at 0x10220000 of 8 beats is outside the
+       buffers (line 128, byte 0)``).
+   * - 19
+     - ``x_last[8]`` stuck at 1 in ``clamp_high`` of ``u_blend.u_align``
+     - The right-edge clamp of the tile reference is lost at widths 256 and
+       768, but only where the last tile of a line has a positive vector. The
+       tile match never gives one, because such candidates read outside the
+       frame.
+     - Caught by ``borders``. The top-row tile vectors of its last frame
+       are read back with SLVERR as other vectors, outward ones of 16 at
+       both sides, which the design must use as they came (*mctf
+       interface*, section 2.2). The real RTL clamps them as the model
+       does. The mutant loses its place in the reference stream, and pass 2
+       never ends (``no irq_frame_done for record 5``).
+   * - 99
+     - ``resume_y[2]`` stuck at 0 in ``next_y`` of ``u_ridge.u_pack``
+     - ``resume_y`` is other than 0 only when row 3 of a narrower frame
+       arrives while the last rows of the frame before are still flushed,
+       that is, when the narrower frame starts less than
+       3 x (W_prev - W) cycles after the previous frame's last pixel.
+     - No test can exist under legal use, because the specification
+       (*mctf: motion-compensated recursive noise filter*, section 6.4)
+       requires the later start and leaves the first rows of a frame that
+       starts sooner undefined.
+   * - 101
+     - ``u_pix_in.state`` loses its reset
+     - After a core reset inside an accepted frame, the state stays in its
+       frame, and the rest of that frame is taken under the reset snapshot.
+       The ``resets`` run was meant to reset the core at line 30 of frame 1,
+       but its line wait read the line counter of frame 0, so the reset came
+       before frame 1 began and the frame was then ignored.
+     - The line wait now follows the frame last queued. Caught by
+       ``resets`` (``write at 0x00000000 is outside every frame-store
+       region``).
+   * - 106
+     - ``in_valid`` inverted in ``held_skip`` of ``u_axi_master.u_dec``
+     - After a lost beat, skipping then ends on an idle cycle with ``last``
+       set, which the decimator holds while it builds the last beat of a
+       burst. That beat goes out as a burst of its own with the right data,
+       which the damaged-frame check accepted.
+     - The damaged-frame check now also requires that no word of a burst is
+       written after a lost one, since a lost beat is lost with the rest of
+       its burst (specification, section 6.2). Caught by ``write_stalls``
+       (``word 7 of line 10 written after a lost word of its burst``).
+   * - 107
+     - ``u_axi_master.u_read.rvalid_q`` loses its reset
+     - A read beat is ``rvalid_q & running_d``, and ``running_d`` stays 0
+       for two cycles after the core reset, by which time ``rvalid_q`` has
+       been loaded again from ``m_axi_rvalid``.
+     - Equivalent for every input.
+
+2 Bench changes
+===============
+
+The changes below were made to the testbench and its runs. No check was
+removed.
+
+* A line wait now follows the frame last queued. Before, it read a counter
+  that kept the last line of the previous frame until the next frame
+  started, so ``resets`` reset the core before frame 1 began, and
+  ``registers`` committed its thresholds early in frame 1 instead of at
+  line 60.
+* A new pacing puts an idle cycle before every third pixel of a line. The
+  first frame of ``first_frame`` uses it.
+* The frame-store model can answer the next read of a given word with other
+  data and SLVERR. ``borders`` uses it for the tile vectors of the top row of
+  its last frame, whose expected output is computed by the model's blend
+  with those vectors. That frame then leaves ``STATUS.bus_error`` set, which
+  the run checks and clears.
+* A frame that loses write beats is also checked for words written after a
+  lost word of the same burst. Pass 1 writes each line in aligned bursts of
+  eight beats, which the check takes as the bursts.
+
+3 Run time
+==========
+
+The bench time is set by the device matches. A frame with history runs a
+match of ceil(2401 / 8) x 1024 = 308,224 cycles at ``DEVICE_LANES`` = 8,
+and the next frame cannot start, nor the frame's own pass 2, until it has
+ended. The runs were shortened where a case allowed it:
+
+* ``back_to_back`` uses frames of 256 x 192 in place of 256 x 832 and
+  256 x 256. Its top half sends frame 3 once the match of frame 1 has ended,
+  after clearing and setting ``CTRL.enable`` while frame 2 is dropped, so
+  frame 3 has no history and no match of its own. The bottom half takes new
+  bases, which clears the history, in place of a new height.
+* The second case of ``tracking`` (a wire moving against the scene, two best
+  blocks a SAD of 1 apart) moved into frames 0 and 1 of ``registers``,
+  whose register checks need two frames with history anyway. The ``POS``
+  check moved with it.
+* The two frames of ``frame_errors`` that are ignored (before enable and
+  under an illegal geometry) now stop after eight lines.
+
+The table compares the runs of S1 and M1. Their seconds depend on the load
+of the machine during each run, and the cycle counts do not.
+
+.. table:: Bench runs, S1 against M1
+
+   ==============  ==========  =========  ==========  =========
+   run             S1 cycles   S1 (s)     M1 cycles   M1 (s)
+   ==============  ==========  =========  ==========  =========
+   first_frame     151,170     2.2        159,529     2.1
+   resets          232,329     3.3        232,306     3.1
+   write_stalls    346,416     4.7        346,426     4.9
+   frame_errors    647,258     9.0        573,079     7.3
+   registers       837,584     10.8       837,616     14.7
+   borders         876,669     12.4       876,334     12.9
+   back_to_back    1,773,515   24.2       1,003,318   13.4
+   tracking        801,727     11.8       420,196     5.4
+   band            1,333,782   19.1       1,333,782   22.0
+   nine runs       7,000,450   97.3       5,782,586   85.7
+   workload        8,975,736   121.3      8,975,736   117.7
+   ==============  ==========  =========  ==========  =========
+
+Outside the workload the runs now take 17% fewer cycles, about 80 s at the
+simulation speed of run S1, against the 40 s aimed at. That aim is not met.
+Nine frames with history remain, each needed by its case: frames 1 and 6 of
+``back_to_back`` (the drops with the window at the top and at the bottom),
+both moved frames of ``borders`` (the tip tracked in two corners), frames 1
+and 2 of ``registers`` (the k-table bank and thresholds), the last frame of
+``frame_errors`` (a good frame with the old history), the second frame of
+``tracking`` and the moved frame of ``band``. Their matches alone take
+2,774,016 cycles, about 39 s. In ``band`` the match runs under the frame,
+whose 512 x 768 is the least that outlasts its window rows and the match.
+
+4 Not checked
+=============
+
+* The sooner start of a narrower frame (specification, section 6.4) is not
+  run, so mutant 99 is answered by the specification alone.
+* Mutants 1, 14 and 107 rest on the reasoning in section 1. No formal proof
+  was run for them beyond the sign-off command's own, which left them
+  undecided.
+* Gate-level simulation was not run with the new bench.
