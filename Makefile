@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views fill clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -322,6 +322,15 @@ $(GDS): $(FINISH_DIR)/gds.key
 	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(FINISH_DIR)/gds.log 2>&1
 
 gds: $(GDS)
+
+# Metal and Activ fill in the top cell, for the kit's density rules; sign-off
+# still reads the GDS without fill (runs/fill.rst)
+FILLED_GDS := $(FINISH_DIR)/$(TOP)_fill.gds
+
+$(FILLED_GDS): $(GDS) scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $(GDS) --out $@ --threads 3 > $(FINISH_DIR)/fill.log 2>&1
+
+fill: $(FILLED_GDS)
 
 picture: $(FINISH_DIR)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \

@@ -132,7 +132,18 @@ position of each pin.
 The north pins lie over the logic column at the east of the block, which is
 also where the clock tree's trunk starts.
 
-7 Views
+7 Fill and density
+==================
+
+``make fill`` adds Activ and metal fill on Metal1 to Metal5 and TopMetal1
+inside the outline, which meets the kit's density rules on those metals.
+TopMetal2 carries no shapes of the block, and the chip's rails over it cover
+about 13%, so the chip's own TopMetal2 fill must bring the layer over the
+block to its minimum of 25%. Activ stands at 34.3% with fill, under its
+global minimum of 35%, since the rows are filled with cells from edge to
+edge (*Metal and Activ fill of the routed block*).
+
+8 Views
 =======
 
 ``make views`` writes the views that the chip reads from the routed block.

@@ -109,3 +109,12 @@ rows.
      - --
      - --
      - 10 runs on the synthesized and routed netlists, 4 starts each, pass
+   * - F1
+     - sign-off ``drc`` (with density) and ``lvs`` of R2 with fill
+     - 77,901
+     - --
+     - --
+     - --
+     - --
+     - 2
+     - AFil.g 34.3% and TM2.c only, LVS clean; ``fill.rst``
