@@ -64,3 +64,8 @@ output_ns = [0.0, 3.1]
 [[goal]]
 figure = "bench_frame_done_cycles"
 max = 1916666
+
+# Outline, fixed at RTL freeze: die 2,991.84 x 2,147.04 um, 52.9% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6424000
