@@ -23,9 +23,10 @@ SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
 run_synth = DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
             $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(1) 2>&1
 
-# $(call run_reference,OUT,LOG): the RTL as word-level cells for the equivalence check
+# $(call run_reference,OUT,LOG[,FILES]): the RTL (by default RTL_FILES) as
+# word-level cells for the equivalence check
 run_reference = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) \
-                --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
+                --findings $(1).findings -o $(1) $(or $(3),$(RTL_FILES)) > $(2) 2>&1
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -51,6 +52,9 @@ DRT_CHECKS       := placement power_grid routed route_violations antennas
 # limit of none ("6.4e-14" pF), which no load meets, so the finish stage
 # leaves limits to its own report and to sign-off
 FINISH_CHECKS    := placement power_grid routed route_violations antennas clocked timed setup hold
+# An ECO round ends with the revision's timing on sign-off's parasitics of its
+# start, or on estimated wires where it changed cells
+ECO_CHECKS       := placement power_grid routed route_violations antennas clocked timed setup hold
 
 PNR_ALLOW :=
 
@@ -69,6 +73,9 @@ PNR_ALLOW_finish := --allow STA-1556,STA-9735,DRT-9890
 # The timing model leaves out the clock-to-clock bounds between clk_reg and
 # clk_core, which only ever make a port arc tighter (LPN-0006)
 PNR_ALLOW_views := --allow LPN-0006
+# The ECO round and its extraction load both corners (STA-1556), and the
+# router holds no density or current rule (DRT-9890)
+PNR_ALLOW_eco120 := --allow STA-1556,DRT-9890
 
 # ----------------------------------------------------------------------------
 # Equivalence
