@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views fill clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views fill clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -385,6 +385,31 @@ equiv: $(PLACE_DIR)/$(TOP).odb
 	$(call equiv_layout_job,$(EQUIV_DIR)/layout.yaml,in/reference.v.boxes,in/synth.v,in/placed.v)
 	$(call run_equiv,$(EQUIV_DIR),rtl.yaml,rtl.log)
 	$(call run_equiv,$(EQUIV_DIR),layout.yaml,layout.log)
+
+# The RTL of an earlier commit (by default the frozen one) against the current
+# RTL, for a recoding that must change no function. The earlier RTL is proved
+# equal to its own synthesized netlist, and that netlist register by register
+# to the current one, whose registers take the earlier names where only the
+# array form changed; make equiv proves the current RTL equal to the current
+# netlist.
+REF_COMMIT    ?= e72692e
+REF_EQUIV_DIR := $(BUILD)/equiv_commit
+ref_files      = $$(python3 -c 'import json; print(" ".join("$(1)/" + f for f in json.load(open("$(1)/design.json"))["files"]))')
+
+equiv-commit: $(SYNTH_NETLIST)
+	rm -rf $(REF_EQUIV_DIR) && mkdir -p $(REF_EQUIV_DIR)/in $(REF_EQUIV_DIR)/source
+	git archive $(REF_COMMIT) rtl design.json | tar -x -C $(REF_EQUIV_DIR)/source
+	$(MAKE) synth BUILD=$(REF_EQUIV_DIR)/build RTL_FILES="$(call ref_files,$(REF_EQUIV_DIR)/source)"
+	$(call run_reference,$(REF_EQUIV_DIR)/in/reference.v,$(REF_EQUIV_DIR)/reference.log,\
+	  $(call ref_files,$(REF_EQUIV_DIR)/source))
+	cp $(REF_EQUIV_DIR)/build/synth/$(TOP).v $(REF_EQUIV_DIR)/in/earlier.v
+	cp -r $(REF_EQUIV_DIR)/build/synth/stages $(REF_EQUIV_DIR)/in/stages
+	python3 scripts/pair_registers.py --reference $(REF_EQUIV_DIR)/build/synth/registers.tsv \
+	  --registers $(SYNTH_DIR)/registers.tsv --netlist $(SYNTH_NETLIST) --out $(REF_EQUIV_DIR)/in/current.v
+	$(call equiv_rtl_job,$(REF_EQUIV_DIR)/rtl.yaml,in/reference.v,in/earlier.v,in/stages)
+	$(call equiv_layout_job,$(REF_EQUIV_DIR)/netlists.yaml,in/reference.v.boxes,in/earlier.v,in/current.v)
+	$(call run_equiv,$(REF_EQUIV_DIR),netlists.yaml,netlists.log)
+	$(call run_equiv,$(REF_EQUIV_DIR),rtl.yaml,rtl.log)
 
 ci-flow: place check-floorplan equiv early finish check-floorplan-final check-clock check-scan
 

@@ -20,7 +20,7 @@ module axi_channel_buffer #(
     output logic [WIDTH-1:0] data
 );
 
-    logic [WIDTH-1:0] entry [2];
+    logic [1:0][WIDTH-1:0] entry;
     logic             head;
     logic [1:0]       count;
     logic             tail;

@@ -19,7 +19,7 @@ module axi_fifo #(
 
     localparam int INDEX = $clog2(DEPTH);
 
-    logic [WIDTH-1:0] entry [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] entry;
     logic [INDEX-1:0] write_ptr;
     logic [INDEX-1:0] read_ptr;
     logic [INDEX:0]   count;

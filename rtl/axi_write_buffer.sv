@@ -58,9 +58,9 @@ module axi_write_buffer #(
 
     logic [SLOT-1:0]   slot_write;
     logic [SLOT-1:0]   slot_read;
-    logic [31:3]       slot_addr   [BURSTS];
-    logic [2:0]        slot_len    [BURSTS];
-    logic              slot_parity [BURSTS];
+    logic [BURSTS-1:0][31:3] slot_addr;
+    logic [BURSTS-1:0][2:0]  slot_len;
+    logic [BURSTS-1:0]       slot_parity;
     logic [BURSTS-1:0] slot_valid;
 
     logic [DEPTH-1:0][WIDTH-1:0] storage;

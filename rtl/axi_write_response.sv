@@ -84,7 +84,7 @@ module axi_write_response #(
     // Outstanding bursts per class
     // ------------------------------------------------------------------------
 
-    logic [COUNT-1:0] class_count [3];
+    logic [2:0][COUNT-1:0] class_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

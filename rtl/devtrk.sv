@@ -287,7 +287,7 @@ module devtrk #(
     // reads both halves of the current slot and one half of the other.
     logic [3:0]  mem_ce;
     logic [3:0]  mem_we;
-    logic [8:0]  mem_addr [4];
+    logic [3:0][8:0] mem_addr;
     logic [63:0] mem_rdata [4];
 
     always_ff @(posedge clk or negedge rst_n) begin

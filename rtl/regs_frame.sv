@@ -147,17 +147,17 @@ module regs_frame (
     // Snapshots, one for each parity
     // ------------------------------------------------------------------------
 
-    logic [10:0] snap_width      [2];
-    logic [10:0] snap_height     [2];
-    logic [8:0]  snap_base       [2];
-    logic [8:0]  snap_prev_base  [2];
-    logic        snap_history    [2];
-    logic [3:0]  snap_ves_shift  [2];
-    logic [9:0]  snap_tip_x      [2];
-    logic [9:0]  snap_tip_y      [2];
-    logic [7:0]  snap_dev_thresh [2];
-    logic [7:0]  snap_ves_gain   [2];
-    logic        snap_kbank      [2];
+    logic [1:0][10:0]  snap_width;
+    logic [1:0][10:0]  snap_height;
+    logic [1:0][8:0]   snap_base;
+    logic [1:0][8:0]   snap_prev_base;
+    logic [1:0]        snap_history;
+    logic [1:0][3:0]   snap_ves_shift;
+    logic [1:0][9:0]   snap_tip_x;
+    logic [1:0][9:0]   snap_tip_y;
+    logic [1:0][7:0]   snap_dev_thresh;
+    logic [1:0][7:0]   snap_ves_gain;
+    logic [1:0]        snap_kbank;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

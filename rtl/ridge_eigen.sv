@@ -60,7 +60,7 @@ module ridge_eigen (
     logic signed [16:0] sum_ab;
     logic [15:0]        t_abs;
     logic [14:0]        c_abs;
-    logic [15:0]        sum_pos [1:2];
+    logic [2:1][15:0]   sum_pos;
 
     assign diff_ab = 17'(h_a) - 17'(h_b);
     assign diff_ba = 16'(h_b - h_a);

@@ -31,8 +31,8 @@ module ridge_horiz (
     // ------------------------------------------------------------------------
 
     logic [6:0][19:0]        window_g;
-    logic signed [17:2]      window_d2 [7];
-    logic signed [18:0]      window_d1 [7];
+    logic [6:0][17:2]        window_d2;
+    logic [6:0][18:0]        window_d1;
     logic [6:3]              window_valid;
     logic [6:3]              window_tag;
     logic [6:3]              window_first;
