@@ -87,11 +87,11 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 export FLOORPLAN_DIR
 
-# Outline and macro plan
+# Outline and macro plan. The die and core are the figures frozen with the
+# RTL (52.9% utilization at 1.4:1), so that no later change moves the outline.
 export PLACE_SITE        := CoreSite
-export CORE_UTILIZATION  := 0.53
-export CORE_ASPECT_RATIO := 1.4
-export CORE_MARGIN       := 10
+export DIE_AREA          := 0 0 2991.84 2147.04
+export CORE_AREA         := 10.08 11.34 2981.76 2135.70
 export MACRO_CHANNEL     := 40
 export MACRO_HALO        := 10
 export MACRO_PIN_HALO    := 4
@@ -107,7 +107,7 @@ export PIN_LAYER_VER     := Metal2
 
 $(FLOORPLAN_DIR)/key: FORCE | $(SYNTH_NETLIST)
 	$(call stage_key,$(SYNTH_NETLIST) $(SDC_FUNC) flow/libraries.tcl flow/floorplan.tcl tools/tools.mk tools/stage.tcl,\
-	  $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_CHANNEL) \
+	  $(PLACE_SITE) $(DIE_AREA) $(CORE_AREA) $(MACRO_CHANNEL) \
 	  $(MACRO_HALO) $(MACRO_PIN_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(LAYOUT_ENV))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/key

@@ -84,32 +84,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core from the utilization of cells and macros together, rounded up to
-# whole sites and rows
 foreach lib [$db getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
         set site [$lib findSite $::env(PLACE_SITE)]
     }
 }
-set site_width  [expr {double([$site getWidth]) / $dbu}]
-set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
-set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y    [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$margin_x + $core_width}]
-set core_ury [expr {$margin_y + $core_height}]
+# Die and core are fixed figures; the utilization follows from them
+lassign $::env(CORE_AREA) core_llx core_lly core_urx core_ury
+set core_width  [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 
-initialize_floorplan -site [$site getName] \
-    -die_area  [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \
-    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+initialize_floorplan -site [$site getName] -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
-puts [format "Outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-    $core_width $core_height $cell_area $macro_area]
+puts [format "Outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $core_width $core_height $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Tracks on the cells' grid: 0.48 um across vertical layers, 0.42 um along
 # horizontal ones, in place of the platform's pitches

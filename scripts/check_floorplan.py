@@ -16,6 +16,7 @@ import tomllib
 # ----------------------------------------------------------------------------
 
 UTILIZATION        = 0.53    # cells and macros over the core, at the floorplan
+UTILIZATION_SPREAD = 0.03    # how far the frozen outline may leave it at the floorplan
 UTILIZATION_GROWTH = 0.10    # what placement, repair and port buffers may add
 ASPECT_RATIO       = 1.4     # core width over height
 ASPECT_TOLERANCE   = 0.02
@@ -227,8 +228,8 @@ def main():
     report = Report()
 
     # Settings of the flow
-    utilization_setting = float(setting("CORE_UTILIZATION"))
-    aspect_setting = float(setting("CORE_ASPECT_RATIO"))
+    die_setting = [float(value) for value in setting("DIE_AREA").split()]
+    core_setting = [float(value) for value in setting("CORE_AREA").split()]
     halo = float(setting("MACRO_HALO"))
     pin_halo = float(setting("MACRO_PIN_HALO"))
     channel_setting = float(setting("MACRO_CHANNEL"))
@@ -236,10 +237,13 @@ def main():
     top_layer = setting("MAX_ROUTING_LAYER")
     pin_layers = [setting("PIN_LAYER_HOR"), setting("PIN_LAYER_VER")]
 
-    report.item("utilization setting", abs(utilization_setting - UTILIZATION) < 1e-6,
-                f"{utilization_setting:.2f} for a target of {UTILIZATION:.2f}")
-    report.item("aspect setting", abs(aspect_setting - ASPECT_RATIO) < 1e-6,
-                f"{aspect_setting:.2f} for a target of {ASPECT_RATIO:.2f}")
+    # The outline is frozen: the die of the settings, within the die area goal
+    die_goal = next((goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"), None)
+    die_setting_area = (die_setting[2] - die_setting[0]) * (die_setting[3] - die_setting[1])
+    report.item("outline setting", len(die_setting) == 4 and len(core_setting) == 4 and die_goal is not None
+                and die_setting_area <= die_goal,
+                f"die {die_setting[2] - die_setting[0]:.2f} x {die_setting[3] - die_setting[1]:.2f} um, "
+                f"{die_setting_area:.0f} um2 for at most {die_goal} um2")
     report.item("halo setting", halo >= MIN_HALO and pin_halo >= MIN_PIN_HALO,
                 f"{halo:.0f} um, {pin_halo:.0f} um at the pins, for at least {MIN_HALO:.0f} and {MIN_PIN_HALO:.0f} um")
     report.item("channel setting", abs(channel_setting - CHANNEL_WIDTH) <= CHANNEL_SHORTFALL,
@@ -279,6 +283,12 @@ def main():
             max(r[2] + sites[r[0]][1] for r in design["rows"]))
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
+    die_box = design["die"]
+    core_box = (core_setting[0], core_setting[1], core_setting[2], core_setting[3])
+    outline_moved = [f"{a:.2f}" for a, b in zip(die_box + core, tuple(die_setting) + core_box) if abs(a - b) > 0.005]
+    report.item("outline", not outline_moved,
+                f"die {die_box[2] - die_box[0]:.2f} x {die_box[3] - die_box[1]:.2f} um, core {core_width:.2f} x "
+                f"{core_height:.2f} um" + (f", not the frozen figures ({', '.join(outline_moved)})" if outline_moved else ""))
     aspect = core_width / core_height
     report.item("aspect", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                 f"core {core_width:.1f} x {core_height:.1f} um, {aspect:.3f}")
@@ -310,9 +320,11 @@ def main():
     report.item("placed", not unplaced, f"{len(unplaced)} unplaced, such as {unplaced[:3]}" if unplaced
                 else f"{len(design['components'])} instances")
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    report.item("utilization", UTILIZATION - 0.005 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
+    report.item("utilization", UTILIZATION - UTILIZATION_SPREAD <= utilization
+                <= UTILIZATION + UTILIZATION_SPREAD + UTILIZATION_GROWTH,
                 f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros), "
-                f"from {100 * UTILIZATION:.0f}% up to {100 * (UTILIZATION + UTILIZATION_GROWTH):.0f}%")
+                f"from {100 * (UTILIZATION - UTILIZATION_SPREAD):.0f}% "
+                f"up to {100 * (UTILIZATION + UTILIZATION_SPREAD + UTILIZATION_GROWTH):.0f}%")
 
     # Macros
     report.item("macro count", len(macros) == MACRO_COUNT, f"{len(macros)} of {MACRO_COUNT}")
