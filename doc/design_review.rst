@@ -13,8 +13,10 @@ mctf design review
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and each finding below was shown with a
 failing case. Rows DR-1 to DR-10 come from that review, DR-11 to DR-16 from a
-second reading of the plan, and DR-17 to DR-20 were found while the
-specification and the units were written. The fix of each row is in the
+second reading of the plan, DR-17 to DR-20 were found while the
+specification and the units were written, and DR-21 and DR-22 were found
+after the RTL freeze, when the frame-store latency and the register-port
+reset were specified. The fix of each row is in the
 specification or the interface document, and the last column names the test
 or run that covers it. A run marked "not run yet" is planned and has no
 result so far. Runs named R2, S1 and S3 are recorded in the run records
@@ -130,3 +132,13 @@ block*).
      - With frame n+1's writes under way, a single count of pass 1 writes never reached zero, so pass 2 of frame n could not start.
      - Pass 1 write beats carry the frame parity, and the master counts outstanding writes for each parity.
      - Bench runs ``workload`` and ``back_to_back``.
+   * - DR-21
+     - medium
+     - A DRAM refresh or bank conflict held the search-band reads of a frame beyond the 48-cycle bound. The decimator then wrote tile row m+2 into the current-band buffer while the match of row m still waited for its band or was reading, so the match would have used overwritten pixels, and the outcome was not specified.
+     - The decimator's first write of row m+2 before the match of row m has read its current band marks the band late. ``STATUS.band_late`` is set, the frame's vectors from then on are zero, its remaining search-band reads are dropped, and the frame completes both passes and keeps history (specification 3.8 and 4.3).
+     - Model tests of a late frame (``tests/model``: passed). Bench run ``late_band``, with a frame store that withholds the search-band data of a frame of three or more tile rows past the deadline (not run yet).
+   * - DR-22
+     - low
+     - With ``clk_core`` stopped during ``rst_reg_n`` after the core had acknowledged an access, the core acknowledge stayed high while the ``clk_reg`` synchronizer restarted from zero, so the first request after the reset was accepted and answered by the stale acknowledge without an access.
+     - ``clk_core`` must run during ``rst_reg_n``, with at least four edges before the third ``clk_reg`` edge after the release, unless ``rst_core_n`` is asserted too (specification 7.1). The specified clocks meet this at the minimum reset width, so the RTL is unchanged.
+     - No test: the bench keeps ``clk_core`` running (bench run ``resets`` covers ``rst_reg_n`` alone in mid-traffic).

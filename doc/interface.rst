@@ -88,8 +88,11 @@ ports (the AXI defaults apply). Bursts are 1 to 8 beats long and never cross
 a 4 KB boundary. Write data follows the order of the write addresses. The
 master keeps ``m_axi_bready`` and ``m_axi_rready`` high while it has room.
 A response other than OKAY sets ``STATUS.bus_error``, and the data is used as
-it came. The frame store's slave port must be reset with ``rst_core_n``, so
-that no burst is left open at the slave by a core reset.
+it came. The frame store is specified for a read latency of at most 48
+cycles. A longer latency loses no data, and its effects are stated in the
+specification (*mctf: motion-compensated recursive noise filter*,
+sections 3.8 and 4.3). The frame store's slave port must be reset with
+``rst_core_n``, so that no burst is left open at the slave by a core reset.
 
 2.3 Register port
 -----------------
@@ -126,6 +129,8 @@ register return the pending value.
    --       --           W1C   4         bus_error: BRESP or RRESP was not OKAY
    --       --           W1C   5         config_error: a frame was dropped for an
                                          illegal committed geometry
+   --       --           W1C   6         band_late: a search band came too late for
+                                         its tile row's match
    --       --           RO    8         pass1_busy
    --       --           RO    9         match_busy
    --       --           RO    10        pass2_busy
@@ -182,6 +187,8 @@ register, buffer or resource.
      - It is acknowledged after that reset ends.
    * - A frame start while the previous frame's device match runs, or before pass 2 of the frame two before has ended
      - The frame is dropped, ``STATUS.overrun`` is set and ``FRAME_COUNT`` counts it.
+   * - The decimator's first write of tile row m+2 and a match of tile row m that has not yet read its current band (a late search band)
+     - ``STATUS.band_late`` is set, the frame's tile vectors from the detection on are zero, and the frame completes both passes with its interrupt and forms the next frame's history (*mctf: motion-compensated recursive noise filter*, section 3.8).
    * - ``pix_tuser`` inside a frame
      - The frame in progress is aborted, and the new one starts if it can be accepted.
    * - Pass 1 writes and pass 2 reads of one frame-store word
@@ -211,6 +218,8 @@ clock domain. A reset must be at least two cycles of its own clock long.
   ``reg_ack`` is low during the reset. A request that the core side had
   already started completes there and its acknowledge is discarded; a new
   request is accepted only after that acknowledge has fallen. Frame
-  processing goes on untouched.
+  processing goes on untouched. ``clk_core`` must keep running during this
+  reset, as the specification (*mctf: motion-compensated recursive noise
+  filter*, section 7.1) states exactly.
 * ``scan_mode`` high bypasses both reset synchronizers, so the reset pins act
   directly, and is only for test.

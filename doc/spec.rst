@@ -280,8 +280,71 @@ These patterns need a frame longer than the window's rows and the device
 match together, W x 128 + ceil(2401 / ``DEVICE_LANES``) x 1024 cycles. With
 shorter frames the device match rule drops frames first.
 
+3.8 Late search band
+--------------------
+
+The tile match of tile row m reads two bands. The current band holds the
+row's decimated pixels, which the decimator writes inside the block. The
+search band holds rows 16m-4 to 16m+19 of the previous decimated frame, as
+far as they exist, which pass 1 reads from the frame store. The current band
+is double-buffered, so the decimator writes tile row m+2 into the buffer of
+row m. Its first write comes with pixel (31, 64m+131) of the frame, and for
+the last two tile rows of a frame with pixel (31, 3) or (31, 67) of the next
+accepted frame. The match of row m starts when the row and its search band
+are complete, takes (W/64) x 2,376 cycles (section 6.4), and must have read
+the current band before that write. At one pixel per cycle, with frames back
+to back, the write comes 67W + 32 cycles after the row's last pixel, so the
+search band is due about 29.9W cycles after that pixel (30,600 cycles at
+W = 1024, 7,700 at W = 256). Within the latency bound of section 4.3 it is
+complete long before. The loads of a frame's search band start only when
+every pass 1 write of the frame before is acknowledged (``prev_p1_acked``,
+section 6.3), so a slow write response can make a band late as well.
+
+The search band of row m is late when the first write of row m+2 comes while
+the match of row m has not started, or has started and has not yet read its
+last current-band word. The frame then goes on as the table below states. A
+frame without history loads no search band and is never late, and a frame
+reports a late band at most once.
+
+.. table:: Outcome of a late search band
+
+   =======================  ====================================================
+   item                     outcome
+   =======================  ====================================================
+   ``STATUS.band_late``     set two cycles after the detection, with no
+                            interrupt of its own
+   tile vectors             A pair of tiles 2k and 2k+1 of one row (one beat)
+                            whose match had ended at the detection keeps its
+                            vectors. Every other vector of the frame, from row
+                            m on, is written as zero, 8 beats a row.
+   search-band reads        no more requested (a burst already waiting in the
+                            master is still issued), and the data of every
+                            outstanding read is discarded when it returns
+   other pass 1 writes      raw frame, vesselness, decimated frame and device
+                            record written as usual
+   device match             runs as usual and updates ``POS``
+   pass 2                   blends with the vectors in the frame store, gives
+                            the frame-done interrupt and counts in
+                            ``FRAME_COUNT``
+   parity, history          the frame advances the parity and is the history of
+                            the next frame
+   next frame               loads its search band and matches against this
+                            frame's decimated frame as usual
+   =======================  ====================================================
+
+This follows the rule for a lost write beat (section 6.2). The damage stays in
+the frame's own data, and nothing is dropped or aborted. Zero vectors are
+those of a frame without history, so the tiles concerned are blended without
+motion compensation. ``STATUS.band_late`` is set before the frame's
+interrupt, because pass 2 waits for the frame's last vector beat. A late row
+among the last two of a frame is detected during the next frame's pass 1. An
+abort (section 3.2) ends a frame as usual, whether or not its band was late.
+
 4 Frame store
 =============
+
+4.1 Layout
+----------
 
 The frame store holds two regions, selected by frame parity, at the bases
 ``FS_BASE0`` and ``FS_BASE1`` (8 MB aligned). Each region has the layout
@@ -338,6 +401,37 @@ Per pixel the write channel carries 2 bytes of raw, 1 of vesselness and 2 of
 output, and the read channel 2 of raw, 1 of vesselness and 2 of previous
 output with a little more in the device window, so each channel runs at about
 0.65 of its 8 bytes a cycle when both passes run at one pixel per cycle.
+
+4.2 Write bursts
+----------------
+
+Pass 1 writes every line of the raw frame, the vesselness map and the
+decimated frame, and every row of tile vectors, in bursts of exactly 8 beats
+(64 bytes) that start on a 64-byte boundary, in address order from the start
+of the line. Every line of a legal geometry is a whole number of such bursts
+(the decimated line of a frame 256 pixels wide is one), so no line ends in a
+shorter burst. The device record is the only burst of one beat. Pass 2 writes
+its output lines in the same way. A burst is issued only when all its beats
+are buffered, and a burst that loses a beat (section 6.2) or belongs to an
+aborted frame is dropped whole, so no partial burst reaches the frame store.
+The rule holds for every frame that keeps the start rule for narrower frames
+in section 6.4.
+
+4.3 Read latency
+----------------
+
+The read buffers of section 6.2 are sized for a frame store that returns the
+first beat of a read burst at most 48 cycles after its AR transfer. This
+bound is the normal contract of the frame store, and within it both passes
+run at one pixel per cycle. A DRAM frame store can exceed it now and then,
+for a refresh or a bank conflict, and the block accepts any latency without
+losing read data. The master uses one AXI ID, so read data returns in request
+order and a late burst also holds back every read requested after it. Pass 2
+has no deadline and only takes longer, and if the delay lasts, the
+acceptance rules of section 3.1 drop frames. The search band is the one read
+with a deadline, because the pixel stream paces the tile match, and
+section 3.8 states what a late search band does. Write stalls have a bound of
+their own (section 6.2).
 
 5 Registers
 ===========
@@ -521,6 +615,8 @@ Every unit runs on ``clk_core`` with the synchronized core reset, except the
   aborted frame.
 * ``match_busy`` is high from ``px_first`` of a frame until its
   ``match_done``.
+* ``band_late`` is a one-cycle pulse from ``bgest`` for a frame whose
+  search band is late (section 3.8), one cycle after the detection.
 * ``can_accept`` is a registered level from ``regs``; ``pix_in`` accepts a
   frame start only while it is high, and otherwise pulses ``drop_start``.
 * ``prev_p1_acked`` is high while pass 1 of the accepted frame before the
@@ -579,6 +675,20 @@ synchronizers and forces the test enable of every clock gate.
   ``reg_ack`` is low during that reset, and a new request is accepted only
   after the core side has returned its acknowledge to zero. An access that the
   core had already started completes there, and its acknowledge is discarded.
+
+``clk_core`` must keep running while ``rst_reg_n`` is asserted. The exact
+condition is at least four rising edges of ``clk_core`` between the assertion
+of ``rst_reg_n`` and the third rising edge of ``clk_reg`` after its release,
+unless ``rst_core_n`` is asserted over that time as well. The reset drops the
+internal request at once, and the core side lowers its acknowledge on its own
+clock once it has synchronized that. The ``clk_reg`` synchronizer of the
+acknowledge restarts from zero and first samples it at the third ``clk_reg``
+edge after the release, and a new request can be accepted at the fourth. If
+the core acknowledge of an interrupted access were still high at that
+sample, the host would take it as the acknowledge of its new request, which
+the core would never serve. At the specified clocks and the minimum reset
+width the condition is always met, so it matters only where ``clk_core`` is
+gated or stopped.
 
 7.2 Register port handshake
 ---------------------------

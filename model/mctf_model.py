@@ -11,7 +11,7 @@ import numpy as np
 from .blend import KTABLE_ENTRIES, blend
 from .frame_store import device_record, tile_vector_words
 from .motion import (DECIMATION, TILE, decimate, device_match, initial_position,
-                     tile_match, window_origin)
+                     late_vectors, tile_match, window_origin)
 from .ridge import pixels, ridge
 
 # ----------------------------------------------------------------------------
@@ -73,6 +73,7 @@ class FrameResult:
     device_vector:  Tuple[int, int]
     device_record:  int
     out:            np.ndarray
+    band_late:      bool = False
 
 
 @dataclass
@@ -119,11 +120,14 @@ class Mctf:
     # Frames
     # ------------------------------------------------------------------------
 
-    def frame(self, words, config=None):
+    def frame(self, words, config=None, late_tile=None):
         """Both passes of the next frame; None when the frame start is dropped.
 
         A config given here is committed first. Frames that are dropped for
         overrun or aborted are not passed in, since they change no state.
+        late_tile is the raster index of the first tile whose vectors a late
+        search band zeroed (0 when the first tile row was late). A frame
+        without history loads no search band and ignores it.
         """
         if config is not None:
             self.commit(config)
@@ -157,6 +161,11 @@ class Mctf:
             tile_vx = np.zeros(tiles, dtype=np.int64)
             tile_vy = np.zeros(tiles, dtype=np.int64)
             tile_sad = None
+
+        # A late search band keeps the vectors written before it
+        band_late = history and late_tile is not None
+        if band_late:
+            tile_vx, tile_vy = late_vectors(tile_vx, tile_vy, late_tile)
 
         # Device window and match
         if history:
@@ -194,6 +203,7 @@ class Mctf:
             device_vector=device_vector,
             device_record=device_record(device_vector, origin, position),
             out=out,
+            band_late=band_late,
         )
 
         # State for the next frame

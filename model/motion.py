@@ -71,6 +71,22 @@ def tile_match(dec, dec_prev):
     return vx, vy, best
 
 
+def late_vectors(vx, vy, first_tile):
+    """Tile vectors after a late search band: tiles from raster index first_tile on are zero.
+
+    Vectors leave in pairs (tiles 2k and 2k + 1 of a row share a beat), so
+    first_tile must start a pair.
+    """
+    vx = np.array(vx, dtype=np.int64)
+    vy = np.array(vy, dtype=np.int64)
+    tiles = vx.size
+    if first_tile % 2 or not 0 <= first_tile <= tiles:
+        raise ValueError(f"late tile {first_tile} does not start a pair of {tiles} tiles")
+    vx.flat[first_tile:] = 0
+    vy.flat[first_tile:] = 0
+    return vx, vy
+
+
 def initial_position(tip_x, tip_y, width, height):
     """Tracked position P of a frame without history."""
     return (clamp(tip_x - TIP_OFFSET, 0, width - BLOCK),

@@ -44,7 +44,8 @@ module bgest (
     input  logic [63:0] sb_rd_data,
     output logic        sb_rd_ready,
 
-    output logic        bgest_done
+    output logic        bgest_done,
+    output logic        band_late
 );
 
     // ------------------------------------------------------------------------
@@ -148,6 +149,9 @@ module bgest (
     logic        lane_enable;
     logic        reads_done;
     logic        row_written;
+    logic        late_frame;
+    logic        late_event;
+    logic        run_stop;
 
     bgest_control u_control (
         .clk            (clk),
@@ -177,13 +181,20 @@ module bgest (
         .cur_band       (cur_band),
         .match_row      (match_row),
         .loaded_rows    (loaded_rows),
+        .band_we        (band_we),
+        .band_select    (band_select),
         .match_start    (match_start),
         .zero_row       (zero_row),
         .lane_enable    (lane_enable),
         .reads_done     (reads_done),
         .row_written    (row_written),
-        .bgest_done     (bgest_done)
+        .bgest_done     (bgest_done),
+        .late_frame     (late_frame),
+        .late_event     (late_event),
+        .run_stop       (run_stop)
     );
+
+    assign band_late = late_event;
 
     // ------------------------------------------------------------------------
     // Search-band loads
@@ -194,12 +205,16 @@ module bgest (
     logic        load_macro;
     logic [8:0]  load_addr;
     logic [63:0] load_data;
+    logic        load_stop;
+
+    // A late band stops the loads and drops the reads in flight, as an abort does
+    assign load_stop = band_abort || late_event;
 
     bgest_load u_load (
         .clk            (clk),
         .rst_n          (rst_n),
         .band_take      (band_take),
-        .band_abort     (band_abort),
+        .band_abort     (load_stop),
         .load_enable    (load_enable),
         .band_prev_base (band_prev_base),
         .band_width     (band_width),
@@ -239,12 +254,15 @@ module bgest (
     logic       sum_shift;
     logic       compare;
     logic [3:0] compare_lane;
+    logic       match_abort;
+
+    assign match_abort = band_abort || run_stop;
 
     bgest_sequence u_sequence (
         .clk          (clk),
         .rst_n        (rst_n),
         .start        (match_start),
-        .abort        (band_abort),
+        .abort        (match_abort),
         .row_base     (match_row[0]),
         .tiles        (band_width[10:6]),
         .reads_done   (reads_done),
@@ -392,6 +410,8 @@ module bgest (
         .tiles       (band_width[10:6]),
         .base        (band_base),
         .parity      (band_parity),
+        .late        (late_frame),
+        .stop        (run_stop),
         .compare     (compare),
         .lane        (compare_lane),
         .lane_sum    (sums[15:0]),

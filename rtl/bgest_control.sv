@@ -37,13 +37,22 @@ module bgest_control (
     output logic [4:0]  match_row,
     input  logic [8:0]  loaded_rows,
 
+    // Current-band writes of the decimator
+    input  logic        band_we,
+    input  logic        band_select,
+
     // Row sequencing
     output logic        match_start,
     output logic        zero_row,
     output logic        lane_enable,
     input  logic        reads_done,
     input  logic        row_written,
-    output logic        bgest_done
+    output logic        bgest_done,
+
+    // Late search band
+    output logic        late_frame,
+    output logic        late_event,
+    output logic        run_stop
 );
 
     localparam logic [2:0] IDLE  = 3'd0;
@@ -116,7 +125,7 @@ module bgest_control (
         end
     end
 
-    assign load_enable = (state != IDLE) && band_history && band_acked;
+    assign load_enable = (state != IDLE) && band_history && band_acked && !late_frame;
 
     // ------------------------------------------------------------------------
     // Tile rows
@@ -136,6 +145,56 @@ module bgest_control (
     assign row_ready   = (match_row < rows_ready);
     assign band_ready  = (loaded_rows >= rows_needed);
     assign last_row    = (match_row == tile_rows - 5'd1);
+
+    // ------------------------------------------------------------------------
+    // Late search band
+    // ------------------------------------------------------------------------
+
+    // After a row is complete, the next write into its current-band macro is
+    // the row two later. If the match of the row has not started or is still
+    // reading, the search band came too late, and the rest of the frame takes
+    // zero vectors, because the match would read overwritten pixels.
+    logic band_overwrite;
+
+    assign band_overwrite = band_we && (band_select == cur_band) && band_history && !late_frame
+                         && (((state == WAIT) && row_ready) || ((state == RUN) && !reads_done));
+
+    // A match under way stops at once, so that the next frame's band is not
+    // held up by a row whose vectors are zero anyway
+    assign run_stop = late_event && (state == RUN);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_frame <= 1'b0;
+            late_event <= 1'b0;
+        end else begin
+            late_event <= band_overwrite && !band_abort;
+            if (band_take || band_abort) begin
+                late_frame <= 1'b0;
+            end else if (band_overwrite) begin
+                late_frame <= 1'b1;
+            end
+        end
+    end
+
+    // A zero row leaves as eight beats back to back, and the vector buffer of
+    // the AXI master holds one burst. A zero row therefore waits 512 cycles
+    // after the row before it, so that after a late band, when several rows
+    // are ready at once, no vector beat is lost.
+    logic [8:0] row_gap;
+    logic       gap_done;
+
+    assign gap_done = (row_gap == 9'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_gap <= 9'd0;
+        end else if (row_written) begin
+            row_gap <= 9'd511;
+        end else if (!gap_done) begin
+            row_gap <= row_gap - 9'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -163,9 +222,11 @@ module bgest_control (
                         end
                     end
                     WAIT: begin
-                        if (row_ready && !band_history) begin
-                            state    <= ZERO;
-                            zero_row <= 1'b1;
+                        if (row_ready && (!band_history || late_frame || band_overwrite)) begin
+                            if (gap_done) begin
+                                state    <= ZERO;
+                                zero_row <= 1'b1;
+                            end
                         end else if (row_ready && band_ready) begin
                             state       <= RUN;
                             match_start <= 1'b1;
@@ -173,7 +234,7 @@ module bgest_control (
                         end
                     end
                     RUN: begin
-                        if (reads_done) begin
+                        if (reads_done || run_stop) begin
                             state     <= DRAIN;
                             match_row <= match_row + 5'd1;
                         end

@@ -16,6 +16,8 @@ module bgest_minimum (
     input  logic [4:0]   tiles,
     input  logic [8:0]   base,
     input  logic         parity,
+    input  logic         late,
+    input  logic         stop,
 
     // Lane sums, lane 0 (dx = -4) first
     input  logic         compare,
@@ -47,6 +49,7 @@ module bgest_minimum (
     logic [15:0] best_sum;
     logic [3:0]  best_lane;
     logic [3:0]  best_pass;
+    logic        halted;
 
     assign tile_end = ({1'b0, compare_tile} == tiles - 5'd1);
 
@@ -74,7 +77,7 @@ module bgest_minimum (
             found        <= 1'b0;
         end else begin
             tile_done <= 1'b0;
-            if (compare && (lane == 4'd8)) begin
+            if (compare && (lane == 4'd8) && !halted && !stop) begin
                 if (compare_pass == 4'd8) begin
                     compare_pass <= 4'd0;
                     tile_done    <= 1'b1;
@@ -93,6 +96,17 @@ module bgest_minimum (
         end
     end
 
+    // A stopped row takes no more tiles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            halted <= 1'b0;
+        end else if (abort || start || zero_row) begin
+            halted <= 1'b0;
+        end else if (stop) begin
+            halted <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (candidate) begin
             best_sum  <= lane_sum;
@@ -106,7 +120,8 @@ module bgest_minimum (
     // ------------------------------------------------------------------------
 
     // Tile 2k waits for tile 2k + 1 and the two leave as beat k. Beats past the
-    // frame's last tile, and every beat of a row without history, carry zero.
+    // frame's last tile, and every beat of a row without history or after a
+    // late search band, carry zero. A stopped row fills its remaining beats.
     logic        beat_valid;
     logic [2:0]  beat;
     logic        filling;
@@ -152,7 +167,13 @@ module bgest_minimum (
                         filling   <= 1'b1;
                         fill_beat <= tiles[3:1];
                     end
+                end else if (stop) begin
+                    filling   <= 1'b1;
+                    fill_beat <= compare_tile[3:1] + 3'd1;
                 end
+            end else if (stop) begin
+                filling   <= 1'b1;
+                fill_beat <= compare_tile[3:1];
             end else if (filling) begin
                 beat_valid <= 1'b1;
                 beat       <= fill_beat;
@@ -165,15 +186,16 @@ module bgest_minimum (
         end
     end
 
-    // Vectors in full-resolution pixels
+    // Vectors in full-resolution pixels; a late search band zeroes the pairs
+    // that end after it
     always_ff @(posedge clk) begin
         if (tile_done && !compare_tile[0]) begin
             even_vector <= {best_dy, best_dx};
         end
-        if (pair_done) begin
+        if (pair_done && !late) begin
             vector_pair <= {{2{best_dy[3]}}, best_dy, 2'b00, {2{best_dx[3]}}, best_dx, 2'b00,
                             {2{even_dy[3]}}, even_dy, 2'b00, {2{even_dx[3]}}, even_dx, 2'b00};
-        end else if (filling) begin
+        end else if (pair_done || filling) begin
             vector_pair <= 32'd0;
         end
     end

@@ -102,6 +102,7 @@ module mctf #(
     logic        raw_done;
     logic        ves_done;
     logic        bgest_done;
+    logic        band_late;
     logic        match_done;
     logic        match_busy;
     logic        p2_start;
@@ -273,6 +274,7 @@ module mctf #(
         .raw_done       (raw_done),
         .ves_done       (ves_done),
         .bgest_done     (bgest_done),
+        .band_late      (band_late),
         .match_done     (match_done),
         .match_busy     (match_busy),
         .p2_done        (p2_done),
@@ -402,7 +404,8 @@ module mctf #(
         .sb_rd_valid   (sb_rd_valid),
         .sb_rd_data    (sb_rd_data),
         .sb_rd_ready   (sb_rd_ready),
-        .bgest_done    (bgest_done)
+        .bgest_done    (bgest_done),
+        .band_late     (band_late)
     );
 
     devtrk #(

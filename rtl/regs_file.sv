@@ -41,6 +41,7 @@ module regs_file (
     input  logic        ev_wr_overflow,
     input  logic        ev_bus_error,
     input  logic        ev_config_error,
+    input  logic        ev_band_late,
     input  logic        pass1_busy,
     input  logic        match_busy,
     input  logic        pass2_busy,
@@ -202,20 +203,20 @@ module regs_file (
     // Status and counters
     // ------------------------------------------------------------------------
 
-    logic [5:0]  sticky;
-    logic [5:0]  sticky_set;
-    logic [5:0]  sticky_clear;
+    logic [6:0]  sticky;
+    logic [6:0]  sticky_set;
+    logic [6:0]  sticky_clear;
     logic [15:0] frames_done;
     logic [15:0] frames_dropped;
 
-    assign sticky_set   = {ev_config_error, ev_bus_error, ev_wr_overflow,
+    assign sticky_set   = {ev_band_late, ev_config_error, ev_bus_error, ev_wr_overflow,
                            ev_frame_error, ev_overrun, ev_frame_done};
-    assign sticky_clear = (write && (held_addr == A_STATUS)) ? held_wdata[5:0] : 6'd0;
+    assign sticky_clear = (write && (held_addr == A_STATUS)) ? held_wdata[6:0] : 7'd0;
 
     // A new event wins over a clear in the same cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sticky <= 6'd0;
+            sticky <= 7'd0;
         end else begin
             sticky <= (sticky & ~sticky_clear) | sticky_set;
         end
@@ -244,7 +245,7 @@ module regs_file (
             A_ID:          read_data = ID_VALUE;
             A_CTRL:        read_data = {31'd0, enable};
             A_STATUS:      read_data = {20'd0, history, pass2_busy, match_busy, pass1_busy,
-                                        2'd0, sticky};
+                                        1'd0, sticky};
             A_GEOM:        read_data = {5'd0, pd_height, 5'd0, pd_width};
             A_FS_BASE0:    read_data = {pd_base0, 23'd0};
             A_FS_BASE1:    read_data = {pd_base1, 23'd0};

@@ -6,8 +6,9 @@
 from dataclasses import replace
 
 import numpy as np
+import pytest
 
-from model import Config, Mctf, ridge
+from model import Config, Mctf, blend, ridge
 
 SMALL = Config(width=256, height=128, base0=0x10, base1=0x11, tip_x=100, tip_y=60,
                ves_shift=4, dev_thresh=80, ves_gain=0, kbank=0)
@@ -183,3 +184,72 @@ def test_full_frames_track_a_global_shift():
     assert result.device_vector == (-12, 4)
     assert result.position == (508, 492)
     assert np.array_equal(result.out[64:960, 64:960], current[64:960, 64:960])
+
+
+def shifted_pair():
+    previous = noise(40) & 0x3FFF
+    current = np.random.default_rng(41).integers(0, 1 << 14, previous.shape)
+    current[12:, :-8] = previous[:-12, 8:]
+    return previous, current
+
+
+def test_late_band_zeroes_vectors_and_keeps_history():
+    previous, current = shifted_pair()
+    following = np.roll(current, (4, -4), axis=(0, 1))
+
+    on_time = started()
+    on_time.frame(previous)
+    matched = on_time.frame(current)
+    assert not matched.band_late
+    assert matched.tile_vx[1, 1] == 8 and matched.tile_vy[1, 1] == -12
+
+    late = started()
+    first = late.frame(previous, late_tile=0)
+    assert not first.history and not first.band_late
+
+    result = late.frame(current, late_tile=0)
+    assert result.history and result.band_late
+    assert not result.tile_vx.any() and not result.tile_vy.any()
+    assert not result.tile_words.any()
+
+    # Only the vectors change: decimation, window and device match do not
+    assert np.array_equal(result.dec, matched.dec)
+    assert result.position == matched.position
+    assert result.device_record == matched.device_record
+    zero = np.zeros_like(matched.tile_vx)
+    expected = blend(current, result.ves, first.out, zero, zero, result.device_vector,
+                     result.window_origin, SMALL.dev_thresh, SMALL.ves_gain, result.ktable)
+    assert np.array_equal(result.out, expected)
+
+    # The next frame has history and matches against the late frame's decimation
+    after = late.frame(following)
+    reference = on_time.frame(following)
+    assert after.history and not after.band_late
+    assert np.array_equal(after.tile_vx, reference.tile_vx)
+    assert np.array_equal(after.tile_vy, reference.tile_vy)
+    assert after.position == reference.position
+
+
+def test_late_band_in_a_row_keeps_the_pairs_before_it():
+    previous, current = shifted_pair()
+    on_time = started()
+    on_time.frame(previous)
+    matched = on_time.frame(current)
+
+    late = started()
+    late.frame(previous)
+    result = late.frame(current, late_tile=6)
+    assert result.band_late
+    assert np.array_equal(result.tile_vx.ravel()[:6], matched.tile_vx.ravel()[:6])
+    assert np.array_equal(result.tile_vy.ravel()[:6], matched.tile_vy.ravel()[:6])
+    assert not result.tile_vx.ravel()[6:].any() and not result.tile_vy.ravel()[6:].any()
+    assert np.array_equal(result.tile_words[1, :2], matched.tile_words[1, :2])
+    assert not result.tile_words[1, 2:].any()
+
+
+def test_late_tile_must_start_a_pair():
+    late = started()
+    late.frame(noise(42))
+    for tile in (3, -2, 10):
+        with pytest.raises(ValueError):
+            late.frame(noise(43), late_tile=tile)
