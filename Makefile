@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views fill clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views fill unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -336,6 +336,28 @@ picture: $(FINISH_DIR)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
 	  > $(FINISH_DIR)/picture.log 2>&1
 	test -s $(PICTURE)
+
+# ----------------------------------------------------------------------------
+# Units against the floorplan
+# ----------------------------------------------------------------------------
+
+# The placed units in colour, and where the units and their macro connections
+# lie; the routed report prices the connections, with the pin activity of a
+# whole sign-off run where one exists
+UNIT_PICTURE  := runs/units.png
+UNIT_RUN      ?= $(shell git rev-parse --short HEAD)
+UNIT_ACTIVITY ?= $(wildcard $(BUILD)/signoff/mctf/activity/activity.tcl)
+UNIT_ARGS      = --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --units $(UNIT_MODULES) --halo $(MACRO_HALO)
+
+unit-picture: $(PLACE_DIR)/$(TOP).odb
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(PLACE_DIR)/$(TOP).def $(UNIT_ARGS) \
+	  --png $(UNIT_PICTURE) --title "Run $(UNIT_RUN), placed" --report $(PLACE_DIR)/units.rpt
+	test -s $(UNIT_PICTURE)
+
+unit-report: $(FINISH_DIR)/$(TOP).odb
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(FINISH_DIR)/$(TOP).def $(UNIT_ARGS) \
+	  --spef $(FINISH_DIR)/$(TOP).spef $(if $(UNIT_ACTIVITY),--activity $(UNIT_ACTIVITY)) \
+	  --report $(FINISH_DIR)/units.rpt
 
 # ----------------------------------------------------------------------------
 # Checks
