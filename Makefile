@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster views fill unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff release views fill unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -368,18 +368,22 @@ check-floorplan: $(PLACE_DIR)/$(TOP).odb
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --limits signoff/mctf.limits.toml
 
 # The same floorplan check on the routed block: outline, pins, macros and the
-# growth of utilization through scan, the clock tree and repair
-check-floorplan-final: $(FINISH_DIR)/$(TOP).odb
-	python3 scripts/check_floorplan.py --def $(FINISH_DIR)/$(TOP).def \
+# growth of utilization through scan, the clock tree and repair. The checks of
+# the routed block take LAYOUT_DIR, so that they judge either revision.
+LAYOUT_DIR ?= $(FINISH_DIR)
+LAYOUT_SDC ?= $(SDC_FUNC)
+
+check-floorplan-final: $(LAYOUT_DIR)/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/$(TOP).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --limits signoff/mctf.limits.toml
 
-check-clock: $(FINISH_DIR)/$(TOP).odb
-	python3 scripts/check_clock.py --def $(FINISH_DIR)/$(TOP).def --spef $(FINISH_DIR)/$(TOP).spef \
+check-clock: $(LAYOUT_DIR)/$(TOP).odb
+	python3 scripts/check_clock.py --def $(LAYOUT_DIR)/$(TOP).def --spef $(LAYOUT_DIR)/$(TOP).spef \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(SDC_FUNC) --layer-rc $(LAYER_RC) --threads $(THREADS)
+	  --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(LAYOUT_SDC) --layer-rc $(LAYER_RC) --threads $(THREADS)
 
-check-scan: $(FINISH_DIR)/$(TOP).odb
-	python3 scripts/check_scan.py $(FINISH_DIR)/$(TOP).v --build $(BUILD)/scan_check --threads $(THREADS)
+check-scan: $(LAYOUT_DIR)/$(TOP).odb
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/$(TOP).v --build $(BUILD)/scan_check --threads $(THREADS)
 
 # A static IR-drop estimate of the placed block at the feed points of
 # signoff/mctf.toml, before routing; sign-off measures the routed block
@@ -433,7 +437,7 @@ equiv-commit: $(SYNTH_NETLIST)
 	$(call run_equiv,$(REF_EQUIV_DIR),netlists.yaml,netlists.log)
 	$(call run_equiv,$(REF_EQUIV_DIR),rtl.yaml,rtl.log)
 
-ci-flow: place check-floorplan equiv early finish check-floorplan-final check-clock check-scan
+ci-flow: place check-floorplan equiv early
 
 # The 120 MHz revision: the same constraints with both 8.70 ns values (the
 # period and the crossing bound) at 8.33 ns, timed by sign-off on the routed
@@ -445,9 +449,86 @@ $(FASTER_DIR)/mctf_func.sdc: $(SDC_FUNC)
 	sed 's/8\.70/$(FASTER_PERIOD)/g' $< > $@
 	test $$(grep -c '$(FASTER_PERIOD)' $@) -eq 4
 
-signoff-faster: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb
-	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) -D func_sdc=$(FASTER_DIR)/mctf_func.sdc \
-	  --only slack,clocks,electrical,sdc,constrained --out $(BUILD)/signoff/faster
+# Sign-off's timing of the 115 MHz layout at 8.33 ns, which the ECO rounds
+# start from. Paths that miss are what the rounds repair, so a failing check
+# does not stop the build; its parasitics must exist.
+FASTER_SIGNOFF := $(BUILD)/signoff/faster
+
+$(FASTER_SIGNOFF)/report.json: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb
+	-signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) -D func_sdc=$(FASTER_DIR)/mctf_func.sdc \
+	  --only slack,clocks,electrical,sdc,constrained --out $(FASTER_SIGNOFF)
+	test -s $(FASTER_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	test -s $(FASTER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+signoff-faster: $(FASTER_SIGNOFF)/report.json
+
+# ----------------------------------------------------------------------------
+# 120 MHz revision by timing ECO
+# ----------------------------------------------------------------------------
+
+# Each round is a script on a copy of the signed-off 115 MHz database
+ECO_DIR    := $(BUILD)/eco120
+ECO_ROUNDS := eco/round1.tcl
+export ECO_DIR
+
+$(ECO_DIR)/key: FORCE | $(FASTER_SIGNOFF)/report.json
+	$(call stage_key,$(FINISH_DIR)/$(TOP).odb $(FASTER_DIR)/mctf_func.sdc \
+	  $(FASTER_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(FASTER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  $(ECO_ROUNDS) flow/corners.tcl flow/tree_constraints.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FASTER_PERIOD) $(SETUP_MARGIN) $(FILL_CELLS) $(LAYOUT_ENV))
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/key
+	SDC_FUNC=$(FASTER_DIR)/mctf_func.sdc ECO_START=$(FINISH_DIR) ECO_PARASITICS=$(FASTER_SIGNOFF)/parasitics \
+	  $(LAYOUT_ENV) $(call run_pnr,eco/round1.tcl,$(ECO_DIR)/round1.log,$(ECO_DIR)/run.json,$(ECO_CHECKS))
+	cat $(ECO_DIR)/round1.rpt
+
+# Extraction of the revision for the project's clock check
+$(ECO_DIR)/$(TOP).spef: $(ECO_DIR)/$(TOP).odb
+	SDC_FUNC=$(FASTER_DIR)/mctf_func.sdc STAGE_DB=$(ECO_DIR)/$(TOP).odb STAGE_SPEF=$@ \
+	  $(call run_pnr,flow/extract.tcl,$(ECO_DIR)/extract.log,$(ECO_DIR)/extract.json,)
+
+ECO_GDS        := $(ECO_DIR)/$(TOP).gds
+ECO_FILLED_GDS := $(ECO_DIR)/$(TOP)_fill.gds
+
+$(ECO_GDS): $(ECO_DIR)/$(TOP).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(ECO_DIR)/gds.log 2>&1
+
+$(ECO_FILLED_GDS): $(ECO_GDS) scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $(ECO_GDS) --out $@ --threads 3 > $(ECO_DIR)/fill.log 2>&1
+
+eco: $(ECO_FILLED_GDS) $(ECO_DIR)/$(TOP).spef
+
+# ----------------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------------
+
+# Both revisions from a clean checkout to their filled GDS, the project's own
+# checks on each, and a whole sign-off run of each configuration. Only
+# SIGNOFF PASS counts: an open item fails the target too.
+SIGNOFF_FLAGS ?=
+
+signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
+
+own-checks-115: check-floorplan check-floorplan-final check-clock check-scan xprop
+
+own-checks-120: $(ECO_DIR)/$(TOP).spef
+	$(MAKE) check-floorplan-final check-clock check-scan LAYOUT_DIR=$(ECO_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
+
+signoff-115: own-checks-115 $(FILLED_GDS)
+	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf \
+	  | tee $(BUILD)/signoff/mctf.log
+	$(call signoff_verdict,$(BUILD)/signoff/mctf.log)
+
+signoff-120: own-checks-120 $(ECO_FILLED_GDS)
+	signoff run signoff/mctf_eco120.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf_eco120 \
+	  | tee $(BUILD)/signoff/mctf_eco120.log
+	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)
+
+signoff: signoff-115 signoff-120
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # ----------------------------------------------------------------------------
 # Function
@@ -471,7 +552,7 @@ xprop:
 
 ci: tools-present model-test bench ci-flow xprop
 
-all: finish gds views
+all: finish gds fill views
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(SCAN_DIR) $(CTS_DIR) \
