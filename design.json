@@ -108,6 +108,7 @@
       "+test=back_to_back",
       "+test=tracking",
       "+test=band",
+      "+test=late_band",
       "+test=workload"
     ]
   },

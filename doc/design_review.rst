@@ -136,7 +136,7 @@ block*).
      - medium
      - A DRAM refresh or bank conflict held the search-band reads of a frame beyond the 48-cycle bound. The decimator then wrote tile row m+2 into the current-band buffer while the match of row m still waited for its band or was reading, so the match would have used overwritten pixels, and the outcome was not specified.
      - The decimator's first write of row m+2 before the match of row m has read its current band marks the band late. ``STATUS.band_late`` is set, the frame's vectors from then on are zero, its remaining search-band reads are dropped, and the frame completes both passes and keeps history (specification 3.8 and 4.3).
-     - Model tests of a late frame (``tests/model``: passed). Bench run ``late_band``, with a frame store that withholds the search-band data of a frame of three or more tile rows past the deadline (not run yet).
+     - Model tests of a late frame (``tests/model``: passed). Bench run ``late_band``, with a frame store that withholds the search-band data of frames of four tile rows past the deadline, once while the match of a row is under way and once before it starts (passed).
    * - DR-22
      - low
      - With ``clk_core`` stopped during ``rst_reg_n`` after the core had acknowledged an access, the core acknowledge stayed high while the ``clk_reg`` synchronizer restarted from zero, so the first request after the reset was accepted and answered by the stale acknowledge without an access.

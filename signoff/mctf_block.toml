@@ -167,9 +167,12 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 # Static drop at the typical corner, which drops more than the slow one, fed
 # only where the chip's TopMetal2 rails cross the TopMetal1 pins, each net
 # every 150 um. The grid stage writes these points to build/pdn/feed_points.toml.
+# Power counts from the first frame at the 60 frames/s period; the frame
+# before it only gives that frame its history and runs at full rate.
 [power]
-mode   = "func"
-corner = "typ_1p20V_25C"
+mode    = "func"
+corner  = "typ_1p20V_25C"
+from_ns = "period_start_ns"
 sources.VDD = [
     # rail at y = 75.00
     ["TopMetal1",   56.76,   75.00], ["TopMetal1",  132.36,   75.00], ["TopMetal1",  207.96,   75.00], ["TopMetal1",  283.56,   75.00],

@@ -136,8 +136,6 @@ module frame_checker
         int ves_words;
         int dec_words;
         int out_words;
-        int vec_beats;
-        int tiles;
         logic [63:0] want;
         logic [63:0] got;
 
@@ -147,8 +145,6 @@ module frame_checker
         ves_words = width / 8;
         dec_words = width / 32;
         out_words = width / 4;
-        tiles = width / 64;
-        vec_beats = (tiles + 1) / 2;
 
         // Raw frame, from the input formula
         start_buffer("raw");
@@ -209,15 +205,13 @@ module frame_checker
             end_buffer();
         end
 
-        // Tile vectors: words past the last tile are checked only if written
+        // Tile vectors: eight beats a row, zero past the last tile
         if (load(f.vec_file, height / 64 * 8, "tile vector")) begin
             start_buffer("tile vectors");
             for (int y = 0; y < height / 64; y++)
                 for (int k = 0; k < 8; k++) begin
                     want = expected[y * 8 + k];
-                    if (k < vec_beats
-                        || mctf_tb.u_store.current(slot, BUF_VEC, OFFSET_VEC + 64 * y + 8 * k))
-                        compare_word(slot, BUF_VEC, OFFSET_VEC + 64 * y + 8 * k, want,
+                    compare_word(slot, BUF_VEC, OFFSET_VEC + 64 * y + 8 * k, want,
                                 $sformatf("ty %0d, tx %0d and %0d (vx %0d vy %0d, vx %0d vy %0d)",
                                           y, 2 * k, 2 * k + 1,
                                           signed'(want[7:0]), signed'(want[15:8]),

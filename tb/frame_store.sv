@@ -113,6 +113,14 @@ module frame_store
     logic [63:0] swap_words   [$];
     logic        r_swapped;
 
+    // Read beats held back past the latency bound, and reads of each slot's
+    // decimated buffer (the search band)
+    logic        r_holds [$];
+    logic        holding;
+    logic [8:0]  hold_base;
+    int          hold_row;
+    int          band_reads [SLOTS];
+
     logic        aw_waiting;
     logic [31:0] aw_held_addr;
     logic [7:0]  aw_held_len;
@@ -153,7 +161,11 @@ module frame_store
         ar_held_addr = '0;
         ar_held_len = '0;
         r_swapped = 1'b0;
+        holding = 1'b0;
+        hold_base = '0;
+        hold_row = 0;
         for (int s = 0; s < SLOTS; s++) begin
+            band_reads[s] = 0;
             slot_base[s] = '0;
             slot_used[s] = 1'b0;
             slot_width[s] = 0;
@@ -224,6 +236,26 @@ module frame_store
     function automatic void swap_read(input int offset, input logic [63:0] word);
         swap_offsets.push_back(offset);
         swap_words.push_back(word);
+    endfunction
+
+    // Data of reads of the decimated buffer at `base`, from decimated row
+    // `row` on, waits until release_reads, however long past the bound
+    function automatic void hold_reads(input logic [8:0] base, input int row);
+        holding = 1'b1;
+        hold_base = base;
+        hold_row = row;
+    endfunction
+
+    function automatic void release_reads();
+        holding = 1'b0;
+        foreach (r_holds[k])
+            r_holds[k] = 1'b0;
+    endfunction
+
+    function automatic int decimated_reads(input logic [8:0] base);
+        int s;
+        s = find_slot(base);
+        return (s < 0) ? 0 : band_reads[s];
     endfunction
 
     function automatic void set_seed(input logic [31:0] seed);
@@ -445,9 +477,14 @@ module frame_store
         logic [13:0] needed;
         logic [31:0] word_address;
         int swap;
+        logic held;
 
         ar_count++;
         if (check_burst("read", address, length, slot, buffer) >= 0) begin
+            if (buffer == BUF_DEC)
+                band_reads[slot]++;
+            held = holding && buffer == BUF_DEC && slot_base[slot] == hold_base
+                   && int'(address[22:0]) >= OFFSET_DEC + 256 * hold_row;
             needed = (buffer == BUF_DEC) ? floor_generation[slot][buffer] : generation[slot][buffer];
             assert (!(buffer == BUF_OUT && previous_output_forbidden))
             else fail($sformatf("read of the previous output at 0x%08h by a frame without history",
@@ -476,6 +513,7 @@ module frame_store
                 r_swaps.push_back(swap >= 0);
                 r_lasts.push_back(i == int'(length));
                 r_times.push_back(cycle + longint'(LATENCY));
+                r_holds.push_back(held);
             end
         end else begin
             for (int i = 0; i <= int'(length); i++) begin
@@ -483,6 +521,7 @@ module frame_store
                 r_swaps.push_back(1'b0);
                 r_lasts.push_back(i == int'(length));
                 r_times.push_back(cycle + longint'(LATENCY));
+                r_holds.push_back(1'b0);
             end
         end
     endfunction
@@ -505,6 +544,7 @@ module frame_store
         r_lasts.delete();
         r_swaps.delete();
         r_times.delete();
+        r_holds.delete();
         aw_beat = 0;
         aw_waiting = 1'b0;
         w_waiting = 1'b0;
@@ -598,6 +638,7 @@ module frame_store
                 void'(r_lasts.pop_front());
                 void'(r_swaps.pop_front());
                 void'(r_times.pop_front());
+                void'(r_holds.pop_front());
             end
 
             // Ready outputs for the next cycle
@@ -616,7 +657,7 @@ module frame_store
                 m_axi_bresp <= (error_writes > 0) ? 2'b10 : 2'b00;
             end
             if (!(m_axi_rvalid && !m_axi_rready)) begin
-                if (r_beats.size() > 0 && r_times[0] <= cycle) begin
+                if (r_beats.size() > 0 && r_times[0] <= cycle && !r_holds[0]) begin
                     m_axi_rvalid <= draw(r_percent);
                     m_axi_rdata <= r_beats[0];
                     m_axi_rlast <= r_lasts[0];

@@ -203,6 +203,7 @@ module mctf_tb;
     int          quiet_aw;
     int          quiet_ar;
     int          quiet_frames;
+    int          quiet_band;
 
     initial begin
         errors = 0;
@@ -219,6 +220,7 @@ module mctf_tb;
         quiet_aw = 0;
         quiet_ar = 0;
         quiet_frames = 0;
+        quiet_band = 0;
         last_queued = 0;
         rst_core_n = 1'b1;
         rst_reg_n = 1'b1;
@@ -592,8 +594,10 @@ module mctf_tb;
                         fail($sformatf("%0d AXI transfers still open at the end",
                                        u_store.outstanding()));
                     read_check(REG_STATUS, STATUS_OVERFLOW | STATUS_BUS_ERROR, 32'd0);
-                    if (a == 1)
+                    if (a == 1) begin
                         $display("FIGURE frame_done_cycles %0d", figure);
+                        $display("FIGURE period_start_ns %0d", longint'(u_source.period_start_ns));
+                    end
                     return;
                 end
                 OP_RESET_CORE:  reset_core(int'(a), int'(b));
@@ -606,7 +610,7 @@ module mctf_tb;
                 OP_WRITE:       write_register(a[11:0], b);
                 OP_SEND: begin
                     f = records[a];
-                    u_source.queue_frame(f, int'(a), int'(b));
+                    u_source.queue_frame(f, int'(a), int'(b), int'(c));
                     last_queued = int'(a);
                     if (fate(f) == FATE_DAMAGED)
                         u_store.allow_lost_words(1'b1);
@@ -638,6 +642,16 @@ module mctf_tb;
                 OP_AXI_MODE:    u_store.set_mode(a, int'(b), c);
                 OP_BUS_ERRORS:  u_store.inject_errors(int'(a), int'(b));
                 OP_SWAP_READ:   u_store.swap_read(int'(a), {c, b});
+                OP_HOLD_BAND:   u_store.hold_reads(a[8:0], int'(b));
+                OP_FREE_BAND:   u_store.release_reads();
+                OP_QUIET_BAND: begin
+                    if (b == 1)
+                        quiet_band = u_store.decimated_reads(a[8:0]);
+                    else if (u_store.decimated_reads(a[8:0]) - quiet_band > int'(c))
+                        fail($sformatf("%0d search-band reads of region 0x%03h where %0d may be",
+                                       u_store.decimated_reads(a[8:0]) - quiet_band, a[8:0],
+                                       c));
+                end
                 OP_IDLE:        repeat (int'(a)) @(posedge clk_core);
                 OP_QUIET: begin
                     if (a == 1) begin

@@ -56,6 +56,9 @@ package mctf_tb_pkg;
     localparam int OP_BUS_ERRORS  = 18;
     localparam int OP_WAIT_FRAME  = 19;
     localparam int OP_SWAP_READ   = 20;
+    localparam int OP_HOLD_BAND   = 21;
+    localparam int OP_FREE_BAND   = 22;
+    localparam int OP_QUIET_BAND  = 23;
 
     localparam int PENDING_GEOM   = 1;
     localparam int PENDING_BASE0  = 2;
@@ -69,6 +72,7 @@ package mctf_tb_pkg;
     localparam int PACE_FULL      = 1;
     localparam int PACE_PERIOD    = 2;
     localparam int PACE_STUTTER   = 3;
+    localparam int PACE_LINES     = 4;
 
     localparam int FATE_DONE      = 0;
     localparam int FATE_DROPPED   = 1;

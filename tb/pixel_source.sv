@@ -23,12 +23,16 @@ module pixel_source
     frame_t      frames  [$];
     int          records [$];
     int          paces   [$];
+    int          periods [$];
 
     logic        busy;
     longint      cycle;
     longint      frame_start;
     logic        periodic;
     logic [31:0] random_state;
+
+    // Time of the first frame start of the 60 frames/s period
+    realtime     period_start_ns;
 
     // Records whose first pixel has been sent, and the line each has reached
     logic        begun   [MAX_RECORDS];
@@ -39,6 +43,7 @@ module pixel_source
         cycle = 0;
         frame_start = 0;
         periodic = 1'b0;
+        period_start_ns = -1.0;
         random_state = 32'h0BAD_5EED;
         pix_tvalid = 1'b0;
         pix_tdata = '0;
@@ -64,10 +69,13 @@ module pixel_source
         return int'(random_state % 32'(limit));
     endfunction
 
-    function automatic void queue_frame(input frame_t f, input int record, input int pace);
+    // A line period applies to PACE_LINES alone
+    function automatic void queue_frame(input frame_t f, input int record, input int pace,
+                                        input int line_period);
         frames.push_back(f);
         records.push_back(record);
         paces.push_back(pace);
+        periods.push_back(line_period);
         begun[record] = 1'b0;
         reached[record] = -1;
     endfunction
@@ -107,7 +115,8 @@ module pixel_source
     // Frames
     // ------------------------------------------------------------------------
 
-    task automatic send_frame(input frame_t f, input int record, input int pace);
+    task automatic send_frame(input frame_t f, input int record, input int pace,
+                              input int line_period);
         int width;
         int height;
         int length;
@@ -133,6 +142,8 @@ module pixel_source
                 idle_cycle();
         frame_start = cycle + 1;
         periodic = pace == PACE_PERIOD;
+        if (periodic && period_start_ns < 0.0)
+            period_start_ns = $realtime;
 
         for (int y = 0; y < height && y <= cut_line; y++) begin
             reached[record] = y;
@@ -147,6 +158,9 @@ module pixel_source
                 length = cut_pixel;
             if (pace == PACE_PERIOD)
                 while (cycle + 1 < frame_start + longint'(y) * LINE_PERIOD)
+                    idle_cycle();
+            if (pace == PACE_LINES)
+                while (cycle + 1 < frame_start + longint'(y) * line_period)
                     idle_cycle();
             for (int x = 0; x < length; x++) begin
                 if (pace == PACE_GAPS && random_below(16) == 0)
@@ -175,6 +189,7 @@ module pixel_source
         frame_t f;
         int record;
         int pace;
+        int line_period;
         forever begin
             if (frames.size() == 0) begin
                 if (busy)
@@ -186,7 +201,8 @@ module pixel_source
             f = frames.pop_front();
             record = records.pop_front();
             pace = paces.pop_front();
-            send_frame(f, record, pace);
+            line_period = periods.pop_front();
+            send_frame(f, record, pace, line_period);
         end
     end
 

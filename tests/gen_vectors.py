@@ -44,7 +44,8 @@ STATUS_FRAME_ERROR  = 1 << 2
 STATUS_OVERFLOW     = 1 << 3
 STATUS_BUS_ERROR    = 1 << 4
 STATUS_CONFIG_ERROR = 1 << 5
-STATUS_STICKY       = 0x3F
+STATUS_BAND_LATE    = 1 << 6
+STATUS_STICKY       = 0x7F
 STATUS_PASS1_BUSY   = 1 << 8
 STATUS_MATCH_BUSY   = 1 << 9
 STATUS_PASS2_BUSY   = 1 << 10
@@ -70,7 +71,7 @@ OP_CONFIG     = 3    # a: record; every configuration register, then COMMIT
 OP_PENDING    = 4    # a: record; b: PENDING_* fields, no COMMIT
 OP_TABLE      = 5    # a: k table; 64 KTABLE writes
 OP_WRITE      = 6    # a: address; b: data
-OP_SEND       = 7    # a: record; b: pacing (PACE_*)
+OP_SEND       = 7    # a: record; b: pacing (PACE_*); c: line period of PACE_LINES
 OP_WAIT_SENT  = 8    # every queued frame has left the pixel source
 OP_WAIT_LINE  = 9    # a: line of the frame being sent
 OP_WAIT_READY = 10   # the next frame start would be accepted
@@ -84,6 +85,9 @@ OP_QUIET      = 17   # a: 1 starts, 0 ends a span with no AXI transfer
 OP_BUS_ERRORS = 18   # a: next write responses, b: next read beats given SLVERR
 OP_WAIT_FRAME = 19   # a: record whose first pixel has been sent
 OP_SWAP_READ  = 20   # a: region offset; c:b: word that its next read returns, with SLVERR
+OP_HOLD_BAND  = 21   # a: region base; b: decimated row; reads from it on wait for FREE_BAND
+OP_FREE_BAND  = 22   # the held read data returns
+OP_QUIET_BAND = 23   # a: region base; b: 1 starts, 0 ends a span of at most c search-band reads
 
 OP_NAMES = {value: name[3:] for name, value in globals().items() if name.startswith("OP_")}
 
@@ -91,6 +95,7 @@ PACE_GAPS     = 0    # random idle cycles inside and between lines
 PACE_FULL     = 1    # one pixel a cycle, frames back to back
 PACE_PERIOD   = 2    # 1800-cycle lines, 1,916,666-cycle frames
 PACE_STUTTER  = 3    # an idle cycle before every third pixel of a line
+PACE_LINES    = 4    # one pixel a cycle, each line starting c cycles after the one before
 
 # ----------------------------------------------------------------------------
 # Frame records (32 words each)
@@ -144,6 +149,7 @@ class Record:
     signatures:  bool = False
     config:      Config = None
     swaps:       dict = field(default_factory=dict)
+    late_tile:   int = None
     result:      object = None
 
 
@@ -158,7 +164,8 @@ class Case:
         return len(self.records) - 1
 
     def step(self, opcode, a=0, b=0, c=0):
-        self.steps.append((opcode, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
+        """An argument may be a function, read once the records are replayed."""
+        self.steps.append((opcode, a, b, c))
 
     def swap_vectors(self, record, row, beat, vectors):
         """Pass 2 of `record` reads (vx, vy) for tiles 2 beat and 2 beat + 1 of `row`."""
@@ -258,6 +265,12 @@ def start(case, record):
     case.step(OP_WRITE, REG_CTRL, 1)
 
 
+def position_word(record):
+    """POS after the device match of a replayed record."""
+    x, y = record.result.position
+    return x | y << 16
+
+
 def check_reset_values(case):
     case.step(OP_READ_CHECK, 0x000, MASK32, 0x4D435446)
     for address in (REG_CTRL, REG_STATUS, REG_GEOM, REG_BASE0, REG_BASE1, REG_TIP,
@@ -281,9 +294,11 @@ def case_workload():
                       scene_seed=0x277, noise_seed=0x2000 + index, wires=wires)
         records.append(case.record(scene, signatures=True, config=config if index < 2 else moved))
 
+    # Frame 0 only gives frame 1 its history, so it comes at the full pixel
+    # rate and frame 1 follows at once. The frames after it keep the period.
     start(case, records[0])
     case.step(OP_AXI_MODE, 85 | 85 << 8 | 85 << 16 | 85 << 24, 24)
-    case.step(OP_SEND, records[0], PACE_PERIOD)
+    case.step(OP_SEND, records[0], PACE_FULL)
     case.step(OP_SEND, records[1], PACE_PERIOD)
 
     # New bases clear the history, so frame 2 places its window at the bottom tip
@@ -698,8 +713,10 @@ def case_tracking():
 def case_band():
     case = Case("band")
 
-    # The frame must outlast its window rows and the device match
-    tall = Config(width=512, height=768, base0=0x034, base1=0x035, tip_x=200, tip_y=30,
+    # The frame with history must outlast its window rows and the device
+    # match. Its lines start 1,344 cycles apart, so the match ends about
+    # 30,000 cycles before its last pixel.
+    tall = Config(width=512, height=384, base0=0x034, base1=0x035, tip_x=200, tip_y=30,
                   ves_shift=5, dev_thresh=112, ves_gain=64, kbank=0)
     wide = replace(tall, width=768, height=128)
 
@@ -720,8 +737,7 @@ def case_band():
     case.step(OP_AXI_MODE, 97 | 97 << 8 | 97 << 16 | 97 << 24, 4)
     case.step(OP_SEND, first, PACE_FULL)
     case.step(OP_WAIT_SENT)
-    case.step(OP_IDLE, 30000)
-    case.step(OP_SEND, moved, PACE_FULL)
+    case.step(OP_SEND, moved, PACE_LINES, 1344)
     case.step(OP_SEND, aborted, PACE_FULL)
     case.step(OP_WAIT_FRAME, aborted)
     case.step(OP_PENDING, wider, PENDING_GEOM | PENDING_BASE0 | PENDING_BASE1)
@@ -734,9 +750,80 @@ def case_band():
     return case
 
 
+def case_late_band():
+    case = Case("late_band")
+    config = Config(width=256, height=256, base0=0x036, base1=0x037, tip_x=120, tip_y=100,
+                    ves_shift=5, dev_thresh=112, ves_gain=64, kbank=0)
+
+    def scene(index):
+        wire = Wire(120 + 6 * index, 100 + 5 * index, 1, 1, 40)
+        return Scene(256, 256, -8 * index, 4 * index, 0x5D3, 0x7600 + index, (wire,))
+
+    # The decimator's first write of tile row 3 comes with pixel (31, 195).
+    # In frame 1 the search band of row 1 arrives while that row's match
+    # runs its second pair of tiles, so row 0 and the first pair of row 1
+    # keep their vectors. In frame 2, which has frame 1 as its history, the
+    # band of row 1 is still in flight, so the match of row 1 never starts.
+    first = case.record(scene(0), config=config)
+    late = case.record(scene(1), config=config, late_tile=6)
+    after = case.record(scene(2), config=config, late_tile=4)
+
+    # Band rows 20 to 35 of row 1 return once line 168 has begun. The match
+    # then starts about 6,900 cycles before the detection, so its first pair
+    # (4,752 cycles) has ended and its second has not.
+    start(case, first)
+    case.step(OP_HOLD_BAND, config.base0, 20)
+    case.step(OP_SEND, first, PACE_FULL)
+    case.step(OP_SEND, late, PACE_FULL)
+    case.step(OP_WAIT_LINE, 168)
+    case.step(OP_FREE_BAND)
+    case.step(OP_WAIT_LINE, 194)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_BAND_LATE, 0)
+
+    # Detected with pixel (31, 195), without an interrupt of its own. Pass 2
+    # of frame 0, held up behind the band, cannot have ended by then.
+    case.step(OP_WAIT_LINE, 196)
+    case.step(OP_QUIET_BAND, config.base0, 1)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_BAND_LATE, STATUS_BAND_LATE)
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 0)
+    case.step(OP_WRITE, REG_STATUS, STATUS_BAND_LATE)
+
+    # No band read is requested after the detection. A burst that was already
+    # waiting in the master may still be issued.
+    case.step(OP_WAIT_READY)
+    case.step(OP_QUIET_BAND, config.base0, 0, 1)
+
+    # The device match runs as usual, and the frame is the next one's history
+    case.step(OP_READ_CHECK, REG_POS, MASK32, lambda: position_word(case.records[late]))
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_HISTORY, STATUS_HISTORY)
+
+    # Frame 2 matches row 0 against frame 1 as usual. Rows 2 and 3 of frame 1,
+    # whose writes come with pixels (31, 3) and (31, 67) of frame 2, report
+    # nothing again.
+    case.step(OP_HOLD_BAND, config.base1, 20)
+    case.step(OP_SEND, after, PACE_FULL)
+    case.step(OP_WAIT_LINE, 194)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_BAND_LATE, 0)
+    case.step(OP_WAIT_LINE, 196)
+    case.step(OP_QUIET_BAND, config.base1, 1)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_BAND_LATE, STATUS_BAND_LATE)
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1)
+
+    # The reads in flight return after the detection and are discarded
+    case.step(OP_WAIT_LINE, 200)
+    case.step(OP_FREE_BAND)
+    case.step(OP_WAIT_DONE)
+    case.step(OP_QUIET_BAND, config.base1, 0, 1)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY, STATUS_FRAME_DONE | STATUS_BAND_LATE)
+    case.step(OP_READ_CHECK, REG_POS, MASK32, lambda: position_word(case.records[after]))
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 3)
+    case.step(OP_END)
+    return case
+
+
 BUILDERS = (case_workload, case_back_to_back, case_first_frame, case_borders, case_resets,
             case_registers, case_write_stalls, case_frame_errors, case_tracking,
-            case_band)
+            case_band, case_late_band)
 
 # ----------------------------------------------------------------------------
 # Replay on the model
@@ -800,12 +887,14 @@ def replay(case, tables):
             record = case.records[a]
             if record.fate not in (FATE_DONE, FATE_IGNORED, FATE_DAMAGED):
                 continue
-            result = model.frame(pixel_words(record.scene))
+            result = model.frame(pixel_words(record.scene), late_tile=record.late_tile)
             if record.fate == FATE_IGNORED:
                 assert result is None, f"{case.name}: record {a} should be ignored"
                 continue
             assert result is not None, f"{case.name}: record {a} was not accepted"
             assert result.config == record.config, f"{case.name}: record {a} sees {result.config}"
+            late = record.late_tile is not None
+            assert result.band_late == late, f"{case.name}: record {a} late band"
             if not result.history:
                 assert np.array_equal(result.out, pixel_words(record.scene) & 0x3FFF)
 
@@ -924,6 +1013,8 @@ def describe(record):
     if record.result is not None:
         text += f", parity {record.result.parity}, " + ("history" if record.result.history
                                                         else "no history")
+    if record.late_tile is not None:
+        text += f", search band late from tile {record.late_tile}"
     return text
 
 
@@ -937,8 +1028,12 @@ def write_case(case, store):
         lines.extend(f"{word:08x}\n" for word in record_words(record, store))
     (folder / "frames.hex").write_text("".join(lines))
 
+    def word(argument):
+        return (argument() if callable(argument) else argument) & MASK32
+
     lines = [HEADER]
     for opcode, a, b, c in case.steps:
+        a, b, c = word(a), word(b), word(c)
         lines.append(f"{opcode:08x} {a:08x} {b:08x} {c:08x} // {OP_NAMES[opcode]}\n")
     lines.append(f"{OP_END:08x} {0:08x} {0:08x} {0:08x} // END\n")
     (folder / "steps.hex").write_text("".join(lines))
