@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff release views fill unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff release views views-faster handoff ir-pitch fill unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -270,37 +270,6 @@ $(FINISH_DIR)/$(TOP).odb: $(FINISH_DIR)/key
 finish: $(FINISH_DIR)/$(TOP).odb
 
 # ----------------------------------------------------------------------------
-# Views for the chip
-# ----------------------------------------------------------------------------
-
-VIEWS_DIR := $(BUILD)/views
-export VIEWS_DIR
-
-CELL_LIB_TYP   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_typ_1p20V_25C.lib))
-VIEW_CORNERS   := slow typ fast
-
-view_cell_lib   = $(CELL_LIB_$(call upper,$(1)))
-view_macro_libs = $(MACRO_LIBS_$(call upper,$(1)))
-upper           = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
-
-$(VIEWS_DIR)/key: FORCE | $(FINISH_DIR)/$(TOP).odb
-	$(call stage_key,$(FINISH_DIR)/$(TOP).odb $(FINISH_DIR)/$(TOP).spef $(SDC_FUNC) flow/views.tcl tools/tools.mk \
-	  tools/stage.tcl,$(CELL_LIB_SLOW) $(CELL_LIB_TYP) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_TYP) \
-	  $(MACRO_LIBS_FAST))
-
-# Each corner's view in a session of its own
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/key
-	VIEW_CORNER=$* VIEW_CELL_LIB="$(call view_cell_lib,$*)" VIEW_MACRO_LIBS="$(call view_macro_libs,$*)" \
-	  $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/$*.log,$(VIEWS_DIR)/$*.json,)
-	test -s $@
-
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
-	test -s $@
-
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
-
-# ----------------------------------------------------------------------------
 # Layout stream and picture
 # ----------------------------------------------------------------------------
 
@@ -498,6 +467,112 @@ $(ECO_FILLED_GDS): $(ECO_GDS) scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/fill_gds.py --gds $(ECO_GDS) --out $@ --threads 3 > $(ECO_DIR)/fill.log 2>&1
 
 eco: $(ECO_FILLED_GDS) $(ECO_DIR)/$(TOP).spef
+
+# ----------------------------------------------------------------------------
+# Views for the chip
+# ----------------------------------------------------------------------------
+
+# The views of one revision come from its routed layout and its functional
+# constraints. make views writes the 115 MHz revision's; views-faster runs
+# the same rules for the 120 MHz revision into its own folder.
+VIEWS_DIR   := $(BUILD)/views
+VIEW_LAYOUT := $(FINISH_DIR)
+VIEW_SDC    := $(SDC_FUNC)
+VIEW_GDS    := $(FILLED_GDS)
+SDC_SHIFT   := constraints/mctf_shift.sdc
+
+VIEW_DB      = $(VIEW_LAYOUT)/$(TOP).odb
+VIEW_DEF     = $(VIEW_LAYOUT)/$(TOP).def
+VIEW_NETLIST = $(VIEW_LAYOUT)/$(TOP).v
+export VIEWS_DIR VIEW_DB VIEW_DEF VIEW_NETLIST VIEW_SDC
+
+CELL_LIB_TYP   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_typ_1p20V_25C.lib))
+VIEW_CORNERS   := slow typ fast
+export CELL_LIB_TYP MACRO_LIBS_TYP
+
+view_cell_lib   = $(CELL_LIB_$(call upper,$(1)))
+view_macro_libs = $(MACRO_LIBS_$(call upper,$(1)))
+upper           = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
+
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEWS_DIR)/key: FORCE | $(VIEW_DB)
+	$(call stage_key,$(VIEW_DB) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_SDC) $(SDC_SHIFT) flow/views.tcl \
+	  scripts/corner_spef.tcl scripts/write_sdc.tcl scripts/sdc_slacks.tcl scripts/check_sdc.tcl \
+	  tools/tools.mk tools/stage.tcl,$(CELL_LIB_SLOW) $(CELL_LIB_TYP) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) \
+	  $(MACRO_LIBS_TYP) $(MACRO_LIBS_FAST) $(RCX_RULES))
+
+# Parasitics of each corner: the nominal extraction, with the capacitance
+# scaled as sign-off scales it, which the router's own extraction cannot do
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/key
+	VIEW_CORNER=$* openroad -exit -no_init -no_splash -threads 1 scripts/corner_spef.tcl \
+	  > $(VIEWS_DIR)/spef_$*.log 2>&1
+	test -s $@
+
+# Each corner's timing view in a session of its own
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef
+	VIEW_CORNER=$* VIEW_CELL_LIB="$(call view_cell_lib,$*)" VIEW_MACRO_LIBS="$(call view_macro_libs,$*)" \
+	  $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/$*.log,$(VIEWS_DIR)/$*.json,)
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+	test -s $@
+
+# Constraints of each mode with the clock arrival written in, in the timer
+# that sign-off uses, then read back without the helper and held to the same
+# slacks
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEW_SPEFS)
+	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/write_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_func.log 2>&1
+	CHECK_SDC=$@ sta -exit -no_init -no_splash -threads $(THREADS) scripts/check_sdc.tcl \
+	  > $(VIEWS_DIR)/check_func.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/check_func.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEW_SPEFS)
+	VIEW_SDC=$(SDC_SHIFT) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/write_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_shift.log 2>&1
+	CHECK_SDC=$@ sta -exit -no_init -no_splash -threads $(THREADS) scripts/check_sdc.tcl \
+	  > $(VIEWS_DIR)/check_shift.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/check_shift.log; exit 1; }
+
+$(VIEWS_DIR)/pins.rst: $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $< --top $(TOP) --out $@
+
+$(VIEWS_DIR)/pins.csv: $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $< --top $(TOP) --out $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/key
+	cp $(VIEW_NETLIST) $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_GDS)
+	cp $< $@
+
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc \
+       $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/pins.rst $(VIEWS_DIR)/pins.csv \
+       $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
+
+# The 120 MHz revision's views come from the layout of its last ECO round
+views-faster: $(FASTER_DIR)/mctf_func.sdc $(ECO_DIR)/$(TOP).odb $(ECO_FILLED_GDS)
+	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(ECO_DIR) \
+	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(ECO_FILLED_GDS)
+
+handoff: views views-faster
+
+# Static drop of the routed block under sparser rails of the chip
+# (runs/ir_pitch.rst). The instance power comes from a whole sign-off run of
+# the same layout, which the script holds to the layout instance by instance.
+IR_PITCH_DIR   := $(BUILD)/ir_pitch
+IR_PITCHES     ?= 150 300 450 600 900
+IR_PITCH_POWER ?= $(BUILD)/signoff/mctf/power/instances.tsv
+
+ir-pitch: $(FINISH_DIR)/$(TOP).odb
+	rm -rf $(IR_PITCH_DIR) && mkdir -p $(IR_PITCH_DIR)
+	for pitch in $(IR_PITCHES); do \
+	  IR_DIR=$(IR_PITCH_DIR) IR_PITCH=$$pitch IR_DEF=$(FINISH_DIR)/$(TOP).def IR_POWER=$(IR_PITCH_POWER) \
+	    IR_CONFIG=signoff/mctf_block.toml openroad -exit -no_init -no_splash -threads 1 scripts/ir_pitch.tcl \
+	    > $(IR_PITCH_DIR)/ir_$$pitch.log 2>&1 || { tail -n 5 $(IR_PITCH_DIR)/ir_$$pitch.log; exit 1; }; \
+	  cat $(IR_PITCH_DIR)/ir_$$pitch.rpt; \
+	done
 
 # ----------------------------------------------------------------------------
 # Release run

@@ -19,7 +19,9 @@ R0. The block's LEF view is the reference for every shape named here.
 
 The chip must meet the requirements below. The port budgets, drivers and
 loads that the block is timed with are given in the interface document
-(*mctf interface*, section 2) and in the sign-off configuration.
+(*mctf interface*, section 2) and in the sign-off configuration. The block
+comes in two revisions, at 115 MHz (8.70 ns) and at 120 MHz (8.33 ns), with
+the same outline, pins, supply straps and clock tree.
 
 2 Supply pins
 =============
@@ -37,22 +39,24 @@ listed below.
    =====  =========  ======  ================================  ===================
    net    layer      width   strap centers (x)                 extent (y)
    =====  =========  ======  ================================  ===================
-   VSS    TopMetal1  6.0 um  46.76 + 75.6 k, k = 0 to 38       11.34 to 2,135.70
-   VDD    TopMetal1  6.0 um  56.76 + 75.6 k, k = 0 to 38       11.34 to 2,135.70
+   VSS    TopMetal1  6.0 um  46.76 + 75.6 k, k = 0 to 38       10.71 to 2,136.33
+   VDD    TopMetal1  6.0 um  56.76 + 75.6 k, k = 0 to 38       11.12 to 2,135.92
    =====  =========  ======  ================================  ===================
 
 The strap positions follow the floorplan. A new floorplan moves them, and
-the block's LEF view then gives the new positions.
+the block's LEF view and its pin table (section 6) then give the new
+positions.
 
 3 Chip power mesh
 =================
 
+3.1 Rails and feed points
+-------------------------
+
 The chip supplies the block from a mesh of TopMetal2 rails that run east to
 west over the whole width of the block. The rails of each net repeat every
-150 um, the pitch of a top-metal mesh that carries the block's current with
-little drop in its own rails, and the two nets alternate 75 um apart. The
-block was analyzed with the rails at the positions below, in block
-coordinates, and the chip must place them there.
+150 um, and the two nets alternate 75 um apart. The block was signed off
+with the rails at the positions below, in block coordinates.
 
 .. table:: TopMetal2 rails over the block
 
@@ -67,19 +71,107 @@ Each rail is joined to every TopMetal1 pin of its own net that it crosses by
 an array of TopVia2 cuts that fills the overlap. These crossings are the
 block's feed points. The static drop analysis of the block is fed only there
 (*mctf: motion-compensated recursive noise filter*, section 11), and the
-sign-off configuration lists them. A mesh at another pitch or offset needs a
-new analysis of the block before it is used.
+sign-off configuration lists them.
+
+3.2 Static drop and pitch margin
+--------------------------------
 
 The limit of 3% static drop on each rail applies from the feed points into
-the block. The drop in the chip's mesh and package up to the feed points is
-the chip's own budget. At placement, with an estimated 161 mW at the typical
-corner (every net at 0.2 transitions a clock cycle), the analysis gives a
-worst drop of 8.7 mV on VDD and 12.5 mV on VSS, which is 0.7% and 1.0% of
-1.20 V. These figures are estimates until the workload's power of the routed
-block is known.
+the block. The drop in the chip's rails, the TopVia2 cuts and the package up
+to the feed points is the chip's own budget. The block's drop on the
+workload at the typical corner (61.9 mW) is listed below for the planned
+pitch and for sparser meshes. In a mesh of pitch P the VDD rails lie at
+P/2 + kP and the VSS rails at P + kP, with the same width and TopVia2
+arrays.
 
-4 Frame store reset
-===================
+.. table:: Worst static drop by rail pitch (*Static IR drop against the chip's rail pitch*)
+
+   ==========  ==============  ==============  ==============================
+   pitch       VDD             VSS             source
+   ==========  ==============  ==============  ==============================
+   150 um      0.082%          0.077%          sign-off, run S1
+   300 um      0.083%          0.082%          run I1
+   450 um      0.094%          0.086%          run I1
+   600 um      0.097%          0.123%          run I1
+   900 um      0.104%          0.192%          run I1
+   ==========  ==============  ==============  ==============================
+
+The chip may therefore thin its mesh over the block to 300 um with almost no
+change in the block's drop, and a mesh up to 900 um keeps that drop more than
+15 times under its limit. The figures are static and at the typical corner,
+so they are estimates for any other corner or activity. A mesh at another
+offset, or with narrower rails, needs the analysis run again.
+
+3.3 TopMetal2 over the block
+----------------------------
+
+The chip's duties on TopMetal2 over the block are the following:
+
+* the VDD and VSS rails at the positions and width of section 3.1, or of a
+  sparser mesh of section 3.2;
+* a TopVia2 array in each overlap of a rail with a strap of its own net;
+* fill that brings TopMetal2 over the block to its density limits
+  (section 7), since the rails alone cover about 13% at 150 um and 7% at
+  300 um.
+
+The block has no shape on TopMetal2, so the chip may route its own wires
+there between the rails.
+
+4 Clocks
+========
+
+``clk_core`` and ``clk_reg`` enter at the north edge. The block's own tree
+for ``clk_core`` is built to an insertion delay of at most 3.0 ns and a skew
+of at most 0.7 ns at the slow corner, over every register and the 15 SRAM
+clock pins (*mctf: motion-compensated recursive noise filter*, section 8.3).
+The SRAM clock pins are clocked about 0.4 ns ahead of the registers on
+purpose, for the hold of their inputs.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The detector link receiver, which drives the pixel stream, and the
+frame store controller, which faces the AXI master, are therefore clocked
+from the same ``clk_core`` source, and each balances its own tree so that its
+port flops are clocked at the block's mean ``clk_core`` arrival. The
+register port is synchronized inside the block, and its 18 ns budgets count
+from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
+routed block (run R2) are listed below. Each register's arrival is taken
+midway between its early and late arrival with the 5% derates, and SRAMs and
+clock gates are left out.
+
+.. table:: Mean clock arrival at the registers (ns)
+
+   ============  ======  =======  ======
+   clock         slow    typical  fast
+   ============  ======  =======  ======
+   ``clk_core``  2.296   1.494    1.032
+   ``clk_reg``   0.393   0.253    0.176
+   ============  ======  =======  ======
+
+At the slow corner the late arrivals of the ``clk_core`` registers spread
+from 2.09 to 2.36 ns and those of the SRAM clock pins from 1.75 to 1.86 ns
+(*Clock tree trials*, section 1). The Liberty views give the least and
+greatest tree delay of each clock as its clock tree paths, and the
+stand-alone constraints name the register whose arrival stands for the mean
+(section 8). The 120 MHz revision keeps the tree, and its views state its own
+figures.
+
+5 Resets and scan
+=================
+
+5.1 Resets
+----------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. Each asserts asynchronously
+and is released through a two-flop synchronizer in its own clock, and must
+last at least two cycles of that clock (*mctf interface*, section 5). The
+two resets need no order, and either may be asserted alone. ``clk_core`` must
+keep running while ``rst_reg_n`` is asserted (*mctf: motion-compensated
+recursive noise filter*, section 7.1). Inside the block the path from each
+reset pin to its synchronizer is bounded by one ``clk_core`` period, with no
+hold check, so the chip may drive the resets from any clock or from none.
+
+5.2 Frame store reset
+---------------------
 
 The frame store's AXI slave port must be reset by ``rst_core_n``, the reset
 that clears the block's AXI master. A core reset ends every burst that the
@@ -93,44 +185,55 @@ block does (*mctf interface*, section 5). The two sides need no order of
 release, since neither raises a valid signal or accepts a transfer while it
 is in reset.
 
-5 Clocks
-========
+5.3 Scan
+--------
 
-``clk_core`` and ``clk_reg`` enter at the north edge. The block's own tree
-for ``clk_core`` is built to an insertion delay of at most 3.0 ns and a skew
-of at most 0.7 ns at the slow corner, over every register and the 15 SRAM
-clock pins (*mctf: motion-compensated recursive noise filter*, section 8.3).
+The block has eight scan chains, stitched by placement. In shift mode both
+clocks run at 40 ns (25 MHz), and ``scan_en`` and ``scan_mode`` are held
+high. ``scan_mode`` bypasses both reset synchronizers, so the reset pins act
+directly, and forces every clock gate open. The chains are listed below,
+from the chain list of the scan stage.
 
-The port budgets count from the mean clock arrival at the block's registers.
-The detector link receiver, which drives the pixel stream, and the frame
-store controller, which faces the AXI master, are therefore clocked from the
-same ``clk_core`` source, and each balances its own tree so that its port
-flops are clocked at the block's mean ``clk_core`` latency. The timing model
-of each revision states that latency. The register port is synchronized
-inside the block, and its 18 ns budgets count from the mean ``clk_reg``
-arrival in the same way.
+.. table:: Scan chains
+
+   ========  ============  ==========  ====================  ====================
+   chain     clock         flops       input                 output
+   ========  ============  ==========  ====================  ====================
+   0 to 6    ``clk_core``  2,737 or    ``scan_in[0]`` to     ``scan_out[0]`` to
+                           2,738 each  ``scan_in[6]``        ``scan_out[6]``
+   7         ``clk_reg``   127         ``scan_in[7]``        ``scan_out[7]``
+   ========  ============  ==========  ====================  ====================
+
+In shift mode the chain ports are timed with 8.0 ns of their 40 ns outside
+the block, against the mean arrival of their clock. Outside test the chip
+must hold ``scan_en`` and ``scan_mode`` low, and the functional constraints
+hold both at 0. Capture with ``scan_en`` low and ``scan_mode`` high is not a
+timed mode of the block.
 
 6 Pin placement
 ===============
 
 The signal pins are placed on three edges, so that each interface faces its
-neighbor and no bus runs around the block. The edges and the ranges within
-which the pins lie are listed below. The block's LEF view gives the exact
-position of each pin.
+neighbor and no bus runs around the block. The edges and the ranges of the
+pin centers are listed below.
 
 .. table:: Pin edges
 
    ==========================================  ======  ======  ===============================
-   ports                                       edge    layer   range
+   ports                                       edge    layer   range of centers
    ==========================================  ======  ======  ===============================
-   ``pix_*`` (link receiver)                   west    Metal3  y = 202.68 to 525.60 (band A)
-   ``m_axi_*`` (frame store controller)        east    Metal3  the whole edge
-   ``reg_*``, ``irq_*``, ``scan_*``,           north   Metal2  x = 1,776.64 to 2,981.76
-   ``clk_*``, ``rst_*``
+   ``pix_*`` (link receiver), 19 pins          west    Metal3  y = 202.86 to 525.42 (band A)
+   ``m_axi_*`` (frame store controller),       east    Metal3  y = 287.70 to 1,682.10
+   224 pins
+   ``reg_*``, ``irq_*``, ``scan_*``,           north   Metal2  x = 1,777.44 to 2,981.28
+   ``clk_*``, ``rst_*``, 102 pins
    ==========================================  ======  ======  ===============================
 
 The north pins lie over the logic column at the east of the block, which is
-also where the clock tree's trunk starts.
+also where the clock tree's trunk starts. The position of every pin stands in
+the pin table, ``pins.rst`` and ``pins.csv`` among the views (section 8),
+which ``scripts/pin_table.py`` writes from the LEF view: name, direction,
+edge, layer and the center of the pin along its edge.
 
 7 Fill and density
 ==================
@@ -146,30 +249,77 @@ edge (*Metal and Activ fill of the routed block*).
 8 Views
 =======
 
-``make views`` writes the views that the chip reads from the routed block.
-They are listed below, and each is written from the extracted wires of the
-block with nominal rules.
+8.1 Files
+---------
 
-.. table:: Views of the block
+``make views`` writes the views of the 115 MHz revision into
+``build/views``, and ``make views-faster`` those of the 120 MHz revision into
+``build/faster/views``. Neither is committed. The files of each revision are
+listed below.
 
-   =============================  ================================================
-   file                           contents
-   =============================  ================================================
-   ``build/views/mctf.lef``       outline, pins, supply straps and blockages
-   ``build/views/mctf_slow.lib``  timing at 1.08 V, 125 C
-   ``build/views/mctf_typ.lib``   timing at 1.20 V, 25 C
-   ``build/views/mctf_fast.lib``  timing at 1.32 V, -40 C
-   ``build/finish/mctf.gds``      the layout, with the kit's cell and SRAM layouts
-   ``build/finish/mctf.v``        the routed netlist
-   =============================  ================================================
+.. table:: Views of a revision
 
-Each Liberty view is written in a session that holds only its own corner,
-because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses at the chip. The port drivers of the
-block's constraints are left out of the views, so that the chip's own
-drivers are not counted twice. The bounds on the paths between ``clk_reg``
-and ``clk_core`` stay inside the block and are not in the views, which can
-only make a port arc tighter. The chip must time the block's ports against
-the views at its own clock arrival, since the port budgets of the interface
-document assume the mean arrival of the block's tree.
+   =========================================  ======================================================
+   file                                       contents
+   =========================================  ======================================================
+   ``mctf.gds``                               the layout with the kit's cell and SRAM layouts and
+                                              the block's fill (section 7)
+   ``mctf.lef``                               outline, pins, supply straps and blockages
+   ``mctf_slow.lib``                          timing at 1.08 V, 125 C
+   ``mctf_typ.lib``                           timing at 1.20 V, 25 C
+   ``mctf_fast.lib``                          timing at 1.32 V, -40 C
+   ``mctf_slow.spef``, ``mctf_typ.spef``,     parasitics of the routed wires at each corner
+   ``mctf_fast.spef``
+   ``mctf.v``                                 the routed netlist
+   ``mctf_func.sdc``, ``mctf_shift.sdc``      constraints of each mode that stand alone
+   ``pins.rst``, ``pins.csv``                 the pin table
+   =========================================  ======================================================
 
+8.2 Timing views and parasitics
+-------------------------------
+
+The parasitics are extracted from the routed wires with the platform's
+rules, and their capacitance is scaled by 1.12 at the slow corner and by
+0.88 at the fast corner, as sign-off scales it. On the layout of run R2 they
+hold 884.0, 789.3 and 694.6 pF of wire capacitance at the slow, typical and
+fast corners, ground and coupling together, the same as sign-off's
+extraction of run S1.
+
+Each Liberty view is written from its own corner's parasitics in a session
+that holds only that corner, because with several corners loaded the fast
+view takes the slow clock-to-output and hides hold misses at the chip. The
+port drivers of the block's constraints are left out of the views, so that
+the chip's own drivers are not counted twice. The bounds on the paths
+between ``clk_reg`` and ``clk_core`` stay inside the block and are not in the
+views, which can only make a port arc tighter. The chip must time the
+block's ports against the views at its own clock arrival, since the port
+budgets of the interface document assume the mean arrival of the block's
+tree.
+
+8.3 Stand-alone constraints
+---------------------------
+
+The block's own constraints find the mean clock arrival with a helper of the
+sign-off tool, which the chip's tools do not have. The stand-alone
+constraints are the same files with that helper's answer written in: every
+port budget is set against the clock pin of one register, the one whose
+arrival lies nearest the mean at all three corners at once, and the clocks
+are propagated. They source nothing, name no environment variable, and hold
+``scan_en`` and ``scan_mode`` at 0 in the functional mode. They are for
+timing the block itself, from its netlist and parasitics, since the register
+that they name exists only there.
+
+Each file is checked as it is written. OpenSTA reads it with the netlist
+and the three corners' parasitics, and no helper, with no warning or error
+from linking, reading or reporting. The worst setup and hold slack of each
+port group (pixel, AXI in and out, register port in and out, interrupt,
+test in and out, reset) and of the whole block, at each corner, must then
+equal those of the original constraints read with the helper in OpenROAD,
+within 0.1 ps. On run R2 all 57 figures of each mode were equal. Sign-off
+picks its register one corner at a time, so its port slacks can differ from
+these by up to 1 ps (setup at the typical corner 2.686 ns in run S1 and
+2.685 ns here, hold at the fast corner 0.060 and 0.059 ns).
+
+OpenSTA's ``check_setup`` on the functional file reports only that
+``rst_core_n`` and ``rst_reg_n`` have no input delay. They have none on
+purpose, since a bound from the pin takes its place (section 5.1).

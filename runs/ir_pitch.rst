@@ -1,0 +1,121 @@
+.. ===========================================================================
+.. ir_pitch.rst
+.. Static IR drop against the chip's rail pitch
+.. ===========================================================================
+
+=============================================
+Static IR drop against the chip's rail pitch
+=============================================
+
+The block is fed only where the chip's TopMetal2 rails cross its TopMetal1
+supply straps. Sign-off analyzes the plan's mesh, with the rails of each net
+every 150 um. Run I1 measures the static drop of the same routed block with
+sparser meshes, so that the chip knows how far it may thin its rails over
+the block.
+
+1 Method
+========
+
+Run I1 is ``scripts/ir_pitch.tcl`` on the routed layout of run R2 (the
+layout that run S1 signed off), with the power of every instance taken from
+the power report of run S1 (the workload at the typical corner, 61.91 mW).
+Only the feed points change from one pitch to the next. For a pitch P, the
+VDD rails lie at P/2 + kP and the VSS rails at P + kP from the south edge of
+the block, so the two nets alternate P/2 apart and 150 um gives exactly the
+1,092 feed points of the sign-off configuration. The script checks that
+equality and stops if it fails. It ran in OpenROAD, one session on one
+thread for each pitch, as ``make ir-pitch`` runs it.
+
+A feed point is the overlap of a 10 um rail and a 6 um strap. Where no
+TopVia1 lies under that overlap, the feed is stretched along the strap to the
+nearest one, because the analysis joins a feed only to strap metal with a via
+node below it. The strap metal added in this way is a few um long and carries
+next to no resistance.
+
+2 Calibration
+=============
+
+At 150 um the analysis must give sign-off's figures, since the layout, the
+power and the feed points are the same. The two analyses that were tried are
+compared with run S1 below.
+
+.. table:: Worst static drop at the plan's pitch (150 um, mV)
+
+   ========  =========  ========================  ==========================
+   net       run S1     OpenROAD, ``ir_pitch``    the router, ``ir_pitch``
+   ========  =========  ========================  ==========================
+   VDD       0.982      0.978                     1.319
+   VSS       0.923      0.923                     1.367
+   ========  =========  ========================  ==========================
+
+OpenROAD's analysis, which sign-off also runs, matches within 0.5%. The
+router's own analysis reads 34% (VDD) and 48% (VSS) higher at one hot spot
+beside the channel through the macro rows (x = 859 um, y = 511 to 514 um),
+while its mean drop agrees within 7%. The figures of section 3 are therefore
+OpenROAD's.
+
+The first tries did not match, and are kept here because the same traps
+await any other analysis of this block:
+
+* With the timing views loaded, the analysis gave a worst VDD drop of
+  2.14 mV, more than twice sign-off's, for the same instance powers. The
+  script reads no Liberty.
+* With each feed point a 6 um square at the rail's center, no VSS feed held
+  a via node, and the analysis fell back to its own bump pattern without
+  failing (``PSM-0073``, 1.03 mV). The feeds are now the overlap with the
+  rail, stretched to the nearest via.
+
+3 Results
+=========
+
+The worst and mean drop of each net, over every instance pin, are listed
+below by rail pitch. Each net has the feed points given, 39 straps times its
+rails over the block.
+
+.. table:: Static drop by rail pitch, OpenROAD (run I1, typical corner, 61.91 mW)
+
+   ======  =========  ===========  ==========  ===========  ==========  ==========
+   pitch   net        feed points  worst (mV)  worst (%)    mean (mV)   limit (%)
+   ======  =========  ===========  ==========  ===========  ==========  ==========
+   150     VDD        546          0.978       0.081        0.137       3
+   150     VSS        546          0.923       0.077        0.133       3
+   300     VDD        273          0.999       0.083        0.151       3
+   300     VSS        273          0.978       0.082        0.147       3
+   450     VDD        195          1.131       0.094        0.174       3
+   450     VSS        156          1.026       0.086        0.178       3
+   600     VDD        156          1.165       0.097        0.197       3
+   600     VSS        117          1.471       0.123        0.239       3
+   900     VDD        78           1.251       0.104        0.342       3
+   900     VSS        78           2.301       0.192        0.421       3
+   ======  =========  ===========  ==========  ===========  ==========  ==========
+
+The worst drop hardly moves up to 300 um and stays under 0.2% at 900 um,
+where each net has only two rails over the block. Up to 300 um the worst
+pins of both nets lie in band A beside the channel through the macro rows
+(x = 830 to 856 um, y = 499 to 510 um), where the block's own grid sets the
+drop. From 450 um on, the worst VSS pin moves to the south of band A
+(x = 544 to 678 um, y = 254 to 261 um), which is then far from any VSS rail,
+and at 900 um the worst VDD pin lies in the east column (y = 1,792 um). The
+distance to the feeds shows first in the mean drop, which rises from
+0.137 mV at 150 um to 0.342 mV at 900 um on VDD. The 300 um mesh leaves the
+block at 0.083%, against its limit of 3%.
+
+The router's analysis gave the same trend from a higher start: 1.349 mV
+(VDD) and 1.422 mV (VSS) at 300 um, and 1.635 mV and 2.591 mV at 900 um.
+
+4 Limits of the figures
+=======================
+
+* The power is the workload's at the typical corner, as sign-off takes it.
+  No other corner or activity was analyzed, so the figures are estimates
+  for any other case. The drop scales with the current, and 3% at 900 um
+  would take about 15 times the workload's power.
+* The drop counts from the feed points into the block. The chip's rails,
+  TopVia2 cuts and package are outside it and are the chip's own budget.
+* Only static drop was analyzed. Dynamic drop and current density were not.
+* The layout is that of run R2. A later layout needs the script run again
+  with its own power report, which the script refuses to mix with another
+  layout's instances.
+
+The runs took about 2.5 minutes a pitch in OpenROAD on one thread, and 5 s
+in the router.
