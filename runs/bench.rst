@@ -168,9 +168,11 @@ run. The RTL of the late search band moved the draw: three mutants of M1 are
 no longer drawn, and they sat in ``first_frame``, ``tracking`` and
 ``write_stalls``, whose stimulus did not change. Of the three new ones two
 are caught, and the control mutant 110 survives: ``row_gap[6]`` stuck at 1
-in ``u_bgest.u_control``, the spacing of zero vector rows after a late band.
-It also survived ``late_band`` with the write stalls of ``write_stalls``
-added. The other four survivors are those of M1 (1, 14, 100 and 108, which
+in ``u_bgest.u_control``. It makes the idle gap counter of the zero vector
+rows reload 64 once it has run out, so a zero row that becomes ready while
+the counter idles leaves up to 64 cycles later, with the same words in the
+same order. The specification fixes no cycle for that write, so no legal
+input can tell the two apart, as ``runs/mutants.rst`` argues. The other four survivors are those of M1 (1, 14, 100 and 108, which
 M1 numbered 99 and 107). ``late_band`` reaches the discard of band reads in
 flight (``bgest_load``), which no other run does.
 

@@ -129,6 +129,52 @@ Mutants 18, 19, 101 and 106 are caught in run M1 by the runs named. Mutants
        been loaded again from ``m_axi_rvalid``.
      - Equivalent for every input.
 
+Run B3 of the bench record (*Bench run time*, section 5) drew the mutants
+again on the RTL with the late search band. It numbers mutants 99 and 107
+of this record as 100 and 108 and adds one survivor, mutant 110, which the
+table below answers. The change was applied by hand to a copy of the
+project, and both copies ran ``--only bench`` with the zero rows, the end of
+each match and the interrupts traced. The real RTL was not changed.
+
+.. list-table:: Survivor of run B3
+   :header-rows: 1
+   :widths: 6 22 38 34
+
+   * - mutant
+     - change
+     - cause
+     - answer
+   * - 110
+     - ``row_gap[6]`` stuck at 1 in ``u_bgest.u_control``, on the input of
+       the ``row_gap`` multiplexer that is taken while the counter is zero
+       (reported against ``row_gap <= row_gap - 9'd1``)
+     - The counter spaces zero vector rows. Its count from 511 after a
+       written row is unchanged, but once at zero it now reloads 64 and
+       counts down again, so ``gap_done`` is high for one cycle in 65. A
+       zero row that was waiting for the count leaves at the same cycle as
+       before. A zero row whose tile row becomes ready while the counter
+       idles waits up to 64 cycles more. Its burst, ``bgest_done`` and the
+       next frame's band hand-over come that much later, never sooner, so
+       no gap between vector bursts shrinks and the words written are the
+       same.
+     - No check written from the specification can catch it, because the
+       only difference is the time of those bursts and of what waits on
+       them. The specification fixes the content and order of the vector
+       rows but no cycle for a zero row, the end of pass 1 or pass 2
+       (*mctf: motion-compensated recursive noise filter*, sections 3.5,
+       3.8 and 6.4). With the change, all 15 bench items passed, and zero
+       rows left 0 to 64 cycles later in every run. Only ``workload`` moved
+       an interrupt (frame 1 by 174 cycles, frame 3 by 91), which gave a
+       ``bench_frame_done_cycles`` of 1,377,090 against 1,376,999, well
+       within the goal of 1,916,666.
+
+Under the 48-cycle read bound the later hand-over cannot make a band late,
+since the band is due about 29.9W cycles after the last pixel of its row,
+7,700 cycles at the smallest width (specification, section 3.8). Under longer read latency
+it could move a band across its deadline, but the specification does not
+say when the loads of a band start, so a run placed on that edge would
+follow the RTL and not the specification.
+
 2 Bench changes
 ===============
 
@@ -211,4 +257,6 @@ whose 512 x 768 is the least that outlasts its window rows and the match.
 * Mutants 1, 14 and 107 rest on the reasoning in section 1. No formal proof
   was run for them beyond the sign-off command's own, which left them
   undecided.
+* Mutant 110 of run B3 rests on the reasoning and the traced comparison in
+  section 1. The sign-off command's proof left it undecided.
 * Gate-level simulation was not run with the new bench.
