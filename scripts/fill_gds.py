@@ -53,12 +53,11 @@ CELL_OUTLINE  = (189, 4)
 # Fill settings
 # ----------------------------------------------------------------------------
 
-# Fill is cut from the free area by slots on a grid whose pitch divides the
-# tile, so that no fill shape crosses a tile edge.
+# Metal fill is cut from the free area by slots on a grid whose pitch
+# divides the tile, so that no fill shape crosses a tile edge.
 #
 # name          clearance  piece  slot  min width  min space  (um)
 FILL = {
-    "Activ":     (1.10,      4.6,   0.6,  1.0,       0.42),
     "Metal1":    (0.42,      4.0,   1.2,  1.0,       0.42),
     "Metal2":    (0.42,      4.0,   1.2,  1.0,       0.42),
     "Metal3":    (0.42,      4.0,   1.2,  1.0,       0.42),
@@ -67,19 +66,31 @@ FILL = {
     "TopMetal1": (3.00,      10.0,  3.0,  5.0,       3.00),
 }
 TILE = 208.0
+MANUFACTURING_GRID = 0.005
 
 TRANS_SPACING = {"Metal1": 1.0, "Metal2": 1.0, "Metal3": 1.0, "Metal4": 1.0, "Metal5": 1.0,
                  "TopMetal1": 4.9}
 
+# Activ fill is drawn as bars, which the free strips beside the rows and
+# macros take better than squares. The width limit (AFil.a, 5.0 um) applies
+# across a bar only, so a bar may run the length of its piece.
+#
+# clearance  max width  min width  min space  (um)
+ACTIV_FILL = (1.10,      4.90,      1.00,      0.42)
+
 # Activ fill keeps 0.42 um from Activ, 1.1 um from Cont and GatPoly, and
-# 1.0 um from NWell, nBuLay and TRANS; the clearance above is the largest
+# 1.0 um from NWell, nBuLay and TRANS
 ACTIV_SPACING = [((1, 0), 0.42), (ACTIV_MASK, 0.42), (CONT, 1.10), ((5, 0), 1.10),
                  (NWELL, 1.00), (NBULAY, 1.00), (TRANS, 1.00)]
 
-# Floorplan halo of the SRAMs: rows stop this far from each macro
+# Floorplan halo of the SRAMs: rows stop this far from each macro. Metal fill
+# stays out of the halo. Activ fill may enter it, but keeps the largest Activ
+# fill clearance from the macro outline, because sign-off checks the macros
+# as black boxes and cannot see what lies inside their edge.
 MACRO_PREFIX = "RM_IHPSG13_"
 HALO_X = 10.0
 HALO_Y = 4.0
+MACRO_ACTIV_MARGIN = 1.10
 
 # No GatPoly fill is drawn: the cells and SRAMs alone hold about 24% against
 # the 15% minimum, and GatPoly fill would only take free area from Activ fill.
@@ -93,6 +104,7 @@ layout = None
 top = None
 die = None
 macro_keepout = None
+macro_outline = None
 
 
 def um(value):
@@ -225,7 +237,7 @@ def slot_grid(box, piece, slot):
 
 
 def keepout(name, box):
-    clearance = FILL[name][0]
+    clearance = ACTIV_FILL[0] if name == "Activ" else FILL[name][0]
     margin = um(clearance) + 1
     reach = box.enlarged(margin, margin)
     blocked = db.Region()
@@ -237,6 +249,7 @@ def keepout(name, box):
         # the kit's fill cells carry Activ taps
         blocked += shapes_in(CELL_OUTLINE, reach, cells_only=True)
         blocked += shapes_in((1, FILL_DATATYPE), reach).sized(um(0.42))
+        blocked += macro_outline.sized(um(MACRO_ACTIV_MARGIN))
     else:
         layer = DRAWN[name][0]
         blocked += shapes_in(DRAWN[name], reach).sized(um(clearance))
@@ -244,9 +257,9 @@ def keepout(name, box):
         blocked += shapes_in((layer, SLIT_DATATYPE), reach).sized(um(clearance))
         blocked += shapes_in(TRANS, reach).sized(um(TRANS_SPACING[name]))
         blocked += shapes_in(NO_METAL_FILL, reach)
+        blocked += macro_keepout
 
     blocked += shapes_in((DRAWN[name][0], NOFILL_DATATYPE), reach)
-    blocked += macro_keepout
     return blocked
 
 
@@ -290,6 +303,51 @@ def distance(first, second):
     return (dx * dx + dy * dy) ** 0.5
 
 
+def bars(rectangle, max_width, min_space):
+    # Cut across the short side into bars no wider than the limit, which
+    # differ by at most one grid step
+    grid = um(MANUFACTURING_GRID)
+    across = min(rectangle.width(), rectangle.height())
+    count = -(-(across + min_space) // (max_width + min_space))
+    steps = (across - (count - 1) * min_space) // grid
+    result = []
+    low = 0
+    for k in range(count):
+        high = low + (steps // count + (1 if k < steps % count else 0)) * grid
+        if rectangle.width() <= rectangle.height():
+            result.append(db.Box(rectangle.left + low, rectangle.bottom, rectangle.left + high, rectangle.top))
+        else:
+            result.append(db.Box(rectangle.left, rectangle.bottom + low, rectangle.right, rectangle.bottom + high))
+        low = high + min_space
+    return result
+
+
+def activ_fill(box):
+    clearance, max_width, min_width, min_space = (um(value) for value in ACTIV_FILL)
+
+    # Half the fill space is kept from every tile edge, so that bars of
+    # neighbouring tiles stay a full space apart
+    inner = box.enlarged(-(min_space // 2), -(min_space // 2))
+    free = db.Region(die.enlarged(-clearance, -clearance)) & db.Region(inner)
+    free -= keepout("Activ", box)
+
+    # The largest rectangle of a piece is filled first, and the rest of the
+    # piece, less that rectangle and its space, goes back on the list
+    kept = []
+    pending = sorted(free.each_merged(), key=lambda item: (item.bbox().left, item.bbox().bottom), reverse=True)
+    while pending:
+        polygon = pending.pop()
+        rectangle = largest_rectangle(polygon, min_width)
+        if rectangle is None:
+            continue
+        kept += bars(rectangle, max_width, min_space)
+        rest = db.Region(polygon) - db.Region(rectangle).sized(min_space)
+        rest = rest.sized(-(min_width // 2)).sized(min_width // 2)
+        parts = sorted(rest.each_merged(), key=lambda item: (item.bbox().left, item.bbox().bottom), reverse=True)
+        pending += parts
+    return sorted((item.left, item.bottom, item.right, item.top) for item in kept)
+
+
 def fill_tile(corners):
     box = db.Box(*corners)
     shapes = {}
@@ -319,6 +377,7 @@ def fill_tile(corners):
                     chosen.append(rectangle)
             kept += chosen
         shapes[name] = sorted((item.left, item.bottom, item.right, item.top) for item in kept)
+    shapes["Activ"] = activ_fill(box)
     return shapes
 
 
@@ -333,7 +392,7 @@ def tiles():
 # ----------------------------------------------------------------------------
 
 def load(path):
-    global layout, top, die, macro_keepout
+    global layout, top, die, macro_keepout, macro_outline
     layout = db.Layout()
     layout.read(path)
     tops = layout.top_cells()
@@ -343,6 +402,8 @@ def load(path):
     die = top.bbox()
     macros = [instance for instance in top.each_inst()
               if layout.cell(instance.cell_index).name.startswith(MACRO_PREFIX)]
+    macro_outline = db.Region([instance.bbox() for instance in macros])
+    macro_outline.merge()
     macro_keepout = db.Region([instance.bbox().enlarged(um(HALO_X), um(HALO_Y)) for instance in macros])
     macro_keepout.merge()
     return None
@@ -374,7 +435,7 @@ def main():
         results = pool.map(fill_tile, tiles(), chunksize=1)
 
     counts = {}
-    for name in FILL:
+    for name in ["Activ"] + list(FILL):
         target = top.shapes(layout.layer(DRAWN[name][0], FILL_DATATYPE))
         for shapes in results:
             for corners in shapes[name]:
