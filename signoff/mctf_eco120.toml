@@ -17,6 +17,10 @@ gds   = "build/eco120/mctf_fill.gds"
 [decks]
 density = true
 
+# The workload runs clk_core at the revision's period
+[power]
+workload = "test=workload +period_ns=8.33"
+
 # ----------------------------------------------------------------------------
 # Frozen design
 # ----------------------------------------------------------------------------
