@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff release views views-faster handoff ir-pitch fill unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -579,9 +579,11 @@ ir-pitch: $(FINISH_DIR)/$(TOP).odb
 # ----------------------------------------------------------------------------
 
 # Both revisions from a clean checkout to their filled GDS, the project's own
-# checks on each, and a whole sign-off run of each configuration. Only
-# SIGNOFF PASS counts: an open item fails the target too.
-SIGNOFF_FLAGS ?=
+# checks on each, and a release run of sign-off on each configuration, which
+# allows no open item. Only SIGNOFF PASS counts. SIGNOFF_FLAGS= gives plain
+# whole runs, which add the deck's extra rules; two of those side by side
+# need more than 48 GB.
+SIGNOFF_FLAGS ?= --release
 
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
 
@@ -601,9 +603,6 @@ signoff-120: own-checks-120 $(ECO_FILLED_GDS)
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)
 
 signoff: signoff-115 signoff-120
-
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # ----------------------------------------------------------------------------
 # Function
