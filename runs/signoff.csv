@@ -1,15 +1,30 @@
 name,figure,value
-mctf,bench_frame_done_cycles,1.37697e+06
-mctf,cell_area_um2,1.79071e+06
+mctf,bench_frame_done_cycles,1.377e+06
+mctf,bench_period_start_ns,9.17319e+06
+mctf,cell_area_um2,1.81351e+06
 mctf,core_area_um2,6.31292e+06
 mctf,die_area_um2,6.4236e+06
-mctf,excepted_endpoints,6856
+mctf,excepted_endpoints,6886
 mctf,exceptions,16
-mctf,hold_slack_ns,0.059715
+mctf,hold_slack_ns,0.031582
 mctf,max_delays_ns,28.7
 mctf,period_ns,8.7
-mctf,power_mw,61.907
-mctf,setup_slack_ns,0.984984
-mctf,synth_cells,59856
+mctf,power_mw,66.0398
+mctf,setup_slack_ns,1.11892
+mctf,synth_cells,60259
 mctf,timed_endpoints,85728
-mctf,wire_length_um,5.54929e+06
+mctf,wire_length_um,5.57662e+06
+mctf_eco120,bench_frame_done_cycles,1.377e+06
+mctf_eco120,bench_period_start_ns,9.17319e+06
+mctf_eco120,cell_area_um2,1.81351e+06
+mctf_eco120,core_area_um2,6.31292e+06
+mctf_eco120,die_area_um2,6.4236e+06
+mctf_eco120,excepted_endpoints,6886
+mctf_eco120,exceptions,16
+mctf_eco120,hold_slack_ns,0.031582
+mctf_eco120,max_delays_ns,37.03
+mctf_eco120,period_ns,8.33
+mctf_eco120,power_mw,68.9613
+mctf_eco120,setup_slack_ns,0.748924
+mctf_eco120,synth_cells,60259
+mctf_eco120,wire_length_um,5.57662e+06
