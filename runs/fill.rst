@@ -11,10 +11,16 @@ The routed GDS of the block carries filler cells but no fill, and the chip
 draws nothing on TopMetal1 or below inside the outline, so the block holds
 its own fill. ``scripts/fill_gds.py`` adds it to the top cell ``mctf`` on the
 kit's fill datatype (22) of Activ, Metal1 to Metal5 and TopMetal1, and
-prints the density of every layer before and after. It ran on the streamed
-GDS of the routed block (``build/finish/mctf.gds``), whose instances and
-wires equal those of a fresh stream of the current routed DEF, with
-``$PYTHON_EXE scripts/fill_gds.py --gds mctf.gds --out mctf_fill.gds``.
+prints the density of every layer before and after. ``make fill`` runs it on
+the streamed GDS of the routed block (``build/finish/mctf.gds``) and writes
+``build/finish/mctf_fill.gds``, the layout that sign-off reads and the chip
+receives.
+
+Run F1 filled the routed block of run R2 and left Activ at 34.3%, under the
+kit's global minimum of 35% (AFil.g). Run F2 fills the routed block of the
+current RTL (cell area 3,542,136 um\ :sup:`2`, GDS SHA-256 74a7bbde4239...)
+with Activ fill in the SRAM halos as well, and brings Activ to 36.0%. Only
+TopMetal2, which the chip fills, stays under its minimum.
 
 1 Density rules
 ===============
@@ -43,112 +49,226 @@ extra rules, and metal plates of over 35 x 35 um need 6% of slits.
 2 Fill
 ======
 
-The free area of each layer is the die less its drawn shapes grown by the
+2.1 Metal
+---------
+
+The free area of each metal is the die less its drawn shapes grown by the
 kit's clearance, less the SRAMs with their floorplan halo (10 um at the
 sides, 4 um at the pin edges). A grid of slots cuts it into pieces, and the
-largest rectangle of each piece that meets the minimum width is kept. The
-settings are listed below.
+largest rectangle of each piece that meets the minimum width is kept. A
+smaller rectangle that comes closer than the minimum space to a larger one
+in the same slot is dropped. The first cut of run F1 kept whole polygons,
+whose diagonal necks and notches gave 3,087 markers of the main deck (for
+example 1,130 of M2Fil.a1 and 896 of M2Fil.b), so every piece is now one
+rectangle. Run F2 draws the metal fill as run F1 did, and on the GDS of run
+F1 it gives the same metal shapes.
+
+2.2 Activ
+---------
+
+Activ fill stays off every placed cell, fill cells included, because the
+kit's fill cells hold Activ taps and a GatPoly finger. The rows are filled
+with cells from edge to edge, so only the band along the die edge, the
+macro channels, the row ends and the SRAM halos can take Activ fill, and
+most of that area is strips 2 to 10 um wide.
+
+Run F1 kept Activ fill out of the halos and drew it as 4.6 um squares in
+0.6 um slots, which a strip of that width takes poorly. Of the 142,800
+um\ :sup:`2` outside the halos it covered 84,900 um\ :sup:`2`, and Activ
+ended at 34.3%. Run F2 makes two changes:
+
+* Activ fill enters the halos, and keeps 1.1 um from the macro outline,
+  since sign-off checks the SRAMs as black boxes and cannot see what lies
+  inside their edge.
+* The fill is drawn as bars. The largest rectangle of each free piece is cut
+  across its short side into bars of at most 4.9 um (AFil.a allows 5.0 um),
+  0.42 um apart (AFil.b), and the rest of the piece is filled the same way
+  until no 1.0 um square (AFil.a1) remains. A bar may run the length of its
+  piece, up to a tile, because AFil.a limits the width across a bar only.
+
+The settings of both kinds of fill are listed below.
 
 .. table:: Fill settings (um)
 
-   =========  =========================  ===========  ======  ======
-   layer      clearance                  piece        slot    width
-   =========  =========================  ===========  ======  ======
-   Activ      0.42 Activ, 1.1 Cont and   4.6 x 4.6    0.6     1.0
-              GatPoly, 1.0 NWell
-   Metal1-5   0.42                       4.0 x 4.0    1.2     1.0
-   TopMetal1  3.0                        10.0 x 10.0  3.0     5.0
-   =========  =========================  ===========  ======  ======
+   =========  ===================================  ===================  =====  =====
+   layer      clearance                            piece                space  width
+   =========  ===================================  ===================  =====  =====
+   Activ      0.42 Activ, 1.1 Cont and GatPoly,    bars up to 4.9 wide  0.42   1.0
+              1.0 NWell, 1.1 SRAM outline
+   Metal1-5   0.42, SRAM and halo                  4.0 x 4.0            1.2    1.0
+   TopMetal1  3.0, SRAM and halo                   10.0 x 10.0          3.0    5.0
+   =========  ===================================  ===================  =====  =====
 
-Activ fill is also kept off every placed cell, fill cells included, because
-the kit's fill cells hold Activ taps and a GatPoly finger. Only the band
-along the south edge, the macro channels and the row ends beside the halos
-remain, 142,800 um\ :sup:`2` or 2.2% of the die, and the Activ fill covers
-84,900 um\ :sup:`2` of it. No GatPoly fill is drawn, since the cells and
-SRAMs already give 24.3% against 15%, and GatPoly fill would take free area
-from Activ. TopMetal2 is left to the chip.
+The 346 Activ bars of run F2 are 1.5 to 4.4 um wide and 7.7 to 208 um long,
+and cover 190,200 um\ :sup:`2`, of which 86,000 um\ :sup:`2` lie in the
+halos. No GatPoly fill is drawn, since the cells and SRAMs already give
+24.3% against 15%, and GatPoly fill would take free area from Activ.
+TopMetal2 is left to the chip.
 
-The first fill cut each piece as a polygon and smoothed it by an opening of
-half the minimum width. Diagonal necks and notches remained, and the main
-deck found 3,087 markers on them (for example 1,130 of M2Fil.a1 and 896 of
-M2Fil.b). Each piece is now one rectangle, and a smaller rectangle that
-comes closer than the minimum space to a larger one in the same slot is
-dropped. This costs about 1.7% of Metal2 and less on the other layers.
-
-The script reads the die in 208 um tiles on four processes. Each tile is a
-whole number of slot pitches, so no fill shape crosses a tile edge. The
-output holds no timestamps. Two runs on two and on three processes wrote
-byte-identical files.
+The script reads the die in 208 um tiles on three processes. Each tile is a
+whole number of slot pitches, and Activ bars keep half a space from every
+tile edge, so no fill shape crosses a tile edge and none comes closer than
+the rules to one of the next tile. The output holds no timestamps. Run F2
+wrote byte-identical files on three processes (415 s) and on two (665 s).
 
 3 Results
 =========
 
-The density of each layer before and after fill is listed below, in
-percent, as the script measures it.
+The density of each layer before and after fill in run F2 is listed below,
+in percent, as the script measures it.
 
-.. table:: Density before and after fill (%)
+.. table:: Density before and after fill, run F2 (%)
 
    =========  ======  ======  ============  ============  =======
    layer      global  global  window min    window max    fill
               before  after   before/after  before/after  shapes
    =========  ======  ======  ============  ============  =======
-   Activ      33.0    34.3    31.2 / 32.5   36.3 / 36.6   6,017
+   Activ      33.0    36.0    31.2 / 33.3   36.3 / 38.8   346
    GatPoly    24.3    24.3    --            --            --
-   Metal1     27.2    41.1    20.4 / 37.6   33.0 / 44.2   121,631
-   Metal2     14.9    38.3    4.5 / 31.0    24.9 / 45.0   150,078
-   Metal3     17.5    39.4    5.7 / 32.5    29.3 / 44.9   139,981
-   Metal4     16.4    45.6    3.0 / 37.0    28.6 / 50.6   160,309
-   Metal5     10.9    40.6    4.3 / 30.2    18.7 / 52.3   163,485
+   Metal1     27.3    41.1    19.4 / 37.4   34.1 / 44.1   121,067
+   Metal2     15.1    37.9    4.5 / 29.7    25.3 / 45.5   146,982
+   Metal3     17.4    39.3    5.3 / 31.5    29.8 / 45.7   142,211
+   Metal4     16.6    45.2    2.5 / 35.1    29.0 / 51.4   157,284
+   Metal5     10.8    40.8    3.5 / 29.1    19.1 / 54.0   163,150
    TopMetal1  15.5    43.5    --            --            18,930
    TopMetal2  0.0     0.0     --            --            --
    =========  ======  ======  ============  ============  =======
 
-Every metal layer now meets its global and window limits. Activ stays
-0.7% under its global minimum (AFil.g), which is about 43,000 um\ :sup:`2`
-of Activ more than the free area can hold. TopMetal2 has no shapes in the
-block (TM2.c).
+Activ is compared with run F1 in the table below.
+
+.. table:: Activ density by run (%)
+
+   =====  ======  ==========  ==========  ========================
+   run    global  window min  window max  Activ fill (um\ :sup:`2`)
+   =====  ======  ==========  ==========  ========================
+   F1     34.3    32.5        36.6        84,900
+   F2     36.0    33.3        38.8        190,200
+   =====  ======  ==========  ==========  ========================
+
+Every layer but TopMetal2 now meets its global and window limits. Activ has
+1.0% (about 65,000 um\ :sup:`2`) to spare over AFil.g.
 
 4 Checks
 ========
 
-The filled GDS was checked by ``signoff run signoff/mctf.toml -j 4 --only
-drc,lvs`` (signoff 1.6d) on a copy of the configuration whose ``gds`` names
-the filled layout and whose ``[decks]`` table sets ``density = true``. The
-first fill was checked the same way and its run was stopped once the
-markers of section 2 were known. The results are listed below.
+The filled GDS of run F2 was checked with the kit's ``run_drc.py``, first
+with ``--density_only`` on two threads, and then with ``--no_density`` (main
+and extra rules) in three processes of one thread. The results are listed
+below.
 
-.. table:: Sign-off runs on the filled GDS
+.. table:: Kit deck on the filled GDS of run F2
 
-   =====  ===========  ==========================================  ==========
-   fill   check        result                                      time
-   =====  ===========  ==========================================  ==========
-   first  lvs          pass, 12 of 12 items                        1,642 s
-   first  density      AFil.g and TM2.c                            797 s
-   first  main rules   3,087 markers on metal fill, stopped        --
-   final  lvs          pass, 12 of 12 items                        1,410 s
-   final  density      AFil.g and TM2.c                            791 s
-   final  main rules   no marker                                   --
-   final  drc, whole   fails on AFil.g and TM2.c only              3,782 s
-   =====  ===========  ==========================================  ==========
+   =============  ================================================  ===========
+   rules          result                                            time
+   =============  ================================================  ===========
+   density        TM2.c only                                        540 s
+   main           no marker but 11,776 of metal1_pin_Offgrid        about 66 min
+   extra          no marker in the 216 rules that ran, of 272       stopped
+   =============  ================================================  ===========
 
-The density deck gives the same global figures as the script, within
-0.05%. No window rule and no slit rule has a marker. The fill script took
-423 s on three processes and 635 s on two.
+The density deck gives the same global figures as the script within
+0.05%, for example these lines of its log::
 
-5 Misses and what was not checked
+    Activ      Density % = 36.01%  [Min = 35.00%,  Max = 55.00%]
+    Metal2     Density % = 37.95%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+No window rule and no slit rule has a marker. The off-grid markers lie on
+Metal1 pin shapes (datatype 2), 11,264 in the top cell and 512 inside the
+256x32 SRAM. They are not fill, which lies on datatype 22 and on the 5 nm
+grid, and sign-off leaves the off-grid and pin rules out. The extra rules
+that ran hold every fill rule (AFil.a, AFil.a1, AFil.b, AFil.i, M1Fil to
+M5Fil and TM1Fil). The run was stopped from outside after 1 h 57 min, in
+the latch-up rule LU.a, so LU, Slt, the digital NWell rules and LBE of the
+extra rules did not run.
+
+Run F1 was checked by sign-off (``drc`` with density, and ``lvs``): LVS
+passed, and the DRC failed on AFil.g and TM2.c only. Run F2 has not been
+through sign-off.
+
+5 Timing with the fill
+======================
+
+The metal fill is floating, and the extraction of the flow does not see it.
+Its effect on timing was estimated in three steps, all on the routed block
+of run F2 with the router's extraction and its rules
+(``rcx_patterns.rules``).
+
+1. The routed DEF was extracted without fill, and again with every metal fill
+   shape joined to VSS (``scripts/fill_boxes.py``,
+   ``scripts/fill_extract.tcl``). The extraction treats metal without a
+   terminal as ground, so this is the grounded bound. Net capacitance rose
+   from 815.7 pF to 945.4 pF (+15.9%), by a median of 9.4% per net and at
+   most 2.07 times.
+2. In a window of 150 x 150 um every fill shape was made a net with a pin
+   of its own, so that its couplings and its total capacitance came out
+   apart. A floating piece F couples to a net S by C(S,F) and to all else by
+   C(F) - C(S,F), which S sees in series. Weighted by coupling, floating fill
+   keeps 0.857 of the grounded capacitance in the east logic column (3,564
+   pieces at x = 2,200 um, y = 900 um) and 0.860 in band A (3,418 pieces at
+   x = 500 um, y = 300 um).
+3. Each net of the flow's SPEF, and of the DEF extraction, was scaled by
+   1 + 0.857 (C\ :sub:`grounded` / C\ :sub:`without` - 1), with both
+   capacitances from step 1 (``scripts/fill_spef.py``). OpenSTA timed the
+   functional mode at both corners (``scripts/fill_timing.tcl``), and the
+   project's clock check gave the insertion delay, which is the latest
+   clock pin at the slow corner.
+
+The figures below are estimates. Each SPEF was timed without fill and with
+the floating fill, so that the method's own offset from sign-off shows in
+the rows without fill.
+
+.. table:: Slack and insertion with and without fill, estimates (ns)
+
+   ======================================  ==========  =========  =========
+   parasitics                              setup slow  hold fast  insertion
+   ======================================  ==========  =========  =========
+   sign-off, run S1 (run R2)               +0.985      +0.060     --
+   sign-off of this block (no DRC, LVS)    +1.119      +0.032     --
+   flow's SPEF, no fill                    +1.141      +0.049     2.795
+   flow's SPEF, floating fill              +1.143      +0.049     2.922
+   DEF extracted again, no fill            +1.129      +0.031     2.875
+   DEF extracted again, floating fill      +1.134      +0.029     3.016
+   DEF extracted again, grounded fill      +1.134      +0.028     3.038
+   ======================================  ==========  =========  =========
+
+Against sign-off of the same block, the flow's SPEF reads 0.022 ns of setup
+and 0.017 ns of hold too high. The DEF extracted again reads 0.010 ns of
+setup too high and 0.001 ns of hold too low. Run S1 timed the block of run R2, so its figures differ
+from these by more than the method does. With floating fill the worst
+setup slack rises by 0.002 to 0.005 ns, and the worst hold slack falls by
+0 to 0.002 ns, so sign-off of the filled block can expect about +1.12 ns and
++0.030 ns.
+
+The fill slows the clock tree with the data. On the worst setup path
+(``u_axi_master.u_write.slack_q[10]`` to ``tightest_q[1]``) the launch clock
+comes 0.138 ns later, the capture clock 0.155 ns later and the data 0.018 ns
+later, so its slack rises. On the DEF extracted again, the slack of the 4,443
+worst setup endpoints falls by a median of 0.100 ns and at most 0.62 ns (an
+SRAM data input with 2.6 ns to spare). At the fast corner no hold endpoint
+among the 4,033 worst loses more than 0.028 ns, and the worst (``pix_tvalid``
+into ``u_pix_in.in_valid``) loses 0.002 ns. The flow's SPEF gives nearly the
+same shifts.
+
+The insertion delay grows by 0.13 to 0.14 ns. On the flow's SPEF it stays
+within the 3.0 ns limit of the specification (section 8.3) at 2.922 ns, and
+on the DEF extracted again it reaches 3.016 ns, over the limit.
+
+6 Misses and what was not checked
 =================================
 
-* AFil.g fails at 34.3% against 35%. The rows are filled with cells from
-  edge to edge, and the kit's fill cells carry Activ, so only the free area
-  outside the rows and halos can take Activ fill. The halos hold another
-  119,800 um\ :sup:`2` without cells, which at the same coverage would give
-  about 70,000 um\ :sup:`2` of Activ, enough for about 35.4%. Activ fill in
-  the halos, or stretches of rows left without fill cells, was not tried.
 * TM2.c fails because TopMetal2 belongs to the chip. The chip's rails over
   the block (10 um every 75 um) give about 13%, and the chip's own fill must
   bring TopMetal2 to 25%.
-* The timing, IR drop and parasitics of the block were not checked again
-  with the fill in place. The metal fill is floating and is not in the
-  extraction.
-* The SRAMs are black boxes in DRC and LVS, as in the sign-off of the
-  unfilled block.
+* The clock insertion with fill is estimated at 2.92 to 3.02 ns against
+  3.0 ns. The two extractions differ by 0.08 ns on the clock tree alone,
+  which the estimate cannot settle.
+* The share of 0.857 rests on two windows and counts couplings to other
+  fill pieces as ground. Crosstalk through the fill, IR drop and
+  electromigration with fill were not checked.
+* Run F2 has not been through sign-off's ``drc`` and ``lvs``. The kit's deck
+  ran on it directly (section 4), and the SRAMs were checked inside as well,
+  where sign-off treats them as black boxes. Of the extra rules, LU, Slt,
+  the digital NWell rules and LBE did not run.
+* The fill of the 120 MHz revision comes from the same script but was
+  neither checked nor timed here.

@@ -103,6 +103,28 @@ block at 0.083%, against its limit of 3%.
 The router's analysis gave the same trend from a higher start: 1.349 mV
 (VDD) and 1.422 mV (VSS) at 300 um, and 1.635 mV and 2.591 mV at 900 um.
 
+Run I2 is ``make ir-pitch`` on the layout of run R3 with the instance
+power of run S8 (66.04 mW, counted from the first frame at the period).
+Its figures are listed below, estimates like those of I1. The 300 um mesh
+leaves the block at 0.073%.
+
+.. table:: Static drop by rail pitch, OpenROAD (run I2, typical corner, 66.04 mW)
+
+   ======  =========  ===========  ==========  ===========  ==========
+   pitch   net        feed points  worst (mV)  worst (%)    mean (mV)
+   ======  =========  ===========  ==========  ===========  ==========
+   150     VDD        546          0.845       0.070        0.147
+   150     VSS        546          0.824       0.069        0.145
+   300     VDD        273          0.865       0.072        0.162
+   300     VSS        273          0.879       0.073        0.161
+   450     VDD        195          0.967       0.081        0.190
+   450     VSS        156          1.038       0.087        0.193
+   600     VDD        156          0.975       0.081        0.211
+   600     VSS        117          1.470       0.122        0.281
+   900     VDD        78           1.264       0.105        0.348
+   900     VSS        78           2.266       0.189        0.544
+   ======  =========  ===========  ==========  ===========  ==========
+
 4 Limits of the figures
 =======================
 
@@ -113,9 +135,9 @@ The router's analysis gave the same trend from a higher start: 1.349 mV
 * The drop counts from the feed points into the block. The chip's rails,
   TopVia2 cuts and package are outside it and are the chip's own budget.
 * Only static drop was analyzed. Dynamic drop and current density were not.
-* The layout is that of run R2. A later layout needs the script run again
-  with its own power report, which the script refuses to mix with another
-  layout's instances.
+* Run I1 is on the layout of run R2. Run I2 below repeats it on the
+  current layout, which needs its own power report, since the script
+  refuses another layout's instances.
 
 The runs took about 2.5 minutes a pitch in OpenROAD on one thread, and 5 s
 in the router.
