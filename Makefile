@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -300,6 +300,20 @@ $(FILLED_GDS): $(GDS) scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/fill_gds.py --gds $(GDS) --out $@ --threads 3 > $(FINISH_DIR)/fill.log 2>&1
 
 fill: $(FILLED_GDS)
+
+# The kit's density deck on the filled GDS, where only the rule of TopMetal2,
+# which the chip fills, may remain. Sign-off reads the filled GDS without
+# the density rules, since a global density rule over the block cannot
+# leave out the chip's layer.
+DENSITY_DIR := $(BUILD)/density
+DRC_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DENSITY_GDS ?= $(FILLED_GDS)
+
+density: $(DENSITY_GDS)
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	-cd $(DRC_DECKS) && $(PYTHON_EXE) run_drc.py --path=$(abspath $(DENSITY_GDS)) --topcell=$(TOP) \
+	  --density_only --density_thr=2 --run_dir=$(abspath $(DENSITY_DIR)) > $(abspath $(DENSITY_DIR))/density.log 2>&1
+	python3 scripts/check_density.py $(DENSITY_DIR)/$(basename $(notdir $(DENSITY_GDS)))_$(TOP)_density.lyrdb
 
 picture: $(FINISH_DIR)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
@@ -587,10 +601,11 @@ SIGNOFF_FLAGS ?= --release
 
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
 
-own-checks-115: check-floorplan check-floorplan-final check-clock check-scan xprop
+own-checks-115: check-floorplan check-floorplan-final check-clock check-scan xprop density
 
 own-checks-120: $(ECO_DIR)/$(TOP).spef
 	$(MAKE) check-floorplan-final check-clock check-scan LAYOUT_DIR=$(ECO_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
+	$(MAKE) density DENSITY_GDS=$(ECO_FILLED_GDS) DENSITY_DIR=$(ECO_DIR)/density
 
 signoff-115: own-checks-115 $(FILLED_GDS)
 	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf \

@@ -14,9 +14,10 @@ synth = "build/synth/mctf.v"
 def   = "build/finish/mctf.def"
 gds   = "build/finish/mctf_fill.gds"
 
-# The GDS holds the block's own Activ and metal fill (runs/fill.rst)
-[decks]
-density = true
+# The GDS holds the block's own Activ and metal fill (runs/fill.rst). The
+# kit's density rules run on it in make density, since the global TopMetal2
+# rule over the block cannot leave out the chip's layer and the kit allows
+# no waiver; every other rule of the deck runs here.
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -14,9 +14,7 @@ synth = "build/synth/mctf.v"
 def   = "build/eco120/mctf.def"
 gds   = "build/eco120/mctf_fill.gds"
 
-[decks]
-density = true
-
+# Density rules as for the 115 MHz revision, in make density
 # The workload runs clk_core at the revision's period
 [power]
 workload = "test=workload +period_ns=8.33"
