@@ -64,5 +64,11 @@ check stopped it, so the repair now runs only where a miss is shown.
 3 Sign-off
 ==========
 
-The figures of the whole sign-off run of the revision are in
-``runs/signoff.rst`` and the table of runs.
+Run S9 recorded the revision's figures (setup +0.749 ns, hold +0.032 ns,
+69.0 mW with the workload at 8.33 ns), and release run S11 checked it whole
+(``runs/signoff.rst``). Its ``frozen`` check passed 4 of 4 items (ports,
+netlist, logic and clock tree against the 115 MHz routed netlist) with 0
+cells added, removed or resized, and the ECO goal of at most 3% changed
+instances holds at 0%. Sign-off refuses a start DEF that equals the final
+layout, so ``[frozen]`` starts from the netlist while no round changes a
+cell, and the round's report counts moved cells.

@@ -13,7 +13,9 @@ slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
-rows.
+rows. From R3 on, the RTL has packed register arrays and the late search
+band, and the floorplan the fixed outline. Cells are the placed cells
+without fill, as sign-off counts them.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -118,3 +120,201 @@ rows.
      - --
      - 2
      - AFil.g 34.3% and TM2.c only, LVS clean; ``fill.rst``
+   * - E1
+     - equivalence of the packed arrays with the frozen RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - three links pass in 38 s; ``rtl_check.rst``
+   * - Q1
+     - sign-off ``rtl`` alone on the placed recoded netlist
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7 of 7 items pass; ``rtl_check.rst``
+   * - U1
+     - routed, no guide, seed 1 (RTL of the arrays)
+     - 78,927
+     - +1.167
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 3.522 mm2, 56%; ``placement.rst``
+   * - U2
+     - routed, no guide, seed 2
+     - 78,180
+     - +1.162
+     - 0
+     - +0.038
+     - 5 tracks
+     - 0
+     - 3.518 mm2, 56%
+   * - U3
+     - routed, east column fence in global placement
+     - 80,035
+     - +1.108
+     - 0
+     - +0.080
+     - 106 tracks
+     - 0
+     - 3.556 mm2, 56%; wire +42%
+   * - R3
+     - routed, current RTL, fixed outline
+     - 80,370
+     - +1.140
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 53.0% at the floorplan, 56.1% routed; +0.770 ns at 8.33 ns
+   * - S4
+     - sign-off logic, timing and layout checks of R3
+     - 80,370
+     - +1.119
+     - 0
+     - +0.032
+     - --
+     - --
+     - 20 checks pass, ``rtl`` among them; IR 0.070%
+   * - S5
+     - sign-off timing of R3 at 8.33 ns
+     - 80,370
+     - +0.749
+     - 0
+     - +0.032
+     - --
+     - --
+     - slack, clocks, electrical, sdc, constrained pass; ``eco120.rst``
+   * - ECO1
+     - round 1 of the 120 MHz ECO on R3
+     - 80,370
+     - +0.748
+     - 0
+     - +0.015
+     - --
+     - --
+     - no path below the margins, nothing changed; ``eco120.rst``
+   * - B2
+     - bench of ``bench.rst`` on the late-band RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 10 runs in 13.59 M cycles (14.76 M before, B1); ``bench.rst``
+   * - B3
+     - bench, coverage and mutants with ``late_band``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - lines 99.49%, branches 98.94%, mutants 28/30 and 17/20
+   * - I1
+     - static drop of R2 at chip rail pitches of 150 to 900 um
+     - 77,901
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0.081%/0.077% at 150 um, 0.104%/0.192% at 900 um (estimates); ``ir_pitch.rst``
+   * - F2
+     - fill of R3: Activ bars, halos open to Activ
+     - 80,370
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - Activ 36.0%, metals in limits; kit's density deck TM2.c only; ``fill.rst``
+   * - I2
+     - static drop of R3 at rail pitches of 150 to 900 um
+     - 80,370
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0.070%/0.069% at 150 um, 0.105%/0.189% at 900 um (estimates); ``ir_pitch.rst``
+   * - S6
+     - whole sign-off of R3 (115 MHz), beside S7
+     - 80,370
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ended by the kernel when memory ran out, 18 checks passed before; ``signoff.rst``
+   * - S7
+     - whole sign-off of the ECO revision, beside S6
+     - 80,370
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``power`` refused the workload at 8.70 ns; stopped; ``signoff.rst``
+   * - S8
+     - ``mctf.toml --record``, checks of the recorded figures
+     - 80,370
+     - +1.119
+     - 0
+     - +0.032
+     - --
+     - --
+     - 7 checks pass; 66.0 mW; figures recorded
+   * - S9
+     - ``mctf_eco120.toml --record``, the same
+     - 80,370
+     - +0.749
+     - 0
+     - +0.032
+     - --
+     - --
+     - 7 checks pass; 69.0 mW at 8.33 ns; figures recorded
+   * - S10
+     - release run of ``mctf.toml`` (``make signoff``)
+     - 80,370
+     - +1.119
+     - 0
+     - +0.032
+     - --
+     - 1
+     - ``drc`` fails on TM2.c alone; ``signoff.rst``
+   * - S11
+     - release run of ``mctf_eco120.toml`` (``make signoff``)
+     - 80,370
+     - +0.749
+     - 0
+     - +0.032
+     - --
+     - 1
+     - ``drc`` fails on TM2.c alone; ``signoff.rst``
+   * - D1
+     - ``make density`` on the filled GDS of R3
+     - 80,370
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - TM2.c only, the check passes
+   * - D2
+     - ``make density`` on the GDS of R3 without fill
+     - 80,370
+     - --
+     - --
+     - --
+     - --
+     - 132
+     - 12 rules missed, the check fails as it must
