@@ -293,7 +293,7 @@ $(GDS): $(FINISH_DIR)/gds.key
 gds: $(GDS)
 
 # Metal and Activ fill in the top cell, for the kit's density rules; sign-off
-# still reads the GDS without fill (runs/fill.rst)
+# and the views read the filled GDS (runs/fill.rst)
 FILLED_GDS := $(FINISH_DIR)/$(TOP)_fill.gds
 
 $(FILLED_GDS): $(GDS) scripts/fill_gds.py

@@ -248,8 +248,8 @@ The delivered GDS holds the block's own fill (``make fill``): Activ bars in
 the strips beside the rows and macros and inside the SRAM halos, and metal
 fill on Metal1 to Metal5 and TopMetal1. On the layout of run R3 Activ
 stands at 36.0% against the kit's minimum of 35%, and every metal meets its
-global and window limits. Sign-off reads this GDS with the kit's density
-rules on. TopMetal2 carries no shape of the block, and the chip's rails over
+global and window limits. Sign-off reads this GDS with the kit's main
+rules, and ``make density`` runs the kit's density rules on it. TopMetal2 carries no shape of the block, and the chip's rails over
 it cover about 13%, so the chip's own TopMetal2 fill must bring the layer
 over the block to its minimum of 25%. That rule (TM2.c) is the only density
 rule that the block leaves to the chip.
@@ -258,7 +258,8 @@ The fill is floating and is not in the block's extraction or in its views.
 Its estimated effect (*Metal and Activ fill of the routed block*, section 5)
 is a change of +0.002 to +0.005 ns in the worst setup slack and of 0 to
 -0.002 ns in the worst hold slack, and a clock insertion 0.13 to 0.14 ns
-longer on the flow's extraction.
+longer, which on one of the two extractions reaches 3.016 ns against the
+3.0 ns limit.
 
 8 Views
 =======

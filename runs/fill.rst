@@ -17,8 +17,8 @@ the streamed GDS of the routed block (``build/finish/mctf.gds``) and writes
 receives.
 
 Run F1 filled the routed block of run R2 and left Activ at 34.3%, under the
-kit's global minimum of 35% (AFil.g). Run F2 fills the routed block of the
-current RTL (cell area 3,542,136 um\ :sup:`2`, GDS SHA-256 74a7bbde4239...)
+kit's global minimum of 35% (AFil.g). Run F2 fills the routed block of run R3
+(cell area 3,542,136 um\ :sup:`2`, GDS SHA-256 74a7bbde4239...)
 with Activ fill in the SRAM halos as well, and brings Activ to 36.0%. Only
 TopMetal2, which the chip fills, stays under its minimum.
 
@@ -151,10 +151,10 @@ Every layer but TopMetal2 now meets its global and window limits. Activ has
 4 Checks
 ========
 
-The filled GDS of run F2 was checked with the kit's ``run_drc.py``, first
-with ``--density_only`` on two threads, and then with ``--no_density`` (main
-and extra rules) in three processes of one thread. The results are listed
-below.
+The filled GDS of run F2 was checked with the kit's ``run_drc.py``: the
+density rules (``--density_only``) on two threads, the main rules
+(``--no_density``) in three processes of one thread, and the extra rules
+alone in one. The results are listed below.
 
 .. table:: Kit deck on the filled GDS of run F2
 
@@ -163,7 +163,7 @@ below.
    =============  ================================================  ===========
    density        TM2.c only                                        540 s
    main           no marker but 11,776 of metal1_pin_Offgrid        about 66 min
-   extra          no marker in the 216 rules that ran, of 272       stopped
+   extra          no marker                                         10,182 s
    =============  ================================================  ===========
 
 The density deck gives the same global figures as the script within
@@ -177,10 +177,9 @@ No window rule and no slit rule has a marker. The off-grid markers lie on
 Metal1 pin shapes (datatype 2), 11,264 in the top cell and 512 inside the
 256x32 SRAM. They are not fill, which lies on datatype 22 and on the 5 nm
 grid, and sign-off leaves the off-grid and pin rules out. The extra rules
-that ran hold every fill rule (AFil.a, AFil.a1, AFil.b, AFil.i, M1Fil to
-M5Fil and TM1Fil). The run was stopped from outside after 1 h 57 min, in
-the latch-up rule LU.a, so LU, Slt, the digital NWell rules and LBE of the
-extra rules did not run.
+hold the fill shapes' own rules (AFil.a, AFil.a1, AFil.b, AFil.i, M1Fil to
+M5Fil and TM1Fil). A first run of them together with the main rules was
+stopped from outside after 1 h 57 min, and the second ran all 272 alone.
 
 Run F1 was checked by sign-off (``drc`` with density, and ``lvs``): LVS
 passed, and the DRC failed on AFil.g and TM2.c only. Run F2 has not been
@@ -268,7 +267,6 @@ on the DEF extracted again it reaches 3.016 ns, over the limit.
   electromigration with fill were not checked.
 * Run F2 has not been through sign-off's ``drc`` and ``lvs``. The kit's deck
   ran on it directly (section 4), and the SRAMs were checked inside as well,
-  where sign-off treats them as black boxes. Of the extra rules, LU, Slt,
-  the digital NWell rules and LBE did not run.
+  where sign-off treats them as black boxes. LVS was not run on it.
 * The fill of the 120 MHz revision comes from the same script but was
   neither checked nor timed here.

@@ -290,7 +290,7 @@ without fill, as sign-off counts them.
      - +0.032
      - --
      - 1
-     - ``drc`` fails on TM2.c alone; ``signoff.rst``
+     - 29 checks pass, ``drc`` fails on TM2.c alone; ``signoff.rst``
    * - S11
      - release run of ``mctf_eco120.toml`` (``make signoff``)
      - 80,370
@@ -299,7 +299,7 @@ without fill, as sign-off counts them.
      - +0.032
      - --
      - 1
-     - ``drc`` fails on TM2.c alone; ``signoff.rst``
+     - 28 pass; ``drc`` fails on TM2.c, ``record`` lacks two figures; ``signoff.rst``
    * - D1
      - ``make density`` on the filled GDS of R3
      - 80,370

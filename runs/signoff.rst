@@ -47,8 +47,9 @@ The runs of this layout are listed below, all with signoff 1.6d.
          that give the recorded figures                recorded
    S9    ``mctf_eco120.toml --record``, the same       7 checks pass, figures
                                                        recorded
-   S10   ``mctf.toml --release`` (``make signoff``)    VERDICT_S10
-   S11   ``mctf_eco120.toml --release``                VERDICT_S11
+   S10   ``mctf.toml --release`` (``make signoff``)    FAIL: ``drc`` (TM2.c) only
+   S11   ``mctf_eco120.toml --release``                FAIL: ``drc`` (TM2.c) and
+                                                       ``record``
          (``make signoff``)
    ====  ===========================================  ==========================
 
@@ -67,9 +68,8 @@ The layout of run R2 passed the extra rules in run S1.
 Runs S10 and S11 are ``make signoff`` on a clean checkout of commit 699d0d4
 (``signoff run --release`` on each configuration, side by side). A release
 run of a block of over 10,000 cells leaves out the deck's extra rules. The
-checks are listed below as the runs had printed them 65 minutes in, when
-this record was written; a check marked "not finished" had not yet ended,
-and its result is not known here.
+checks are listed below. S10 ended ``SIGNOFF FAIL`` with 29 checks passed and
+``drc`` failed; S11 with 28 passed and ``drc`` and ``record`` failed.
 
 .. table:: Checks of runs S10 and S11
 
@@ -86,15 +86,15 @@ and its result is not known here.
    frozen        n/a                                   pass (4 of 4 items passed)
    bench         pass (15 of 15 items passed)          pass (15 of 15 items passed)
    coverage      pass (3 of 3 items passed)            pass (3 of 3 items passed)
-   mutants       not finished                          not finished
+   mutants       pass (2 of 2 items passed)            pass (2 of 2 items passed)
    gatesim       pass (22 of 22 items passed)          pass (22 of 22 items passed)
    placement     pass (3 of 3 items passed)            pass (3 of 3 items passed)
    macros        pass (15 of 15 items passed)          pass (15 of 15 items passed)
    grid          pass (7 of 7 items passed)            pass (7 of 7 items passed)
    routing       pass (6 of 6 items passed)            pass (6 of 6 items passed)
    antenna       pass (1 of 1 items passed)            pass (1 of 1 items passed)
-   power         not finished                          pass (4 of 4 items passed)
-   ir            not finished                          not finished
+   power         pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   ir            pass (2 of 2 items passed)            pass (2 of 2 items passed)
    drc           fail (3 of 4 items passed)            fail (3 of 4 items passed)
    lvs           pass (12 of 12 items passed)          pass (12 of 12 items passed)
    corners       pass (12 of 12 items passed)          pass (12 of 12 items passed)
@@ -106,14 +106,24 @@ and its result is not known here.
    constrained   pass (19 of 19 items passed)          pass (19 of 19 items passed)
    exceptions    pass (3 of 3 items passed)            pass (3 of 3 items passed)
    rebuilt       n/a                                   n/a
-   levels        not finished                          not finished
-   goals         not finished                          not finished
-   faults        not finished                          not finished
-   record        not finished                          not finished
+   levels        n/a                                   n/a
+   goals         pass (2 of 2 items passed)            pass (4 of 4 items passed)
+   faults        pass (5 of 5 items passed)            n/a
+   record        pass (17 of 17 items passed)          fail (15 of 16 items passed)
    ============  ====================================  ====================================
 
 ``lock`` had nothing to compare, since the clean checkout has no locked
 copy beside it; CI and the project's own checkout compare it.
+
+``record`` of S11 failed because two of the revision's figures were never
+recorded: the recording run S9 ran neither the ``frozen`` nor the
+``constrained`` check, which give ``eco_changed_pct`` and
+``timed_endpoints``. A recording run with those checks is still to be done.
+
+.. code-block:: text
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): eco_changed_pct, timed_endpoints
 
 3 The density miss
 ==================
