@@ -188,6 +188,8 @@ export CTS_BUFFERS        := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 export CTS_ROOT_BUFFER    := sg13g2_buf_16
 export CTS_CLUSTER_SIZE   := 8
 export CTS_MAX_SKEW       := 0.3
+export CTS_MAX_SLEW       := 0.25
+export CTS_MAX_SINK_SLEW  := 0.12
 export CLOCK_TRUNK_LEVELS := 4
 export SRAM_CLOCK_LEAD    := 0.4
 export HOLD_MARGIN        := 0.05
@@ -197,6 +199,7 @@ $(CTS_DIR)/key: FORCE | $(SCAN_DIR)/$(TOP).odb
 	$(call stage_key,$(SCAN_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
 	  flow/cts.tcl tools/tools.mk tools/stage.tcl,\
 	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+	  $(CTS_MAX_SLEW) $(CTS_MAX_SINK_SLEW) \
 	  $(CLOCK_TRUNK_LEVELS) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(PLACE_DONT_USE) $(LAYOUT_ENV))
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/key

@@ -33,11 +33,18 @@ foreach inst [$block getInsts] {
 }
 set_clock_latency -$::env(SRAM_CLOCK_LEAD) [get_pins $sram_clock_pins]
 
+# The tree's upper levels aim at a slew of CTS_MAX_SLEW and the cells at the
+# registers at CTS_MAX_SINK_SLEW. Aimed at the libraries' slew throughout, the
+# tree was 15 to 20 cells deep and reached 2.80 ns; with the upper levels
+# at 0.25 ns it is 10 to 14 deep and reaches 2.27 ns, with edges as sharp at
+# the registers (runs/clock_tree.rst, section 5)
 clock_tree_synthesis \
     -buf_list             $::env(CTS_BUFFERS) \
     -root_buf             $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew             $::env(CTS_MAX_SKEW) \
+    -max_slew             $::env(CTS_MAX_SLEW) \
+    -max_sink_slew        $::env(CTS_MAX_SINK_SLEW) \
     -apply_ndr            none \
     -latency_as_skew
 

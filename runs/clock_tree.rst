@@ -72,3 +72,60 @@ The flow keeps the tree builder's tree with the trunk rule on its upper
 levels, a target lead of 0.4 ns for the SRAMs and a skew bound of 0.3 ns.
 The hand trunk of the specification, section 8.3, is not built; the
 insertion limit of 3.0 ns that it served is met with 0.64 ns to spare.
+
+5 Slew aim of the tree (layout R4)
+==================================
+
+On layout R3 the routed tree reached 2.795 ns, 0.43 ns more than on R2,
+against the limit of 3.0 ns of the specification, section 8.3, and the
+floating fill was estimated to add 0.13 to 0.14 ns (``fill.rst``). What
+moved the tree from R2 to R3 was not isolated; R2's tree is no longer built.
+The tree of R3 was read instead: every register sits 15 to 20 cells behind
+the port, 18 of them buffers of the tree itself, since the tree builder aims
+every level at the libraries' slew and so buffers each long branch again.
+
+The trials below changed only the tree's options on the placed database of
+R3 (the ``cts`` stage, 20 s each); all figures are the tree builder's own
+report at the slow corner, and setup is the stage's slack at the slow corner
+after repair.
+
+.. table:: Tree options on the placement of R3
+
+   ======================================  ========  ========  ===============  ==========  =========
+   options                                 depth     buffers   latency (ns)     sink slew   setup
+   ======================================  ========  ========  ===============  ==========  =========
+   as in R3 (libraries' slew)              15 - 20   3,869     2.251 - 2.741    102 ps      +1.258
+   longest way between cells 400 um        19 - 24   4,161     2.640 - 3.121    102 ps      --
+   longest way 1,000 or 2,000 um           15 - 20   3,869     as R3            102 ps      --
+   slew 0.2 ns                             7 - 11    3,895     1.808 - 2.382    187 ps      +1.440
+   slew 0.3 ns                             5 - 10    3,271     1.512 - 2.105    299 ps      +1.431
+   slew 0.5 ns                             5 - 9     3,210     1.323 - 1.937    310 ps      --
+   slew 0.3 ns, at registers 0.15 ns       8 - 13    4,013     1.631 - 2.152    121 ps      +1.453
+   slew 0.25 ns, at registers 0.12 ns      10 - 14   4,051     1.759 - 2.259    101 ps      +1.469
+   ======================================  ========  ========  ===============  ==========  =========
+
+The aim at the libraries' slew is what makes the tree deep: a looser aim
+halves the depth, and a separate aim at the registers keeps their edges as
+sharp as before at the cost of a few levels. The flow takes 0.25 ns for the
+tree and 0.12 ns at the registers, the one setting that leaves the edges at
+the registers where R3 had them, so that only the upper levels change. The
+clock wire grows by 3.6% (674 against 651 mm).
+
+.. table:: Routed tree, project's clock check at the slow corner
+
+   ========================  ==============  ==============  ========
+   figure                    R3              R4              limit
+   ========================  ==============  ==============  ========
+   insertion, ``clk_core``   2.795 ns        2.274 ns        3.0 ns
+   skew with the SRAMs       0.608 ns        0.597 ns        0.7 ns
+   register spread           0.225 ns        0.243 ns        0.3 ns
+   SRAM lead                 0.35 - 0.49     0.35 - 0.44     0.4 ns
+   flow setup, slow          +1.140 ns       +1.445 ns
+   flow hold, fast           +0.044 ns       +0.072 ns
+   flow setup at 8.33 ns     +0.770 ns       +1.075 ns
+   ========================  ==============  ==============  ========
+
+The flow's figures are from its own extraction; sign-off's are in
+``signoff.rst``. The gain in setup and hold is what the 5% derates lead one
+to expect of a shorter tree, since they act on the part of each clock path
+that launch and capture do not share; it was not traced path by path.
