@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density fill-timing unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -317,6 +317,64 @@ density: $(DENSITY_GDS)
 	-cd $(DRC_DECKS) && $(PYTHON_EXE) run_drc.py --path=$(abspath $(DENSITY_GDS)) --topcell=$(TOP) \
 	  --density_only --density_thr=2 --run_dir=$(abspath $(DENSITY_DIR)) > $(abspath $(DENSITY_DIR))/density.log 2>&1
 	python3 scripts/check_density.py $(DENSITY_DIR)/$(basename $(notdir $(DENSITY_GDS)))_$(TOP)_density.lyrdb
+
+# ----------------------------------------------------------------------------
+# Timing with the metal fill
+# ----------------------------------------------------------------------------
+
+# Slack and clock insertion of the routed block with its metal fill, which
+# extraction does not see, as estimated in runs/fill.rst (section 5). Each
+# parasitic source is timed without fill, with floating fill and with the
+# fill grounded. The floating share was measured once, in two windows of
+# run F2, and is not measured again here.
+FILL_TIMING_DIR   := $(BUILD)/fill_timing
+FILL_SHARE        := 0.857
+FILL_TIMING_CASES := flow_nofill flow_floating flow_grounded def_nofill def_floating def_grounded
+
+fill_scale = python3 scripts/fill_spef.py --without $(FILL_TIMING_DIR)/def_nofill.spef \
+             --with $(FILL_TIMING_DIR)/def_grounded.spef
+
+fill-timing: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+	rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
+
+# Routed DEF extracted without fill and with the fill joined to VSS
+	$(PYTHON_EXE) scripts/fill_boxes.py --gds $(FILLED_GDS) --out $(FILL_TIMING_DIR)/boxes.txt
+	FILL_DEF=$(FINISH_DIR)/$(TOP).def FILL_SPEF=$(FILL_TIMING_DIR)/def_nofill.spef \
+	  $(call run_pnr,scripts/fill_extract.tcl,$(FILL_TIMING_DIR)/def_nofill.log,$(FILL_TIMING_DIR)/def_nofill.json,)
+	FILL_DEF=$(FINISH_DIR)/$(TOP).def FILL_BOXES=$(FILL_TIMING_DIR)/boxes.txt \
+	  FILL_SPEF=$(FILL_TIMING_DIR)/def_grounded.spef \
+	  $(call run_pnr,scripts/fill_extract.tcl,$(FILL_TIMING_DIR)/def_grounded.log,$(FILL_TIMING_DIR)/def_grounded.json,)
+
+# Nets scaled by the floating share, or by all of the grounded increase
+	ln -s $(abspath $(FINISH_DIR)/$(TOP).spef) $(FILL_TIMING_DIR)/flow_nofill.spef
+	$(fill_scale) --share $(FILL_SHARE) --scale $(FINISH_DIR)/$(TOP).spef --out $(FILL_TIMING_DIR)/flow_floating.spef
+	$(fill_scale) --share 1 --scale $(FINISH_DIR)/$(TOP).spef --out $(FILL_TIMING_DIR)/flow_grounded.spef
+	$(fill_scale) --share $(FILL_SHARE) --out $(FILL_TIMING_DIR)/def_floating.spef
+
+# Both corners and the clock check on every SPEF. A missed clock limit is
+# noted and fails the rule only after the table, so that every row shows.
+	for case in $(FILL_TIMING_CASES); do \
+	  FILL_NETLIST=$(FINISH_DIR)/$(TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$$case.spef \
+	    FILL_TIMING_REPORT=$(FILL_TIMING_DIR)/$$case.rpt \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/fill_timing.tcl \
+	    > $(FILL_TIMING_DIR)/$$case.log 2>&1 || { tail -n 5 $(FILL_TIMING_DIR)/$$case.log; exit 1; }; \
+	  python3 scripts/check_clock.py --def $(FINISH_DIR)/$(TOP).def --spef $(FILL_TIMING_DIR)/$$case.spef \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(SDC_FUNC) \
+	    --layer-rc $(LAYER_RC) --threads $(THREADS) > $(FILL_TIMING_DIR)/$$case.clock 2>&1 \
+	    || echo "$$case: clock check failed, see $$case.clock" >> $(FILL_TIMING_DIR)/misses; \
+	done
+
+# Setup at the slow corner, hold at the fast corner, insertion of clk_core
+	@printf '%-14s %10s %10s %10s\n' parasitics "setup slow" "hold fast" insertion
+	@for case in $(FILL_TIMING_CASES); do \
+	  awk -v name=$$case '$$1 == "slow" && $$2 == "setup" { setup = $$4 } \
+	    $$1 == "fast" && $$7 == "hold" { hold = $$9 } \
+	    $$1 == "clk_core" { for (i = 1; i < NF; i++) if ($$i == "insertion") insertion = $$(i + 1) } \
+	    END { if (setup == "" || hold == "" || insertion == "") { print name ": report not read" > "/dev/stderr"; exit 1 } \
+	          printf "%-14s %+10.3f %+10.3f %10.3f\n", name, setup, hold, insertion }' \
+	    $(FILL_TIMING_DIR)/$$case.rpt $(FILL_TIMING_DIR)/$$case.clock || exit 1; \
+	done
+	@test ! -s $(FILL_TIMING_DIR)/misses || { cat $(FILL_TIMING_DIR)/misses; exit 1; }
 
 picture: $(FINISH_DIR)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \

@@ -253,15 +253,68 @@ The insertion delay grows by 0.13 to 0.14 ns. On the flow's SPEF it stays
 within the 3.0 ns limit of the specification (section 8.3) at 2.922 ns, and
 on the DEF extracted again it reaches 3.016 ns, over the limit.
 
+Layout R4 keeps the placement of R3 and has a shallower clock tree (Clock
+tree trials, section 5). Steps 1 and 3 were repeated on its routed block and
+its filled GDS, with the share of 0.857 from step 2, which was not measured
+again. ``make fill-timing`` runs them into ``build/fill_timing`` and prints
+the rows, in 13 minutes on four threads. Grounded fill raises the net
+capacitance from 818.8 pF to 948.7 pF (+15.9%), by a median of 9.4% per net
+and at most 2.11 times, nearly as on R3.
+
+The figures of layout R4 are listed below. They are estimates, and sign-off
+has not yet timed R4, so the offset of the method is known from R3 only.
+
+.. table:: Slack and insertion of layout R4 with and without fill, estimates (ns)
+
+   ======================================  ==========  =========  =========
+   parasitics                              setup slow  hold fast  insertion
+   ======================================  ==========  =========  =========
+   flow's SPEF, no fill                    +1.445      +0.067     2.274
+   flow's SPEF, floating fill              +1.419      +0.061     2.389
+   flow's SPEF, grounded fill              +1.415      +0.060     2.407
+   DEF extracted again, no fill            +1.436      +0.050     2.361
+   DEF extracted again, floating fill      +1.409      +0.045     2.480
+   DEF extracted again, grounded fill      +1.405      +0.044     2.498
+   ======================================  ==========  =========  =========
+
+On R4 the floating fill lowers the worst setup slack by 0.026 to 0.027 ns,
+where on R3 it raised it. The worst path is the same in every row
+(``u_axi_master.u_write.slack_q[1]`` to ``tightest_q[1]``). On the flow's
+SPEF its launch clock comes 0.114 ns later and its capture clock 0.105 ns
+later, and the reconvergence credit grows by 0.009 ns, so the two clocks
+cancel and the slack loses what the data path gains (0.027 ns). Among the
+4,435 setup endpoints listed, the slack falls by a median of 0.114 ns and at
+most 0.48 ns (``u_bgest.u_sb0.u_mem/A_DIN[3]``, with 2.2 ns to spare).
+
+The worst hold slack falls by 0.005 to 0.006 ns. With fill the worst hold
+paths start at input ports of the AXI response (``m_axi_bresp[0]`` into
+``u_axi_master.u_write.u_response.bresp_q[0]``, 0.071 to 0.061 ns on the
+flow's SPEF, and ``m_axi_rresp[0]`` into ``u_axi_master.u_read.rresp_q[0]``,
+0.062 to 0.045 ns on the DEF extracted again). The port's input delay
+counts from the mean clock arrival, which the fill delays less than the
+register's own clock (0.057 against 0.078 ns for ``rresp_q[0]``). Among
+about 4,000 hold endpoints listed, none loses more than 0.026 ns on the
+flow's SPEF or 0.030 ns on the DEF extracted again, and the median gains
+0.013 ns.
+
+The insertion delay grows by 0.115 to 0.119 ns with floating fill and by
+0.133 to 0.137 ns with grounded fill, against 0.127 to 0.141 ns with
+floating fill on R3. The largest figure, 2.498 ns, leaves 0.50 ns to the
+limit. The clock check passes on every row: the skew reaches 0.623 ns
+against 0.7 ns, and the SRAM lead stays within 0.35 to 0.48 ns. The two
+extractions still differ by 0.09 ns on the clock tree alone.
+
 6 Misses and what was not checked
 =================================
 
 * TM2.c fails because TopMetal2 belongs to the chip. The chip's rails over
   the block (10 um every 75 um) give about 13%, and the chip's own fill must
   bring TopMetal2 to 25%.
-* The clock insertion with fill is estimated at 2.92 to 3.02 ns against
-  3.0 ns. The two extractions differ by 0.08 ns on the clock tree alone,
-  which the estimate cannot settle.
+* The clock insertion with fill is estimated at 2.39 to 2.48 ns on layout
+  R4 (2.50 ns with grounded fill) against 3.0 ns. On R3 it was 2.92 to
+  3.02 ns, over the limit on the DEF extracted again, and the two
+  extractions differ by 0.08 to 0.09 ns on the clock tree alone, which the
+  estimate cannot settle. Sign-off has not timed R4 with or without fill.
 * The share of 0.857 rests on two windows and counts couplings to other
   fill pieces as ground. Crosstalk through the fill, IR drop and
   electromigration with fill were not checked.
