@@ -134,8 +134,8 @@ from the same ``clk_core`` source, and each balances its own tree so that its
 port flops are clocked at the block's mean ``clk_core`` arrival. The
 register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
-routed block (run R3, as sign-off measured them in run S4) are listed
-below. Each register's arrival is taken
+routed block (layout R4, as its stand-alone constraints give them, run V1)
+are listed below. Each register's arrival is taken
 midway between its early and late arrival with the 5% derates, and SRAMs and
 clock gates are left out.
 
@@ -144,17 +144,17 @@ clock gates are left out.
    ============  ======  =======  ======
    clock         slow    typical  fast
    ============  ======  =======  ======
-   ``clk_core``  2.668   1.708    1.174
-   ``clk_reg``   0.411   0.263    0.182
+   ``clk_core``  2.144   1.374    0.939
+   ``clk_reg``   0.412   0.264    0.182
    ============  ======  =======  ======
 
-The project's clock check on run R3 gives an insertion delay of 2.795 ns
-and a skew of 0.608 ns for ``clk_core`` at the slow corner, with the SRAM
-clock pins 0.35 to 0.49 ns ahead of the registers (flow extraction, without
-fill). The floating fill adds an estimated 0.13 to 0.14 ns to the
-insertion, which then stands at 2.92 to 3.02 ns on the two extractions of
-that estimate, against the 3.0 ns of the specification (*Metal and Activ
-fill of the routed block*, section 5). The chip should balance against the
+The project's clock check on layout R4 gives an insertion delay of 2.274 ns
+and a skew of 0.597 ns for ``clk_core`` at the slow corner, with the SRAM
+clock pins 0.35 to 0.44 ns ahead of the registers (flow extraction, without
+fill). The floating fill adds an estimated 0.12 ns to the insertion, which
+then stands at 2.39 to 2.48 ns on the two extractions of that estimate,
+against the 3.0 ns of the specification (*Metal and Activ fill of the
+routed block*, section 5). The chip should balance against the
 mean arrivals above with that allowance. The Liberty views give the least and
 greatest tree delay of each clock as its clock tree paths, and the
 stand-alone constraints name the register whose arrival stands for the mean
@@ -246,7 +246,7 @@ edge, layer and the center of the pin along its edge.
 
 The delivered GDS holds the block's own fill (``make fill``): Activ bars in
 the strips beside the rows and macros and inside the SRAM halos, and metal
-fill on Metal1 to Metal5 and TopMetal1. On the layout of run R3 Activ
+fill on Metal1 to Metal5 and TopMetal1. On layout R4 Activ
 stands at 36.0% against the kit's minimum of 35%, and every metal meets its
 global and window limits. Sign-off reads this GDS with the kit's main
 rules, and ``make density`` runs the kit's density rules on it. TopMetal2 carries no shape of the block, and the chip's rails over
@@ -255,11 +255,10 @@ over the block to its minimum of 25%. That rule (TM2.c) is the only density
 rule that the block leaves to the chip.
 
 The fill is floating and is not in the block's extraction or in its views.
-Its estimated effect (*Metal and Activ fill of the routed block*, section 5)
-is a change of +0.002 to +0.005 ns in the worst setup slack and of 0 to
--0.002 ns in the worst hold slack, and a clock insertion 0.13 to 0.14 ns
-longer, which on one of the two extractions reaches 3.016 ns against the
-3.0 ns limit.
+Its estimated effect on layout R4 (*Metal and Activ fill of the routed
+block*, section 5) is a loss of 0.026 to 0.027 ns in the worst setup slack
+and of 0.005 to 0.006 ns in the worst hold slack, and a clock insertion
+0.12 ns longer, at 2.39 to 2.48 ns against the 3.0 ns limit.
 
 8 Views
 =======

@@ -9,12 +9,14 @@ Runs
 
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
-8.70 ns, and S3 against 8.33 ns. Hold is the worse of the two corners, and
+8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
+ECO1, ECO2 and the later release run) against 8.33 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
 rows. From R3 on, the RTL has packed register arrays and the late search
-band, and the floorplan the fixed outline. Cells are the placed cells
+band, and the floorplan the fixed outline. R4 keeps the placement of R3
+and builds a shallower clock tree. Cells are the placed cells
 without fill, as sign-off counts them.
 
 .. list-table:: Runs
@@ -318,3 +320,84 @@ without fill, as sign-off counts them.
      - --
      - 132
      - 12 rules missed, the check fails as it must
+   * - R4
+     - routed, tree slew 0.25 ns above the leaves, 0.12 ns at the registers
+     - 80,057
+     - +1.445
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - insertion 2.274 ns (2.795 on R3); +1.075 ns at 8.33 ns; ``clock_tree.rst``
+   * - S12
+     - sign-off timing of R4 at 8.33 ns (``make signoff-faster``)
+     - 80,057
+     - +1.066
+     - 0
+     - +0.056
+     - --
+     - --
+     - slack, clocks, electrical, sdc, constrained pass; ``eco120.rst``
+   * - ECO2
+     - round 1 of the 120 MHz ECO on R4
+     - 80,057
+     - +1.065
+     - 0
+     - +0.056
+     - --
+     - --
+     - no path below the margins, nothing changed; ``eco120.rst``
+   * - F3
+     - fill of R4 (``make fill``)
+     - 80,057
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Activ 36.0%, metals in limits
+   * - D3
+     - ``make density`` on the filled GDS of R4
+     - 80,057
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - TM2.c only, the check passes
+   * - T1
+     - ``make fill-timing`` on R4, floating fill (estimates)
+     - 80,057
+     - +1.409
+     - 0
+     - +0.045
+     - --
+     - --
+     - insertion 2.39 to 2.48 ns with fill; ``fill.rst``
+   * - V1
+     - ``make handoff``: views of both revisions on R4
+     - 80,057
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 19.5 min; stand-alone constraints equal the originals
+   * - S13
+     - ``mctf.toml --record``, whole, with the deck's extra rules
+     - 80,057
+     - +1.435
+     - 0
+     - +0.056
+     - --
+     - 0
+     - 29 pass; ``faults`` failed (proof in a copy ran out of time); 64.4 mW, IR 0.075%
+   * - S14
+     - ``mctf_eco120.toml --record``, the checks of the recorded figures
+     - 80,057
+     - +1.066
+     - 0
+     - +0.056
+     - --
+     - --
+     - 10 checks pass; 67.2 mW at 8.33 ns; 0% changed; figures recorded
