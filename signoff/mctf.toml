@@ -37,8 +37,8 @@ build   = "sed -i 's/{irq_frame_done}/{irq_frame_done irq_frame_error}/' constra
 command = "make place"
 says    = "build/floorplan/mctf.odb] Error"
 
-# The synthesis stage netlists guide the proof. Without them the copy's proof
-# ran past its time budget while the whole run loaded the machine (run S13).
+# The synthesis stage netlists and their list guide the proof. A copy without
+# them ran for ten minutes where the build's own proof takes 20 s (run S13).
 [[fault]]
 name    = "placed_gate_changed"
 build   = "sed -i '0,/sg13g2_nor2_1 /s//sg13g2_nand2_1 /' build/place/mctf.v"
@@ -46,7 +46,7 @@ command = "make equiv"
 says    = "equiv] Error"
 needs   = ["build/synth/mctf.v", "build/floorplan/mctf.odb", "build/pdn/mctf.odb",
            "build/place/mctf.odb", "build/place/mctf.v",
-           "build/synth/stages/cells.v", "build/synth/stages/adders.v", "build/synth/stages/mapped.v"]
+           "build/synth/stages/*"]
 
 [[fault]]
 name    = "scan_chain_cut"
