@@ -261,8 +261,10 @@ the rows, in 13 minutes on four threads. Grounded fill raises the net
 capacitance from 818.8 pF to 948.7 pF (+15.9%), by a median of 9.4% per net
 and at most 2.11 times, nearly as on R3.
 
-The figures of layout R4 are listed below. They are estimates, and sign-off
-has not yet timed R4, so the offset of the method is known from R3 only.
+The figures of layout R4 are listed below. They are estimates. Sign-off
+timed R4 without fill at +1.435 ns of setup and +0.056 ns of hold (run
+S13), so the flow's SPEF reads 0.010 and 0.011 ns high there, and the DEF
+extracted again 0.001 ns high and 0.006 ns low.
 
 .. table:: Slack and insertion of layout R4 with and without fill, estimates (ns)
 
@@ -314,7 +316,7 @@ extractions still differ by 0.09 ns on the clock tree alone.
   R4 (2.50 ns with grounded fill) against 3.0 ns. On R3 it was 2.92 to
   3.02 ns, over the limit on the DEF extracted again, and the two
   extractions differ by 0.08 to 0.09 ns on the clock tree alone, which the
-  estimate cannot settle. Sign-off has not timed R4 with or without fill.
+  estimate cannot settle. Sign-off timed R4 without fill only (run S13).
 * The share of 0.857 rests on two windows and counts couplings to other
   fill pieces as ground. Crosstalk through the fill, IR drop and
   electromigration with fill were not checked.

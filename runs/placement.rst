@@ -108,7 +108,7 @@ beside the rows. Cells whose names carry no unit (16,087 repair and port
 buffers and tie cells) take the unit of the cells they connect to.
 ``scripts/unit_picture.py`` makes the figures and ``runs/units.png``
 (``make unit-picture``), which shows each unit's cells in its own colour on
-the placed block of run R3, the current layout (section 6.4).
+the placed block of run R3, whose placement layout R4 keeps (section 6.4).
 
 6.1 Where the units lie
 -----------------------
@@ -223,7 +223,9 @@ without guides.
 ------------------
 
 Run R3 is the layout of the current RTL (packed register arrays and the late
-search band) on the fixed outline. Its units lie as below.
+search band) on the fixed outline. Layout R4 keeps its placement and
+changes only the clock tree, so the figures below hold for both. The units
+lie as below.
 
 .. table:: Cells by unit and region, run R3 placed
 

@@ -10,7 +10,7 @@ Runs
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
-ECO1, ECO2 and the later release run) against 8.33 ns. Hold is the worse of the two corners, and
+ECO1, ECO2 and S18) against 8.33 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
@@ -401,3 +401,48 @@ without fill, as sign-off counts them.
      - --
      - --
      - 10 checks pass; 67.2 mW at 8.33 ns; 0% changed; figures recorded
+   * - S15
+     - ``mctf.toml --only faults``, three stage netlists in the copy
+     - 80,057
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4 of 5 faults; the clean copy's proof gave no answer; ``signoff.rst``
+   * - S16
+     - ``mctf.toml --only faults``, every stage file in the copy
+     - 80,057
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5 of 5 faults pass in 93 s
+   * - S17
+     - release run of ``mctf.toml`` (``make signoff``, commit 9499a6b)
+     - 80,057
+     - +1.435
+     - 0
+     - +0.056
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 64.4 mW, IR 0.075%; ``signoff.rst``
+   * - S18
+     - release run of ``mctf_eco120.toml`` (``make signoff``)
+     - 80,057
+     - +1.066
+     - 0
+     - +0.056
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 67.2 mW, IR 0.079%, 0% changed
+   * - S19
+     - ``mctf.toml``, whole, with the deck's extra rules
+     - 80,057
+     - --
+     - --
+     - --
+     - --
+     - --
+     - running when this table was written
