@@ -440,9 +440,9 @@ without fill, as sign-off counts them.
    * - S19
      - ``mctf.toml``, whole, with the deck's extra rules
      - 80,057
+     - +1.435
+     - 0
+     - +0.056
      - --
-     - --
-     - --
-     - --
-     - --
-     - running when this table was written
+     - 0
+     - SIGNOFF PASS, 31 checks, ``lock`` among them; 72 min; ``signoff.rst``

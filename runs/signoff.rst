@@ -52,8 +52,8 @@ The runs of layout R4 are listed below, all with signoff 1.6d.
    S17   ``mctf.toml --release`` (``make signoff``)    SIGNOFF PASS, 30 checks
    S18   ``mctf_eco120.toml --release``                SIGNOFF PASS, 30 checks
          (``make signoff``)
-   S19   ``mctf.toml``, whole, with the deck's extra   running when this record
-         rules, after the fix of section 2             was written
+   S19   ``mctf.toml``, whole, with the deck's extra   SIGNOFF PASS, 31 checks
+         rules, after the fix of section 2
    ====  ===========================================  ==========================
 
 Run S13 took 92 minutes with the extra rules, while run S14, the views
@@ -80,6 +80,19 @@ Listing the three netlists that the proof's hints name was not enough
 (S15), since the stage list itself is over 1 MB; with the whole stage
 folder in the fault's ``needs`` the check passed (S16). No check or test
 was changed, and the release runs below read the corrected configuration.
+
+Run S19 repeated S13 whole, without ``--record``, on commit 0f3e414 (a
+later commit of records and documents only) in the project's own
+checkout, with the deck's extra rules. It took 72 minutes and ended as
+below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4236 s
+   PASS  faults       5 of 5 items passed, 82 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mctf: 31 passed; not applicable: frozen, rebuilt, levels
 
 3 Release runs
 ==============
