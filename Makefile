@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density fill-timing unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density fill-timing unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -167,9 +167,24 @@ export SCAN_IN_CELL      := sg13g2_dlygate4sd3_1
 export SCAN_OUT_CELL     := sg13g2_dlygate4sd3_1
 export SCAN_ENABLE_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
+# Spare-cell clusters for metal-only changes (runs/spares.rst): one cluster
+# of the same mix on a 300 um lattice, wherever it clears the macros
+export SPARE_PITCH      := 300
+export SPARE_ROW        := 40
+export SPARE_HEIGHT     := 30
+export SPARE_MIX        := sg13g2_sdfrbpq_1 4 sg13g2_mux2_1 2 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 \
+                           sg13g2_a21o_1 2 sg13g2_o21ai_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
+                           sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_nand4_1 1 sg13g2_nor4_1 1 \
+                           sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 \
+                           sg13g2_inv_2 2 sg13g2_buf_4 1
+export SPARE_TIE_LOW    := sg13g2_tielo
+export SPARE_TIE_HIGH   := sg13g2_tiehi
+export SPARE_TIE_FANOUT := 8
+
 $(SCAN_DIR)/key: FORCE | $(PLACE_DIR)/$(TOP).odb
-	$(call stage_key,$(PLACE_DIR)/$(TOP).odb $(SDC_FUNC) flow/libraries.tcl flow/scan.tcl tools/tools.mk tools/stage.tcl,\
-	  $(SCAN_CORE_CHAINS) $(SCAN_STRIPE) $(SCAN_IN_CELL) $(SCAN_OUT_CELL) $(SCAN_ENABLE_CELLS) $(PLACE_DONT_USE) $(LAYOUT_ENV))
+	$(call stage_key,$(PLACE_DIR)/$(TOP).odb $(SDC_FUNC) flow/libraries.tcl flow/spares.tcl flow/scan.tcl tools/tools.mk tools/stage.tcl,\
+	  $(SCAN_CORE_CHAINS) $(SCAN_STRIPE) $(SCAN_IN_CELL) $(SCAN_OUT_CELL) $(SCAN_ENABLE_CELLS) $(PLACE_DONT_USE) $(LAYOUT_ENV) \
+	  $(SPARE_PITCH) $(SPARE_ROW) $(SPARE_HEIGHT) $(SPARE_MIX) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_TIE_FANOUT) $(MACRO_HALO))
 
 $(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/key
 	$(LAYOUT_ENV) $(call run_pnr,flow/scan.tcl,$(SCAN_DIR)/scan.log,$(SCAN_DIR)/run.json,$(SCAN_CHECKS))
@@ -426,6 +441,11 @@ check-clock: $(LAYOUT_DIR)/$(TOP).odb
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(LAYOUT_SDC) --layer-rc $(LAYER_RC) --threads $(THREADS)
 
+# Spare clusters by region, their reach and their use, in a layout's DEF
+spares: $(LAYOUT_DIR)/$(TOP).odb scripts/spare_report.py
+	python3 scripts/spare_report.py --def $(LAYOUT_DIR)/$(TOP).def --lef $(MACRO_LEFS) --halo $(MACRO_HALO) \
+	  --report $(LAYOUT_DIR)/spares.rpt
+
 check-scan: $(LAYOUT_DIR)/$(TOP).odb
 	python3 scripts/check_scan.py $(LAYOUT_DIR)/$(TOP).v --build $(BUILD)/scan_check --threads $(THREADS)
 
@@ -664,7 +684,9 @@ signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
 
 own-checks-115: check-floorplan check-floorplan-final check-clock check-scan xprop density
 
-own-checks-120: $(ECO_DIR)/$(TOP).spef
+# The parent builds the revision's filled GDS before the recursive make of the
+# density rule reads it, so that only one make writes it
+own-checks-120: $(ECO_DIR)/$(TOP).spef $(ECO_FILLED_GDS)
 	$(MAKE) check-floorplan-final check-clock check-scan LAYOUT_DIR=$(ECO_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
 	$(MAKE) density DENSITY_GDS=$(ECO_FILLED_GDS) DENSITY_DIR=$(ECO_DIR)/density
 

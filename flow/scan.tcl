@@ -1,6 +1,6 @@
 # ============================================================================
 # scan.tcl
-# Scan chains stitched by location after placement
+# Spare cells, and scan chains stitched by location
 # ============================================================================
 
 set top       $::env(TOP)
@@ -18,6 +18,8 @@ set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set stripe [expr {round($::env(SCAN_STRIPE) * $dbu)}]
 set die_top [[$block getDieArea] yMax]
+
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flops by clock
