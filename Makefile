@@ -684,18 +684,17 @@ signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
 
 own-checks-115: check-floorplan check-floorplan-final check-clock check-scan xprop density
 
-# The parent builds the revision's filled GDS before the recursive make of the
-# density rule reads it, so that only one make writes it
-own-checks-120: $(ECO_DIR)/$(TOP).spef $(ECO_FILLED_GDS)
-	$(MAKE) check-floorplan-final check-clock check-scan LAYOUT_DIR=$(ECO_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
-	$(MAKE) density DENSITY_GDS=$(ECO_FILLED_GDS) DENSITY_DIR=$(ECO_DIR)/density
+# The 120 MHz revision signs off the same layout at 8.33 ns, with no timing
+# round, so only the clock check depends on the period
+own-checks-120: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb
+	$(MAKE) check-clock LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
 
 signoff-115: own-checks-115 $(FILLED_GDS)
 	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf \
 	  | tee $(BUILD)/signoff/mctf.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf.log)
 
-signoff-120: own-checks-120 $(ECO_FILLED_GDS)
+signoff-120: own-checks-120 $(FILLED_GDS)
 	signoff run signoff/mctf_eco120.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf_eco120 \
 	  | tee $(BUILD)/signoff/mctf_eco120.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)
