@@ -67,6 +67,8 @@ PNR_ALLOW_grt := --allow STA-1556
 # The router holds no rule for preferred via enclosure, metal density or
 # current density (DRT-9890); density and drop are judged at sign-off
 PNR_ALLOW_drt := --allow STA-1556,DRT-9890
+# The repair of partly extracted nets routes like the router stage
+PNR_ALLOW_repair := --allow STA-1556,DRT-9890
 # The last reports time the faster revision's clock, which replaces the
 # base clock of the same name (STA-9735)
 PNR_ALLOW_finish := --allow STA-1556,STA-9735,DRT-9890
