@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density fill-timing unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density fill-timing unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -267,6 +267,37 @@ $(DRT_DIR)/$(TOP).odb: $(DRT_DIR)/key
 drt: $(DRT_DIR)/$(TOP).odb
 
 # ----------------------------------------------------------------------------
+# Routing repair
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the routed DEF itself. Where loads of one net abut, the
+# router may reach them by Metal1 stubs from vias on the cell edges, and that
+# extraction then left the loads unjoined (run S20). The stage finds such
+# nets on the routed DEF with the same extractor, moves the east cell of each
+# abutting pair six sites, routes its nets again, and checks again.
+REPAIR_DIR := $(BUILD)/repair
+export REPAIR_DIR
+
+partial_nets = PARTIAL_DEF=$(1) PARTIAL_SPEF=$(2) PARTIAL_OUT=$(3) \
+               openroad -exit -no_init -no_splash -threads $(THREADS) scripts/partial_nets.tcl > $(4) 2>&1
+
+$(REPAIR_DIR)/key: FORCE | $(DRT_DIR)/$(TOP).odb
+	$(call stage_key,$(DRT_DIR)/$(TOP).odb $(DRT_DIR)/$(TOP).def $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl \
+	  flow/repair.tcl scripts/partial_nets.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FILL_CELLS) $(MAX_ROUTING_LAYER) $(LAYOUT_ENV))
+
+$(REPAIR_DIR)/$(TOP).odb: $(REPAIR_DIR)/key
+	$(call partial_nets,$(DRT_DIR)/$(TOP).def,$(REPAIR_DIR)/routed.spef,$(REPAIR_DIR)/partial.txt,$(REPAIR_DIR)/partial.log)
+	PARTIAL_NETS=$(REPAIR_DIR)/partial.txt $(LAYOUT_ENV) \
+	  $(call run_pnr,flow/repair.tcl,$(REPAIR_DIR)/repair.log,$(REPAIR_DIR)/run.json,$(DRT_CHECKS))
+	$(call partial_nets,$(REPAIR_DIR)/$(TOP).def,$(REPAIR_DIR)/repaired.spef,$(REPAIR_DIR)/partial_after.txt,\
+	  $(REPAIR_DIR)/partial_after.log)
+	test ! -s $(REPAIR_DIR)/partial_after.txt
+	rm -f $(REPAIR_DIR)/routed.spef $(REPAIR_DIR)/repaired.spef
+
+repair: $(REPAIR_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
@@ -276,8 +307,8 @@ export FINISH_DIR
 export RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
 export FASTER_PERIOD := 8.33
 
-$(FINISH_DIR)/key: FORCE | $(DRT_DIR)/$(TOP).odb
-	$(call stage_key,$(DRT_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
+$(FINISH_DIR)/key: FORCE | $(REPAIR_DIR)/$(TOP).odb
+	$(call stage_key,$(REPAIR_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
 	  flow/finish.tcl tools/tools.mk tools/stage.tcl,\
 	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FASTER_PERIOD) $(LAYOUT_ENV))
 

@@ -32,3 +32,4 @@ detailed_route \
     -verbose              1
 
 write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def

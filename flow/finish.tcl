@@ -6,7 +6,7 @@
 set top       $::env(TOP)
 set stage_dir $::env(FINISH_DIR)
 
-read_db $::env(DRT_DIR)/$top.odb
+read_db $::env(REPAIR_DIR)/$top.odb
 source flow/corners.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/tree_constraints.tcl

@@ -1,0 +1,101 @@
+# ============================================================================
+# repair.tcl
+# Abutting loads of partly extracted nets moved apart
+# ============================================================================
+
+set top       $::env(TOP)
+set stage_dir $::env(REPAIR_DIR)
+
+read_db $::env(DRT_DIR)/$top.odb
+source flow/corners.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/tree_constraints.tcl
+
+set block [ord::get_db_block]
+set nets  [split [string trim [read [open $::env(PARTIAL_NETS)]]] "\n"]
+set moved {}
+
+# ----------------------------------------------------------------------------
+# Loads to move
+# ----------------------------------------------------------------------------
+
+# Where loads of one net abut in a row, the router reached them by short
+# Metal1 stubs from vias on the cell edges, which the extractor did not join.
+# The east cell of each such pair moves away from its neighbour.
+foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "repair: no net $name"
+    }
+    set before [llength $moved]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    foreach first $loads {
+        foreach second $loads {
+            set box1 [$first getBBox]
+            set box2 [$second getBBox]
+            if {[$box1 xMax] == [$box2 xMin] && [$box1 yMin] == [$box2 yMin] && $second ni $moved} {
+                lappend moved $second
+            }
+        }
+    }
+    if {[llength $moved] == $before} {
+        error "repair: net $name has no abutting loads, so moving cells cannot mend it"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Move, legalize and route again
+# ----------------------------------------------------------------------------
+
+if {[llength $moved] > 0} {
+    remove_fillers
+    global_route -start_incremental
+
+    # Only the moved cells may be legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set step [expr {6 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    foreach inst $moved {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach inst $moved {
+        puts "Moved [$inst getName] to [$inst getLocation]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+        -output_drc           $stage_dir/violations.rpt \
+        -verbose              1
+}
+
+puts "Partly extracted nets: [llength $nets], cells moved: [llength $moved]"
+check_placement -verbose
+
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
