@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff ir-pitch fill density fill-timing unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco synth-eco eco-irq own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -57,6 +57,10 @@ MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_fas
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
                'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SDC_FUNC     := constraints/mctf_func.sdc
+
+# The base layout carries the RTL of release 1.0, whose versions of the
+# changed files stand in eco/base_rtl; release 1.1 changes it by metal ECO
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard eco/base_rtl/$(notdir $(file))),$(file)))
 UNIT_MODULES := pix_in ridge bgest devtrk blend axi_master regs
 
 export TOP THREADS RTL_FILES SDC_FUNC UNIT_MODULES
@@ -71,14 +75,30 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNTH_DIR
 
 $(SYNTH_DIR)/key: FORCE
-	$(call stage_key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
-	  $(RTL_FILES) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(UNIT_MODULES))
+	$(call stage_key,$(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
+	  $(BASE_RTL_FILES) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(UNIT_MODULES))
 
+$(SYNTH_NETLIST): RTL_FILES := $(BASE_RTL_FILES)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/key
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
 	$(call run_synth,$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_NETLIST)
+
+# The changed RTL synthesized again, which the ECO layout is proved equal to
+SYNTH_ECO_DIR     := $(BUILD)/synth_eco
+SYNTH_ECO_NETLIST := $(SYNTH_ECO_DIR)/$(TOP).v
+
+$(SYNTH_ECO_DIR)/key: FORCE
+	$(call stage_key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
+	  $(RTL_FILES) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(UNIT_MODULES))
+
+$(SYNTH_ECO_NETLIST): SYNTH_DIR := $(SYNTH_ECO_DIR)
+$(SYNTH_ECO_NETLIST): $(SYNTH_ECO_DIR)/key
+	rm -rf $(SYNTH_ECO_DIR)/stages $(SYNTH_ECO_DIR)/run.json
+	$(call run_synth,$(SYNTH_ECO_DIR)/synth.log)
+
+synth-eco: $(SYNTH_ECO_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -498,7 +518,7 @@ EQUIV_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 equiv: $(PLACE_DIR)/$(TOP).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call run_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log)
+	$(call run_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log,$(BASE_RTL_FILES))
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/synth.v
 	cp $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -595,6 +615,45 @@ $(ECO_FILLED_GDS): $(ECO_GDS) scripts/fill_gds.py
 eco: $(ECO_FILLED_GDS) $(ECO_DIR)/$(TOP).spef
 
 # ----------------------------------------------------------------------------
+# Release 1.1: IRQ_ENABLE by metal ECO on the base
+# ----------------------------------------------------------------------------
+
+# The change is mapped onto spare cells of the routed base, and only the
+# touched nets are routed again (runs/eco_irq.rst). Both revisions of
+# release 1.1 sign off this layout.
+ECO_IRQ_DIR := $(BUILD)/eco_irq
+export ECO_IRQ_DIR
+
+$(ECO_IRQ_DIR)/key: FORCE | $(FINISH_DIR)/$(TOP).odb
+	$(call stage_key,$(FINISH_DIR)/$(TOP).odb $(SDC_FUNC) eco/irq_enable.tcl flow/corners.tcl \
+	  flow/tree_constraints.tcl flow/reports.tcl tools/tools.mk tools/stage.tcl,\
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FASTER_PERIOD) $(SPARE_TIE_FANOUT) $(LAYOUT_ENV))
+
+$(ECO_IRQ_DIR)/$(TOP).odb: $(ECO_IRQ_DIR)/key
+	ECO_START=$(FINISH_DIR) $(LAYOUT_ENV) \
+	  $(call run_pnr,eco/irq_enable.tcl,$(ECO_IRQ_DIR)/eco.log,$(ECO_IRQ_DIR)/run.json,$(ECO_CHECKS))
+	test ! -s $(ECO_IRQ_DIR)/unconstrained.rpt
+	$(call partial_nets,$(ECO_IRQ_DIR)/$(TOP).def,$(ECO_IRQ_DIR)/check.spef,$(ECO_IRQ_DIR)/partial.txt,\
+	  $(ECO_IRQ_DIR)/partial.log)
+	test ! -s $(ECO_IRQ_DIR)/partial.txt
+	rm -f $(ECO_IRQ_DIR)/check.spef
+	cat $(ECO_IRQ_DIR)/timing.rpt
+
+ECO_IRQ_GDS        := $(ECO_IRQ_DIR)/$(TOP).gds
+ECO_IRQ_FILLED_GDS := $(ECO_IRQ_DIR)/$(TOP)_fill.gds
+
+$(ECO_IRQ_GDS): $(ECO_IRQ_DIR)/$(TOP).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_IRQ_DIR)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(ECO_IRQ_DIR)/gds.log 2>&1
+
+# Metal fill drawn again; the Activ fill is the base's
+$(ECO_IRQ_FILLED_GDS): $(ECO_IRQ_GDS) $(FILLED_GDS) scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $(ECO_IRQ_GDS) --base $(FILLED_GDS) --out $@ --threads 3 \
+	  > $(ECO_IRQ_DIR)/fill.log 2>&1
+
+eco-irq: $(ECO_IRQ_FILLED_GDS)
+
+# ----------------------------------------------------------------------------
 # Views for the chip
 # ----------------------------------------------------------------------------
 
@@ -602,9 +661,9 @@ eco: $(ECO_FILLED_GDS) $(ECO_DIR)/$(TOP).spef
 # constraints. make views writes the 115 MHz revision's; views-faster runs
 # the same rules for the 120 MHz revision into its own folder.
 VIEWS_DIR   := $(BUILD)/views
-VIEW_LAYOUT := $(FINISH_DIR)
+VIEW_LAYOUT := $(ECO_IRQ_DIR)
 VIEW_SDC    := $(SDC_FUNC)
-VIEW_GDS    := $(FILLED_GDS)
+VIEW_GDS    := $(ECO_IRQ_FILLED_GDS)
 SDC_SHIFT   := constraints/mctf_shift.sdc
 
 VIEW_DB      = $(VIEW_LAYOUT)/$(TOP).odb
@@ -673,16 +732,24 @@ $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/key
 $(VIEWS_DIR)/$(TOP).gds: $(VIEW_GDS)
 	cp $< $@
 
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc \
+views: $(VIEW_GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc \
        $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/pins.rst $(VIEWS_DIR)/pins.csv \
        $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
 
-# The 120 MHz revision's views come from the layout of its last ECO round
-views-faster: $(FASTER_DIR)/mctf_func.sdc $(ECO_DIR)/$(TOP).odb $(ECO_FILLED_GDS)
-	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(ECO_DIR) \
-	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(ECO_FILLED_GDS)
+# The 120 MHz revision's views come from the same layout at 8.33 ns
+views-faster: $(FASTER_DIR)/mctf_func.sdc $(ECO_IRQ_DIR)/$(TOP).odb $(ECO_IRQ_FILLED_GDS)
+	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(ECO_IRQ_DIR) \
+	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(ECO_IRQ_FILLED_GDS)
 
 handoff: views views-faster
+
+# The LEF pins of the views against those of an earlier release's views,
+# antenna figures aside
+LEF_EARLIER ?=
+
+lef-pins: $(VIEWS_DIR)/$(TOP).lef
+	test -n "$(LEF_EARLIER)" || { echo "LEF_EARLIER names no LEF"; exit 1; }
+	python3 scripts/lef_pins.py $(LEF_EARLIER) $(VIEWS_DIR)/$(TOP).lef
 
 # Static drop of the routed block under sparser rails of the chip
 # (runs/ir_pitch.rst). The instance power comes from a whole sign-off run of
@@ -704,28 +771,34 @@ ir-pitch: $(FINISH_DIR)/$(TOP).odb
 # Release run
 # ----------------------------------------------------------------------------
 
-# Both revisions from a clean checkout to their filled GDS, the project's own
-# checks on each, and a release run of sign-off on each configuration, which
-# allows no open item. Only SIGNOFF PASS counts. SIGNOFF_FLAGS= gives plain
-# whole runs, which add the deck's extra rules; two of those side by side
-# need more than 48 GB.
+# Release 1.1 from a clean checkout: the base to its filled GDS, the change
+# by metal ECO, the project's own checks on the ECO layout at each revision,
+# and a release run of sign-off on each configuration, which allows no open
+# item. Only SIGNOFF PASS counts. SIGNOFF_FLAGS= gives plain whole runs, which
+# add the deck's extra rules; two of those side by side need more than 48 GB.
 SIGNOFF_FLAGS ?= --release
 
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
 
-own-checks-115: check-floorplan check-floorplan-final check-clock check-scan xprop density
+# The parent builds the ECO layout and its fill before the recursive makes
+# read them, so that only one make writes each file. Each recursive make
+# checks the stage keys again, so the two revisions' checks run one after
+# the other.
+own-checks-115: check-floorplan xprop $(ECO_IRQ_FILLED_GDS)
+	$(MAKE) check-floorplan-final check-clock check-scan spares LAYOUT_DIR=$(ECO_IRQ_DIR)
+	$(MAKE) density DENSITY_GDS=$(ECO_IRQ_FILLED_GDS) DENSITY_DIR=$(ECO_IRQ_DIR)/density
 
-# The 120 MHz revision signs off the same layout at 8.33 ns, with no timing
-# round, so only the clock check depends on the period
-own-checks-120: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb
-	$(MAKE) check-clock LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
+own-checks-120: own-checks-115 $(FASTER_DIR)/mctf_func.sdc $(ECO_IRQ_FILLED_GDS)
+	$(MAKE) check-clock LAYOUT_DIR=$(ECO_IRQ_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
 
-signoff-115: own-checks-115 $(FILLED_GDS)
+signoff-115: own-checks-115 $(SYNTH_ECO_NETLIST) $(ECO_IRQ_FILLED_GDS)
+	mkdir -p $(BUILD)/signoff
 	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf \
 	  | tee $(BUILD)/signoff/mctf.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf.log)
 
-signoff-120: own-checks-120 $(FILLED_GDS)
+signoff-120: own-checks-120 $(SYNTH_ECO_NETLIST) $(ECO_IRQ_FILLED_GDS)
+	mkdir -p $(BUILD)/signoff
 	signoff run signoff/mctf_eco120.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf_eco120 \
 	  | tee $(BUILD)/signoff/mctf_eco120.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)

@@ -337,3 +337,59 @@ these by up to 1 ps (setup at the typical corner 2.686 ns in run S1 and
 OpenSTA's ``check_setup`` on the functional file reports only that
 ``rst_core_n`` and ``rst_reg_n`` have no input delay. They have none on
 purpose, since a bound from the pin takes its place (section 5.1).
+
+9 Interrupt and registers
+=========================
+
+From release 1.1, ``irq_frame_done`` is a level, driven directly by a
+``clk_core`` flop with its 3.1 ns output budget unchanged. It is high while
+any ``STATUS`` event bit (bits 0 to 6) is set whose bit in ``IRQ_ENABLE``
+(0x034) is set, and it falls in the cycle after the W1C write that clears the
+last such bit is taken in ``clk_core`` (*mctf: motion-compensated recursive
+noise filter*, section 3.9). The chip's interrupt controller can therefore
+sample it on its own clock as a level-sensitive interrupt. ``IRQ_ENABLE``
+resets to 0x01 with ``rst_core_n``, so that by default only
+``STATUS.frame_done`` drives the pin, and ``rst_reg_n`` does not change it.
+
+Software that used the release 1.0 pulse to count frames must now clear
+``STATUS.frame_done`` after each frame, or read ``FRAME_COUNT``. The error
+events of ``STATUS`` reach the pin only where software enables them.
+
+.. table:: Registers added or changed in release 1.1
+
+   =======  ============  ====  =====  ========  ===================================
+   address  name          type  bits   reset     use
+   =======  ============  ====  =====  ========  ===================================
+   0x00C    STATUS        W1C   6:0    0         events; an enabled one drives the pin
+   0x034    IRQ_ENABLE    RW    6:0    0x01      one enable for each STATUS event bit
+   =======  ============  ====  =====  ========  ===================================
+
+10 Spare cells
+==============
+
+The layout carries 48 clusters of spare cells on a 300 um lattice, which
+release 1.1's metal-only change used in part (*Spare-cell pool* and
+*Metal-only ECO of release 1.1*). Every spare has its inputs on tie cells;
+spare flops are clocked from the ``clk_core`` tree and sit in the scan
+chains. A later change on the same base layers can use the spares below.
+The table gives what the pool leaves after release 1.1 by region, from
+``make spares`` on the layout of run E1.
+
+.. table:: Spares left after release 1.1
+
+   =============  ========  =====  ===================================
+   region         clusters  flops  gates left of the cluster mix
+   =============  ========  =====  ===================================
+   band A         6         24     150 of 150
+   band B         6         24     150 of 150
+   band C         6         24     150 of 150
+   east column    28        104    668 of 700
+   beside macros  2         8      50 of 50
+   =============  ========  =====  ===================================
+
+In the east column, where the register file lies, the change took its
+spares from clusters 40, 41, 44 and 45 only: 7 of their 8 mux2 and 8 a21o,
+4 of their 8 inverters and 8 of their 16 flops. The other 24 clusters of
+the column are untouched. The release 1.0 pulse flop
+``u_regs.u_frame.irq_frame_done`` is now unused, with its data input on a
+tie, and may serve as a further spare flop near the register file.

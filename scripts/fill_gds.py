@@ -105,6 +105,7 @@ top = None
 die = None
 macro_keepout = None
 macro_outline = None
+activ_from_base = False
 
 
 def um(value):
@@ -377,7 +378,7 @@ def fill_tile(corners):
                     chosen.append(rectangle)
             kept += chosen
         shapes[name] = sorted((item.left, item.bottom, item.right, item.top) for item in kept)
-    shapes["Activ"] = activ_fill(box)
+    shapes["Activ"] = [] if activ_from_base else activ_fill(box)
     return shapes
 
 
@@ -414,6 +415,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--base", help="filled GDS of the base layout, whose Activ fill is kept as it is, "
+                                       "so that a metal ECO draws metal fill only")
     args = parser.parse_args()
 
     if not Path(args.gds).is_file():
@@ -428,6 +431,33 @@ def main():
     print(f"fill_gds: read {args.gds}: top cell {top.name}, {die.width() * layout.dbu:.2f} x "
           f"{die.height() * layout.dbu:.2f} um")
 
+    # A metal ECO keeps the base's Activ fill shape for shape
+    global activ_from_base
+    base_activ = []
+    if args.base:
+        if not Path(args.base).is_file():
+            print(f"fill_gds: FAIL: {args.base} does not exist")
+            return 1
+        base = db.Layout()
+        base.read(args.base)
+        if len(base.top_cells()) != 1 or base.top_cells()[0].name != top.name:
+            print(f"fill_gds: FAIL: {args.base} has no single top cell {top.name}")
+            return 1
+        if base.dbu != layout.dbu:
+            print(f"fill_gds: FAIL: {args.base} has another database unit")
+            return 1
+        layer = base.find_layer(DRAWN["Activ"][0], FILL_DATATYPE)
+        if layer is None:
+            print(f"fill_gds: FAIL: {args.base} has no Activ fill")
+            return 1
+        base_shapes = list(base.top_cells()[0].shapes(layer).each())
+        base_activ = [shape.box for shape in base_shapes if shape.is_box()]
+        if not base_activ or len(base_activ) != len(base_shapes):
+            print(f"fill_gds: FAIL: {args.base} has {len(base_shapes) - len(base_activ)} Activ fill shapes "
+                  f"that are not boxes, or none")
+            return 1
+        activ_from_base = True
+
     # Workers are forked, so they share the layout read above
     context = multiprocessing.get_context("fork")
     with context.Pool(args.threads) as pool:
@@ -441,6 +471,11 @@ def main():
             for corners in shapes[name]:
                 target.insert(db.Box(*corners))
         counts[name] = sum(len(shapes[name]) for shapes in results)
+    if activ_from_base:
+        target = top.shapes(layout.layer(DRAWN["Activ"][0], FILL_DATATYPE))
+        for box in base_activ:
+            target.insert(box)
+        counts["Activ"] = len(base_activ)
     print("fill_gds: fill shapes " + ", ".join(f"{name} {count}" for name, count in counts.items()))
 
     with context.Pool(args.threads) as pool:

@@ -141,7 +141,7 @@ def main():
         if "tie" in master:
             continue
         inputs = [(pin, net) for (inst, pin), net in pin_net.items() if inst == name]
-        used[name] = any(pin not in CLOCK_AND_SCAN and net not in tie_nets and not net.endswith("_scan_q")
+        used[name] = any(pin not in CLOCK_AND_SCAN and net not in tie_nets
                          for pin, net in inputs if pin not in ("Q", "X", "Y"))
 
     centres = collections.defaultdict(list)

@@ -362,10 +362,14 @@ module xprop_tb;
 
     int          interrupts = 0;
     logic [31:0] value;
+    logic        irq_before = 1'b0;
 
+    // The interrupt is a level that stays high until STATUS.frame_done is
+    // cleared, so each rising edge counts once
     always @(port) begin
-        if (core_armed && port.irq_frame_done === 1'b1)
+        if (core_armed && port.irq_frame_done === 1'b1 && irq_before !== 1'b1)
             interrupts <= interrupts + 1;
+        irq_before <= port.irq_frame_done;
     end
 
     initial begin
@@ -412,6 +416,7 @@ module xprop_tb;
                 repeat (FRAME_TIMEOUT) @(negedge clk_core);
             join_any
             disable fork;
+            write_register(A_STATUS, 32'h0000_0001);
         end
         repeat (100) @(negedge clk_core);
         read_register(A_STATUS, value);
