@@ -91,6 +91,7 @@
       "tb/frame_store.sv",
       "tb/pixel_source.sv",
       "tb/reg_host.sv",
+      "tb/irq_monitor.sv",
       "tb/mctf_tb.sv"
     ],
     "inc": [],
@@ -109,6 +110,7 @@
       "+test=tracking",
       "+test=band",
       "+test=late_band",
+      "+test=interrupts",
       "+test=workload"
     ]
   },

@@ -16,7 +16,8 @@ failing case. Rows DR-1 to DR-10 come from that review, DR-11 to DR-16 from a
 second reading of the plan, DR-17 to DR-20 were found while the
 specification and the units were written, and DR-21 and DR-22 were found
 after the RTL freeze, when the frame-store latency and the register-port
-reset were specified. The fix of each row is in the
+reset were specified. DR-23 is the change request of release 1.1, made on
+the base layout by metal ECO. The fix of each row is in the
 specification or the interface document, and the last column names the test
 or run that covers it. A run marked "not run yet" is planned and has no
 result so far. Runs named R2, S1 and S3 are recorded in the run records
@@ -142,3 +143,8 @@ block*).
      - With ``clk_core`` stopped during ``rst_reg_n`` after the core had acknowledged an access, the core acknowledge stayed high while the ``clk_reg`` synchronizer restarted from zero, so the first request after the reset was accepted and answered by the stale acknowledge without an access.
      - ``clk_core`` must run during ``rst_reg_n``, with at least four edges before the third ``clk_reg`` edge after the release, unless ``rst_core_n`` is asserted too (specification 7.1). The specified clocks meet this at the minimum reset width, so the RTL is unchanged.
      - No test: the bench keeps ``clk_core`` running (bench run ``resets`` covers ``rst_reg_n`` alone in mid-traffic).
+   * - DR-23
+     - medium
+     - The one-cycle pulse of ``irq_frame_done`` could be missed by the chip's interrupt controller, which samples level interrupts on its own clock, and the STATUS error events reached software only by polling.
+     - ``irq_frame_done`` is a level driven by a register, high while a STATUS event bit is set whose bit in the new register ``IRQ_ENABLE`` is set. ``IRQ_ENABLE`` resets to frame_done alone (specification 3.9, interface 3).
+     - Bench run ``interrupts`` and the interrupt monitor in every run (bench record, section 7); ``tests/model``; ``tests/xprop``.

@@ -63,7 +63,7 @@ block.
    ``reg_wdata``        in     32     clk_reg   18 ns    write data
    ``reg_ack``          out    1      clk_reg   18 ns    acknowledge
    ``reg_rdata``        out    32     clk_reg   18 ns    read data, valid while ``reg_ack`` is high
-   ``irq_frame_done``   out    1      clk_core  3.1 ns   one-cycle pulse when a frame is done
+   ``irq_frame_done``   out    1      clk_core  3.1 ns   high while an enabled STATUS bit is set
    ``scan_en``          in     1      both      shift    scan shift enable
    ``scan_mode``        in     1      both      shift    test mode: reset bypass, clock gates open
    ``scan_in``          in     8      both      shift    scan chain inputs
@@ -106,9 +106,9 @@ it raises the next request. ``reg_ack`` stays high until ``reg_req`` falls.
 3 Registers
 ===========
 
-Every register is 32 bits wide at a word address, and resets to zero with
-``rst_core_n``. An unmapped address reads zero and ignores writes. Fields not
-listed read zero. Registers marked P are pending: software writes them, a
+Every register is 32 bits wide at a word address, and resets with
+``rst_core_n`` to zero, or to the value that the table gives. An unmapped
+address reads zero and ignores writes. Fields not listed read zero. Registers marked P are pending: software writes them, a
 write to ``COMMIT`` copies all of them into the committed set at once, and
 each frame takes the committed set at its first pixel. Reads of a pending
 register return the pending value.
@@ -121,7 +121,7 @@ register return the pending value.
    0x000    ID           RO    31:0      0x4D435446
    0x004    CTRL         RW    0         enable: accept frames
    0x008    COMMIT       WO    --        any write commits the pending set
-   0x00C    STATUS       W1C   0         frame_done: a frame's interrupt was given
+   0x00C    STATUS       W1C   0         frame_done: a frame was done
    --       --           W1C   1         overrun: a frame was dropped
    --       --           W1C   2         frame_error: a frame was aborted, or a
                                          pixel came outside a frame
@@ -149,6 +149,8 @@ register return the pending value.
    --       --           RO    25:16     P.y, tracked block row
    0x030    FRAME_COUNT  RO    15:0      frames done, wraps
    --       --           RO    31:16     frames dropped for overrun, wraps
+   0x034    IRQ_ENABLE   RW    6:0       bit i enables STATUS bit i onto
+                                         ``irq_frame_done``; resets to 0x01
    0x100    KTABLE       WO    7:0       entry i at 0x100 + 4i, i = 0 to 63
    =======  ===========  ====  ========  ============================================
 
@@ -178,7 +180,13 @@ register, buffer or resource.
    * - ``CTRL.enable`` cleared during a frame
      - The frame completes both passes, later frames are ignored, and history is cleared.
    * - A STATUS event and a W1C clear of that bit in one cycle
-     - The bit stays set.
+     - The bit stays set, and ``irq_frame_done`` stays high if the bit is enabled.
+   * - A W1C clear of one enabled STATUS bit and a new event of another enabled bit in one cycle
+     - ``irq_frame_done`` stays high: the new bit is set at the edge where the cleared one falls.
+   * - A write to ``IRQ_ENABLE`` while STATUS bits are set
+     - ``irq_frame_done`` follows the new enables from the edge where ``IRQ_ENABLE`` changes; STATUS is unchanged.
+   * - ``rst_core_n`` while ``irq_frame_done`` is high
+     - STATUS clears, ``IRQ_ENABLE`` returns to 0x01 and the pin falls at once. ``rst_reg_n`` changes none of them.
    * - ``KTABLE`` write while a frame is in pass 2
      - The frame reads the bank of its own snapshot. After a bank switch, a write to the old bank before the last frame that uses it is done changes the entries that frame reads from then on, so software rewrites a bank only after that frame's interrupt.
    * - Two register requests

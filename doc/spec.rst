@@ -209,8 +209,8 @@ An accepted frame must have exactly H lines of exactly W pixels. It is
 aborted when ``pix_tlast`` is high on a pixel other than the last of a line,
 when it is low on the last pixel of a line, or when ``pix_tuser`` is high on
 any pixel other than the first. An aborted frame sets ``STATUS.frame_error``,
-runs no pass 2, gives no interrupt, keeps the history of the last good frame
-and does not advance the parity. AXI bursts already issued complete, and read
+runs no pass 2, sets no ``STATUS.frame_done``, keeps the history of the last
+good frame and does not advance the parity. AXI bursts already issued complete, and read
 data returned for the aborted frame is discarded. A ``pix_tuser`` that
 aborts a frame is itself the start of a new frame, subject to section 3.1.
 Pixels after the last line of a frame and before the next ``pix_tuser`` are
@@ -250,9 +250,12 @@ Pass 2 of frame n starts when three things have happened: pass 1 of frame n
 has ended and all its writes are acknowledged (raw frame, vesselness,
 decimated frame, tile vectors), the device match of frame n has ended and its
 record is acknowledged, and pass 2 of frame n-1 has ended. Pass 2 of frame n
-ends with the write response of its last output burst. ``irq_frame_done``
-then pulses high for one ``clk_core`` cycle, ``STATUS.frame_done`` is set and
-``FRAME_COUNT`` is incremented.
+ends with the write response of its last output burst. ``STATUS.frame_done``
+is then set and ``FRAME_COUNT`` is incremented, and ``irq_frame_done`` rises
+if ``IRQ_ENABLE.frame_done`` is set (section 3.9).
+
+A frame's interrupt, wherever this document names it, is this event, which
+happens whatever ``IRQ_ENABLE`` holds.
 
 3.6 Device match timing
 -----------------------
@@ -311,8 +314,8 @@ reports a late band at most once.
    =======================  ====================================================
    item                     outcome
    =======================  ====================================================
-   ``STATUS.band_late``     set two cycles after the detection, with no
-                            interrupt of its own
+   ``STATUS.band_late``     set two cycles after the detection, and raises
+                            ``irq_frame_done`` only where its enable is set
    tile vectors             A pair of tiles 2k and 2k+1 of one row (one beat)
                             whose match had ended at the detection keeps its
                             vectors. Every other vector of the frame, from row
@@ -323,8 +326,8 @@ reports a late band at most once.
    other pass 1 writes      raw frame, vesselness, decimated frame and device
                             record written as usual
    device match             runs as usual and updates ``POS``
-   pass 2                   blends with the vectors in the frame store, gives
-                            the frame-done interrupt and counts in
+   pass 2                   blends with the vectors in the frame store, sets
+                            ``STATUS.frame_done`` and counts in
                             ``FRAME_COUNT``
    parity, history          the frame advances the parity and is the history of
                             the next frame
@@ -336,9 +339,50 @@ This follows the rule for a lost write beat (section 6.2). The damage stays in
 the frame's own data, and nothing is dropped or aborted. Zero vectors are
 those of a frame without history, so the tiles concerned are blended without
 motion compensation. ``STATUS.band_late`` is set before the frame's
-interrupt, because pass 2 waits for the frame's last vector beat. A late row
-among the last two of a frame is detected during the next frame's pass 1. An
+``STATUS.frame_done``, because pass 2 waits for the frame's last vector beat.
+A late row among the last two of a frame is detected during the next frame's pass 1. An
 abort (section 3.2) ends a frame as usual, whether or not its band was late.
+
+
+3.9 Interrupt
+-------------
+
+The chip's interrupt controller samples level-sensitive interrupts on its own
+clock, so ``irq_frame_done`` is a level, driven by a ``clk_core`` register
+with no logic after it. It is high in exactly the cycles in which at least one
+``STATUS`` event bit (bits 0 to 6) is set whose bit in ``IRQ_ENABLE`` is set:
+
+``irq_frame_done = OR over i = 0..6 of (STATUS[i] AND IRQ_ENABLE[i])``
+
+The register that drives the pin is loaded at every ``clk_core`` edge with
+this expression of the values that ``STATUS`` and ``IRQ_ENABLE`` take at that
+same edge, so the pin changes in the same cycle as the bits it follows. The
+rules below follow from it.
+
+- An event sets its ``STATUS`` bit at a clock edge. If the bit is enabled, the
+  pin is high from that edge on (it may already be high).
+- A W1C write that clears the last set and enabled bit takes the pin low at
+  the edge where the bits clear.
+- A W1C write to a bit and a new event of the same bit at the same edge: the
+  bit stays set (section 4 of the interface), and so does the pin if the bit
+  is enabled.
+- A W1C write that clears one enabled bit while another enabled bit is set,
+  or is newly set at the same edge: the pin stays high.
+- A write to ``IRQ_ENABLE`` takes effect at the edge where the register
+  changes: enabling a bit that is already set raises the pin at that edge,
+  and disabling the last set and enabled bit lowers it. ``STATUS`` is not
+  changed by it.
+- A frame done with ``IRQ_ENABLE.frame_done`` clear sets ``STATUS.frame_done``
+  and counts in ``FRAME_COUNT`` as usual, and leaves the pin as the other
+  bits make it.
+- ``rst_core_n`` clears ``STATUS`` and sets ``IRQ_ENABLE`` to 0x01
+  (frame_done alone) and the pin low, asynchronously. ``rst_reg_n`` resets
+  only the register port and changes none of them.
+
+With ``IRQ_ENABLE`` at its reset value, the pin rises with each frame's
+interrupt and stays high until software clears ``STATUS.frame_done``, where
+it was a one-cycle pulse before release 1.1. Software that counts frames by
+the pin must clear the bit after each frame, or read ``FRAME_COUNT``.
 
 4 Frame store
 =============

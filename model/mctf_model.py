@@ -10,6 +10,7 @@ import numpy as np
 
 from .blend import KTABLE_ENTRIES, blend
 from .frame_store import device_record, tile_vector_words
+from .interrupt import FRAME_DONE, Interrupt
 from .motion import (DECIMATION, TILE, decimate, device_match, initial_position,
                      late_vectors, tile_match, window_origin)
 from .ridge import pixels, ridge
@@ -101,6 +102,7 @@ class Mctf:
         self.frames = 0
         self.position = (0, 0)
         self.previous = None
+        self.interrupt = Interrupt()
 
     def set_enable(self, enable):
         if not enable:
@@ -205,6 +207,9 @@ class Mctf:
             out=out,
             band_late=band_late,
         )
+
+        # The end of pass 2 is the frame-done event
+        self.interrupt.edge(events=FRAME_DONE)
 
         # State for the next frame
         self.frames += 1

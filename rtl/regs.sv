@@ -168,7 +168,8 @@ module regs (
         .pass2_busy      (pass2_busy),
         .history         (history),
         .pos_x           (pos_x),
-        .pos_y           (pos_y)
+        .pos_y           (pos_y),
+        .irq_frame_done  (irq_frame_done)
     );
 
     // ------------------------------------------------------------------------
@@ -227,8 +228,7 @@ module regs (
         .ev_config_error (ev_config_error),
         .pass1_busy      (pass1_busy),
         .pass2_busy      (pass2_busy),
-        .history         (history),
-        .irq_frame_done  (irq_frame_done)
+        .history         (history)
     );
 
 endmodule

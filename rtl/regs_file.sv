@@ -47,7 +47,10 @@ module regs_file (
     input  logic        pass2_busy,
     input  logic        history,
     input  logic [9:0]  pos_x,
-    input  logic [9:0]  pos_y
+    input  logic [9:0]  pos_y,
+
+    // Interrupt
+    output logic        irq_frame_done
 );
 
     // ------------------------------------------------------------------------
@@ -67,6 +70,7 @@ module regs_file (
     localparam logic [11:2] A_KBANK       = 10'h00A;
     localparam logic [11:2] A_POS         = 10'h00B;
     localparam logic [11:2] A_FRAME_COUNT = 10'h00C;
+    localparam logic [11:2] A_IRQ_ENABLE  = 10'h00D;
 
     localparam logic [31:0] ID_VALUE      = 32'h4D43_5446;
 
@@ -206,6 +210,7 @@ module regs_file (
     logic [6:0]  sticky;
     logic [6:0]  sticky_set;
     logic [6:0]  sticky_clear;
+    logic [6:0]  sticky_next;
     logic [15:0] frames_done;
     logic [15:0] frames_dropped;
 
@@ -214,11 +219,13 @@ module regs_file (
     assign sticky_clear = (write && (held_addr == A_STATUS)) ? held_wdata[6:0] : 7'd0;
 
     // A new event wins over a clear in the same cycle
+    assign sticky_next  = (sticky & ~sticky_clear) | sticky_set;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sticky <= 7'd0;
         end else begin
-            sticky <= (sticky & ~sticky_clear) | sticky_set;
+            sticky <= sticky_next;
         end
     end
 
@@ -233,6 +240,33 @@ module regs_file (
             if (ev_overrun) begin
                 frames_dropped <= frames_dropped + 16'd1;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Interrupt
+    // ------------------------------------------------------------------------
+
+    logic [6:0] irq_enable;
+    logic [6:0] irq_enable_next;
+
+    assign irq_enable_next = (write && (held_addr == A_IRQ_ENABLE)) ? held_wdata[6:0]
+                                                                    : irq_enable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_enable <= 7'h01;
+        end else begin
+            irq_enable <= irq_enable_next;
+        end
+    end
+
+    // Pin register on next state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_frame_done <= 1'b0;
+        end else begin
+            irq_frame_done <= |(sticky_next & irq_enable_next);
         end
     end
 
@@ -255,6 +289,7 @@ module regs_file (
             A_KBANK:       read_data = {31'd0, pd_kbank};
             A_POS:         read_data = {6'd0, pos_y, 6'd0, pos_x};
             A_FRAME_COUNT: read_data = {frames_dropped, frames_done};
+            A_IRQ_ENABLE:  read_data = {25'd0, irq_enable};
             default:       read_data = 32'd0;
         endcase
     end

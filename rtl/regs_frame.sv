@@ -65,8 +65,7 @@ module regs_frame (
     output logic        ev_config_error,
     output logic        pass1_busy,
     output logic        pass2_busy,
-    output logic        history,
-    output logic        irq_frame_done
+    output logic        history
 );
 
     // ------------------------------------------------------------------------
@@ -316,13 +315,11 @@ module regs_frame (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p2_start       <= 1'b0;
-            ev_frame_done  <= 1'b0;
-            irq_frame_done <= 1'b0;
+            p2_start      <= 1'b0;
+            ev_frame_done <= 1'b0;
         end else begin
-            p2_start       <= p2_go;
-            ev_frame_done  <= p2_free;
-            irq_frame_done <= p2_free;
+            p2_start      <= p2_go;
+            ev_frame_done <= p2_free;
         end
     end
 

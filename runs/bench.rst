@@ -176,6 +176,86 @@ input can tell the two apart, as ``runs/mutants.rst`` argues. The other four sur
 M1 numbered 99 and 107). ``late_band`` reaches the discard of band reads in
 flight (``bgest_load``), which no other run does.
 
+7 Interrupt level (release 1.1)
+===============================
+
+Release 1.1 makes ``irq_frame_done`` a level under ``IRQ_ENABLE``
+(specification, section 3.9). The bench gained an interrupt monitor
+(``tb/irq_monitor.sv``), which keeps ``STATUS`` and ``IRQ_ENABLE`` as the
+bench's own writes and the events that each run causes make them, and
+``model/interrupt.py``, the same rule one clock edge at a time with its own
+tests in ``tests/model``. Where a run cannot predict an event to the cycle,
+the monitor checks the pin against ``STATUS`` and ``IRQ_ENABLE`` as they
+read back through the register port. A service task clears
+``STATUS.frame_done`` after each frame that the pin shows, so that the next
+frame raises it again.
+
+7.1 Changed assertions
+----------------------
+
+Every assertion of the earlier runs stands except those that stated the
+pulse. The table below lists each changed one.
+
+.. table:: Assertions changed for the level
+
+   ==================================================  ==================================================
+   release 1.0                                         release 1.1
+   ==================================================  ==================================================
+   ``irq_frame_done high for more than one cycle``     removed; the pin must equal the monitor's
+                                                       ``OR(STATUS & IRQ_ENABLE)`` (``irq_frame_done low
+                                                       while STATUS ... is set``, ``high while no bit
+                                                       enabled ... is set or due``)
+   a frame is done at each rising edge of the pin      a frame is done at each rise of the pin while
+                                                       frame_done is enabled and serviced, or when
+                                                       ``FRAME_COUNT`` shows it where the pin cannot
+   ``no irq_frame_done for record N within D cycles``  the same, while the pin shows frame events
+   pin ignored while ``rst_core_n`` is low             ``irq_frame_done high during rst_core_n`` and
+                                                       ``still high after rst_core_n asserted``
+   ==================================================  ==================================================
+
+``bench_frame_done_cycles`` still measures from a frame's last pixel to its
+frame-done event, now the rise of the level. The workload gave 1,376,999
+cycles, as before: the pin rises with ``STATUS.frame_done``, one cycle
+after the release 1.0 pulse, and the figure counts whole frames of the
+workload where that cycle does not change the largest value.
+
+7.2 Interrupt run
+-----------------
+
+The new run ``interrupts`` (260,026 cycles, 4.1 s of simulator time) takes
+each ``STATUS`` event with its enable off and on. It covers config_error,
+bus_error, frame_error, overrun, frame_done, write_overflow and band_late.
+It also covers enables written while bits are set and bits above 6
+written, a W1C clear against a new event of the same bit in one cycle and
+against another enabled bit, a frame done with frame_done disabled under a
+set and enabled overrun, and both resets with the pin high and low. It also
+reads ``IRQ_ENABLE`` at its aliases and checks its unmapped neighbours.
+``tests/xprop`` counts the rises of the level and clears
+``STATUS.frame_done`` after each frame.
+
+7.3 Results
+-----------
+
+Sign-off's bench, coverage and mutant checks passed on the changed RTL with
+the twelve runs (run B4, ``--only lock,design,bench,coverage,mutants``).
+The runs took 188 s in all, against 181 s for the eleven runs of B2.
+
+.. table:: Coverage and mutants, B3 against B4
+
+   ================  ========================  ========================
+   figure            B3                        B4
+   ================  ========================  ========================
+   lines             99.49% (2,140 of 2,151)   99.49% (2,151 of 2,162)
+   branches          98.94% (929 of 939)       98.94% (936 of 946)
+   mutants, all      28 of 30 (93.3%)          28 of 30 (93.3%)
+   mutants, control  17 of 20 (85%)            17 of 20 (85%)
+   ================  ========================  ========================
+
+The five survivors are those of B3 (1, 14, 100, 108 and 110), each argued in
+``runs/mutants.rst``. None of the 51 mutants drawn lies in the new logic,
+so the draw does not test it. The interrupt run's own assertions and the
+monitor check every cycle of the pin instead.
+
 6 Not met and not checked
 =========================
 
@@ -190,3 +270,6 @@ flight (``bgest_load``), which no other run does.
 * A late row among the last two of a frame, which is detected in the next
   frame, is not run.
 * Gate-level simulation was not run with the changed runs.
+* The interrupt run does not cover a W1C clear and a new event in the same
+  cycle for every bit, only for frame_error (every trailing pixel is an
+  event) and frame_done. The other bits are cleared with no event pending.

@@ -119,6 +119,7 @@ module frame_store
     logic        holding;
     logic [8:0]  hold_base;
     int          hold_row;
+    int          hold_kind;
     int          band_reads [SLOTS];
 
     logic        aw_waiting;
@@ -164,6 +165,7 @@ module frame_store
         holding = 1'b0;
         hold_base = '0;
         hold_row = 0;
+        hold_kind = 0;
         for (int s = 0; s < SLOTS; s++) begin
             band_reads[s] = 0;
             slot_base[s] = '0;
@@ -239,11 +241,13 @@ module frame_store
     endfunction
 
     // Data of reads of the decimated buffer at `base`, from decimated row
-    // `row` on, waits until release_reads, however long past the bound
-    function automatic void hold_reads(input logic [8:0] base, input int row);
+    // `row` on, waits until release_reads, however long past the bound.
+    // Kind 1 holds reads of the raw and vesselness lines from `row` on.
+    function automatic void hold_reads(input logic [8:0] base, input int row, input int kind);
         holding = 1'b1;
         hold_base = base;
         hold_row = row;
+        hold_kind = kind;
     endfunction
 
     function automatic void release_reads();
@@ -483,8 +487,13 @@ module frame_store
         if (check_burst("read", address, length, slot, buffer) >= 0) begin
             if (buffer == BUF_DEC)
                 band_reads[slot]++;
-            held = holding && buffer == BUF_DEC && slot_base[slot] == hold_base
-                   && int'(address[22:0]) >= OFFSET_DEC + 256 * hold_row;
+            held = holding && slot_base[slot] == hold_base
+                   && ((hold_kind == 0 && buffer == BUF_DEC
+                        && int'(address[22:0]) >= OFFSET_DEC + 256 * hold_row)
+                       || (hold_kind == 1 && buffer == BUF_RAW
+                           && int'(address[22:0]) >= OFFSET_RAW + 2048 * hold_row)
+                       || (hold_kind == 1 && buffer == BUF_VES
+                           && int'(address[22:0]) >= OFFSET_VES + 1024 * hold_row));
             needed = (buffer == BUF_DEC) ? floor_generation[slot][buffer] : generation[slot][buffer];
             assert (!(buffer == BUF_OUT && previous_output_forbidden))
             else fail($sformatf("read of the previous output at 0x%08h by a frame without history",

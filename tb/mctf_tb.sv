@@ -169,6 +169,8 @@ module mctf_tb;
 
     frame_checker u_checker ();
 
+    irq_monitor u_irq ();
+
     // ------------------------------------------------------------------------
     // Run state
     // ------------------------------------------------------------------------
@@ -190,10 +192,17 @@ module mctf_tb;
     longint      irq_deadline;
     longint      wait_limit;
     logic        started;
-    logic        irq_before;
     int          frames_done;
+    int          frames_since_reset;
     longint      figure;
     logic [31:0] shadow_tip;
+
+    // Register port shared by the steps and the interrupt service, which
+    // clears STATUS.frame_done after each frame while frames are outstanding
+    logic        port_busy;
+    logic        service;
+    logic        servicing;
+    logic        resetting;
 
     // Frames accepted and not yet done, oldest first
     int          pending [$];
@@ -213,8 +222,12 @@ module mctf_tb;
         irq_deadline = 1500000;
         wait_limit = 3000000;
         started = 1'b0;
-        irq_before = 1'b0;
         frames_done = 0;
+        frames_since_reset = 0;
+        port_busy = 1'b0;
+        service = 1'b1;
+        servicing = 1'b0;
+        resetting = 1'b0;
         figure = 0;
         shadow_tip = '0;
         quiet_aw = 0;
@@ -241,7 +254,7 @@ module mctf_tb;
     endfunction
 
     function automatic int total_errors();
-        return errors + u_store.errors + u_host.errors + u_checker.errors;
+        return errors + u_store.errors + u_host.errors + u_checker.errors + u_irq.errors;
     endfunction
 
     task automatic finish();
@@ -249,8 +262,9 @@ module mctf_tb;
             $display("%0d frames checked in %0d cycles", frames_done, cycle);
             $display("BENCH PASS");
         end else begin
-            $display("%0d errors (bench %0d, frame store %0d, register port %0d, frames %0d)",
-                     total_errors(), errors, u_store.errors, u_host.errors, u_checker.errors);
+            $display("%0d errors (bench %0d, frame store %0d, register port %0d, frames %0d, irq %0d)",
+                     total_errors(), errors, u_store.errors, u_host.errors, u_checker.errors,
+                     u_irq.errors);
             $display("BENCH FAIL");
         end
         $finish;
@@ -260,7 +274,8 @@ module mctf_tb;
     // Interrupts and the scoreboard
     // ------------------------------------------------------------------------
 
-    function automatic void frame_done();
+    // A frame-done event, from a rise of the pin (timed) or from FRAME_COUNT
+    function automatic void frame_done(input logic timed);
         int r;
         int slot;
         if (pending.size() == 0) begin
@@ -269,13 +284,16 @@ module mctf_tb;
         end
         r = pending.pop_front();
         frames_done++;
+        frames_since_reset++;
         if (last_pixel[r] < 0) begin
             fail($sformatf("irq_frame_done for record %0d before its last pixel", r));
-        end else begin
+        end else if (timed) begin
             if (cycle - last_pixel[r] > figure)
                 figure = cycle - last_pixel[r];
             $display("record %0d done at cycle %0d, %0d cycles after its last pixel", r, cycle,
                      cycle - last_pixel[r]);
+        end else begin
+            $display("record %0d counted done by cycle %0d", r, cycle);
         end
         slot = u_store.find_slot(region_base(records[r]));
         if (slot < 0)
@@ -296,20 +314,18 @@ module mctf_tb;
         if (started && rst_core_n) begin
             assert (!$isunknown(irq_frame_done))
             else fail("irq_frame_done is unknown");
-            if (irq_frame_done && !irq_before)
-                frame_done();
-            assert (!(irq_frame_done && irq_before))
-            else fail("irq_frame_done high for more than one cycle");
-            irq_before = irq_frame_done;
-            if (pending.size() > 0 && last_pixel[pending[0]] >= 0
+            if (u_irq.sample(irq_frame_done, pending.size() > 0, cycle))
+                frame_done(1'b1);
+            if (u_irq.frames_visible() && pending.size() > 0 && last_pixel[pending[0]] >= 0
                 && fate(records[pending[0]]) == FATE_DONE
                 && cycle - last_pixel[pending[0]] > irq_deadline) begin
                 fail($sformatf("no irq_frame_done for record %0d within %0d cycles of its last pixel",
                                pending[0], irq_deadline));
                 void'(pending.pop_front());
             end
-        end else begin
-            irq_before = 1'b0;
+        end else if (started) begin
+            assert (irq_frame_done === 1'b0)
+            else fail("irq_frame_done high during rst_core_n");
         end
         if (cycle > cycle_limit) begin
             fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
@@ -321,14 +337,48 @@ module mctf_tb;
     // Register accesses
     // ------------------------------------------------------------------------
 
+    task automatic take_port();
+        while (port_busy)
+            @(posedge clk_reg);
+        port_busy = 1'b1;
+    endtask
+
     task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+        take_port();
+        u_irq.write_begin(address, data);
         u_host.write(address, data);
+        u_irq.write_end(address, data);
+        port_busy = 1'b0;
         if (address == REG_TIP)
             shadow_tip = data;
     endtask
 
     task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        take_port();
+        u_irq.read_begin();
         u_host.read(address, data);
+        u_irq.read_end(address, data);
+        port_busy = 1'b0;
+    endtask
+
+    // Interrupt service of the frames outstanding
+    initial begin
+        forever begin
+            @(posedge clk_core);
+            if (service && started && !resetting && rst_core_n && pending.size() > 0
+                && u_irq.frame_done_shown()) begin
+                servicing = 1'b1;
+                write_register(REG_STATUS, STATUS_FRAME_DONE);
+                servicing = 1'b0;
+            end
+        end
+    end
+
+    // Resets wait for a service write to finish, and hold off the next
+    task automatic hold_service();
+        resetting = 1'b1;
+        while (servicing)
+            @(posedge clk_core);
     endtask
 
     task automatic read_check(input logic [11:0] address, input logic [31:0] mask,
@@ -388,6 +438,17 @@ module mctf_tb;
         @(negedge clk_core);
         rst_core_n = 1'b0;
         pending.delete();
+        frames_since_reset = 0;
+        u_irq.reset_core();
+
+        // The pin falls with the reset, before the next clock edge
+        fork
+            begin
+                #(period_ns / 4.0);
+                if (irq_frame_done !== 1'b0)
+                    fail("irq_frame_done still high after rst_core_n asserted");
+            end
+        join_none
     endtask
 
     task automatic release_core_reset(input int cycles);
@@ -403,6 +464,7 @@ module mctf_tb;
         logic [31:0] marker;
         marker = 32'h0155_0133;
         finished = 1'b0;
+        hold_service();
         assert_core_reset();
         if ((flags & 2) != 0)
             fork
@@ -426,6 +488,7 @@ module mctf_tb;
             write_register(REG_TIP, '0);
         end
         shadow_tip = '0;
+        resetting = 1'b0;
     endtask
 
     task automatic reset_register_port(input int cycles, input int flags);
@@ -435,6 +498,7 @@ module mctf_tb;
         logic [31:0] marker;
         marker = 32'h0077_0055;
         finished = 1'b0;
+        hold_service();
         if ((flags & 2) != 0) begin
             fork
                 begin
@@ -463,6 +527,7 @@ module mctf_tb;
         end
         if ((flags & 2) != 0)
             write_register(REG_TIP, shadow_tip);
+        resetting = 1'b0;
     endtask
 
     // Core resets at every point of a register handshake
@@ -474,6 +539,7 @@ module mctf_tb;
         logic [11:0] address;
         logic        write;
         int          kind;
+        hold_service();
         for (int i = 0; i < iterations; i++) begin
             kind = i % 3;
             write = kind == 0;
@@ -508,6 +574,7 @@ module mctf_tb;
             repeat (20) @(posedge clk_reg);
         end
         shadow_tip = '0;
+        resetting = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -534,6 +601,25 @@ module mctf_tb;
         start = cycle;
         while (pending.size() > outstanding)
             wait_cycles_for("frame-done interrupts", start);
+    endtask
+
+    // Frames whose events the pin does not show are taken from FRAME_COUNT
+    task automatic wait_count(input int count);
+        logic [31:0] data;
+        longint start;
+        start = cycle;
+        forever begin
+            read_register(REG_COUNT, data);
+            if (int'(data[15:0]) >= count)
+                break;
+            if (cycle - start > wait_limit) begin
+                fail($sformatf("FRAME_COUNT stays 0x%08h, waiting for %0d frames", data, count));
+                finish();
+            end
+            repeat (POLL_CYCLES) @(posedge clk_core);
+        end
+        while (frames_since_reset < count && pending.size() > 0)
+            frame_done(1'b0);
     endtask
 
     // The next frame start is accepted once the frame before the previous
@@ -642,7 +728,7 @@ module mctf_tb;
                 OP_AXI_MODE:    u_store.set_mode(a, int'(b), c);
                 OP_BUS_ERRORS:  u_store.inject_errors(int'(a), int'(b));
                 OP_SWAP_READ:   u_store.swap_read(int'(a), {c, b});
-                OP_HOLD_BAND:   u_store.hold_reads(a[8:0], int'(b));
+                OP_HOLD_BAND:   u_store.hold_reads(a[8:0], int'(b), int'(c));
                 OP_FREE_BAND:   u_store.release_reads();
                 OP_QUIET_BAND: begin
                     if (b == 1)
@@ -653,6 +739,21 @@ module mctf_tb;
                                        c));
                 end
                 OP_IDLE:        repeat (int'(a)) @(posedge clk_core);
+                OP_IRQ_EVENTS:  u_irq.set_events(a[6:0]);
+                OP_IRQ_LEVEL:   u_irq.expect_level(a[0]);
+                OP_IRQ_WATCH:
+                    if (a == 1)
+                        u_irq.watch_begin();
+                    else
+                        u_irq.watch_end(b[0]);
+                OP_WAIT_IRQ: begin
+                    longint start;
+                    start = cycle;
+                    while (irq_frame_done !== a[0])
+                        wait_cycles_for($sformatf("irq_frame_done at %0d", a[0]), start);
+                end
+                OP_IRQ_SERVICE: service = a[0];
+                OP_WAIT_COUNT:  wait_count(int'(a));
                 OP_QUIET: begin
                     if (a == 1) begin
                         quiet_aw = u_store.aw_count;

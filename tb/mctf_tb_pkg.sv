@@ -22,14 +22,21 @@ package mctf_tb_pkg;
     localparam logic [11:0] REG_RIDGE  = 12'h020;
     localparam logic [11:0] REG_DEVICE = 12'h024;
     localparam logic [11:0] REG_KBANK  = 12'h028;
+    localparam logic [11:0] REG_COUNT  = 12'h030;
+    localparam logic [11:0] REG_IRQ_ENABLE = 12'h034;
     localparam logic [11:0] REG_KTABLE = 12'h100;
     localparam logic [11:0] REG_SPARE  = 12'h0F0;
 
     localparam logic [31:0] ID_VALUE   = 32'h4D43_5446;
 
+    localparam logic [31:0] STATUS_FRAME_DONE = 32'h0000_0001;
     localparam logic [31:0] STATUS_OVERFLOW   = 32'h0000_0008;
     localparam logic [31:0] STATUS_BUS_ERROR  = 32'h0000_0010;
     localparam logic [31:0] STATUS_MATCH_BUSY = 32'h0000_0200;
+
+    // STATUS event bits, and IRQ_ENABLE after rst_core_n
+    localparam logic [6:0]  EVENT_BITS        = 7'h7F;
+    localparam logic [6:0]  IRQ_ENABLE_RESET  = 7'h01;
 
     // ------------------------------------------------------------------------
     // Steps, as tests/gen_vectors.py writes them
@@ -59,6 +66,12 @@ package mctf_tb_pkg;
     localparam int OP_HOLD_BAND   = 21;
     localparam int OP_FREE_BAND   = 22;
     localparam int OP_QUIET_BAND  = 23;
+    localparam int OP_IRQ_EVENTS  = 24;
+    localparam int OP_IRQ_LEVEL   = 25;
+    localparam int OP_IRQ_WATCH   = 26;
+    localparam int OP_WAIT_IRQ    = 27;
+    localparam int OP_IRQ_SERVICE = 28;
+    localparam int OP_WAIT_COUNT  = 29;
 
     localparam int PENDING_GEOM   = 1;
     localparam int PENDING_BASE0  = 2;
@@ -93,7 +106,7 @@ package mctf_tb_pkg;
 
     localparam int RECORD_WORDS   = 32;
     localparam int MAX_RECORDS    = 64;
-    localparam int MAX_STEPS      = 256;
+    localparam int MAX_STEPS      = 320;
     localparam int WIRES          = 4;
 
     // ------------------------------------------------------------------------

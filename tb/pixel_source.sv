@@ -179,10 +179,10 @@ module pixel_source
         end
 
         // Pixels after the last line, with no frame start
+        reached[record] = height;
         if (kind == DEFECT_TRAILING)
             for (int x = 0; x < int'(f.defect_arg); x++)
                 pixel_cycle(pixel_word(f, x, height), 1'b0, 1'b0, 1'b0, record);
-        reached[record] = height;
     endtask
 
     initial begin

@@ -15,7 +15,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model import Config, Mctf, blend  # noqa: E402
+from model import Config, Interrupt, Mctf, blend  # noqa: E402
 from model.frame_store import VEC_OFFSET  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -37,6 +37,7 @@ REG_DEVICE   = 0x024
 REG_KBANK    = 0x028
 REG_POS      = 0x02C
 REG_COUNT    = 0x030
+REG_IRQ      = 0x034
 
 STATUS_FRAME_DONE   = 1 << 0
 STATUS_OVERRUN      = 1 << 1
@@ -85,9 +86,16 @@ OP_QUIET      = 17   # a: 1 starts, 0 ends a span with no AXI transfer
 OP_BUS_ERRORS = 18   # a: next write responses, b: next read beats given SLVERR
 OP_WAIT_FRAME = 19   # a: record whose first pixel has been sent
 OP_SWAP_READ  = 20   # a: region offset; c:b: word that its next read returns, with SLVERR
-OP_HOLD_BAND  = 21   # a: region base; b: decimated row; reads from it on wait for FREE_BAND
+OP_HOLD_BAND  = 21   # a: region base; b: row; c: 0 decimated, 1 raw and vesselness lines;
+                     # reads from that row on wait for FREE_BAND
 OP_FREE_BAND  = 22   # the held read data returns
 OP_QUIET_BAND = 23   # a: region base; b: 1 starts, 0 ends a span of at most c search-band reads
+OP_IRQ_EVENTS = 24   # a: STATUS bits 1 to 6 whose events the steps may cause from now on
+OP_IRQ_LEVEL  = 25   # a: level of irq_frame_done now
+OP_IRQ_WATCH  = 26   # a: 1 starts a span, 0 ends it; b: level the pin holds through the span
+OP_WAIT_IRQ   = 27   # a: level of irq_frame_done to wait for
+OP_IRQ_SERVICE = 28  # a: 1 clears STATUS.frame_done after each frame while frames are outstanding
+OP_WAIT_COUNT = 29   # a: frames done since the core reset, taken from FRAME_COUNT
 
 OP_NAMES = {value: name[3:] for name, value in globals().items() if name.startswith("OP_")}
 
@@ -276,6 +284,8 @@ def check_reset_values(case):
     for address in (REG_CTRL, REG_STATUS, REG_GEOM, REG_BASE0, REG_BASE1, REG_TIP,
                     REG_RIDGE, REG_DEVICE, REG_KBANK, REG_POS, REG_COUNT):
         case.step(OP_READ_CHECK, address, MASK32, 0)
+    case.step(OP_READ_CHECK, REG_IRQ, MASK32, STATUS_FRAME_DONE)
+    case.step(OP_IRQ_LEVEL, 0)
 
 
 def case_workload():
@@ -536,8 +546,8 @@ def case_registers():
     case.step(OP_READ_CHECK, REG_STATUS, STATUS_PASS1_BUSY | STATUS_MATCH_BUSY, STATUS_MATCH_BUSY)
 
     # Unmapped addresses and the ignored address bits
-    case.step(OP_WRITE, 0x034, MASK32)
-    case.step(OP_READ_CHECK, 0x034, MASK32, 0)
+    case.step(OP_WRITE, 0x038, MASK32)
+    case.step(OP_READ_CHECK, 0x038, MASK32, 0)
     case.step(OP_READ_CHECK, REG_GEOM | 3, MASK32, 256 | 192 << 16)
 
     case.step(OP_WAIT_READY)
@@ -821,9 +831,279 @@ def case_late_band():
     return case
 
 
+def case_interrupts():
+    case = Case("interrupts")
+    irq = Interrupt()
+    normal = (90 | 90 << 8 | 90 << 16 | 90 << 24, 16, 0)
+    stall = (90 | 100 << 8 | 90 << 16 | 90 << 24, 8, 4000 | 60000 << 16)
+
+    first = replace(SMALL, base0=0x044, base1=0x045)
+    illegal = replace(first, width=320)
+    tall = replace(first, height=192, base0=0x046, base1=0x047, tip_x=120, tip_y=40)
+    again = replace(tall, base0=0x044, base1=0x045)
+
+    def scene(index):
+        wire = Wire(120 + 4 * index, 40 + 2 * index, 1, 1, 40)
+        return Scene(256, 192, -4 * index, 4 * index, 0x3A7, 0x7800 + index, (wire,))
+
+    bad = replace(small_sequence(0), width=320)
+    refused = [case.record(bad, fate=FATE_IGNORED, defect=DEFECT_CUT, defect_arg=16,
+                           config=illegal) for _ in range(2)]
+    trailing = case.record(small_sequence(0), defect=DEFECT_TRAILING, defect_arg=1000,
+                           config=first)
+    second = case.record(scene(0), defect=DEFECT_TRAILING, defect_arg=8, signatures=True,
+                         config=tall)
+    dropped = [case.record(scene(1), fate=FATE_DROPPED, defect=DEFECT_CUT, defect_arg=16,
+                           config=tall) for _ in range(2)]
+    late = case.record(scene(2), defect=DEFECT_CUT, defect_line=140, late_tile=0, config=tall)
+    base = case.record(scene(3), signatures=True, config=again)
+    late_again = case.record(scene(4), defect=DEFECT_CUT, defect_line=140, late_tile=0,
+                             config=again)
+
+    # The steps keep the model of the interrupt registers in step with the
+    # writes they issue and the events they cause
+    def enable(value):
+        case.step(OP_WRITE, REG_IRQ, value)
+        irq.edge(enable=value)
+        case.step(OP_IRQ_LEVEL, int(irq.pin))
+
+    def clear(bits, events=0):
+        case.step(OP_WRITE, REG_STATUS, bits)
+        irq.edge(events=events, clear=bits)
+
+    def expect(busy_mask=0, busy=0):
+        case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY | busy_mask, irq.status | busy)
+        case.step(OP_IRQ_LEVEL, int(irq.pin))
+
+    # Reset values, the enable bits and the decoding of their address. Bits
+    # 1:0 of an address are ignored, and the neighbours that differ in one
+    # other bit are unmapped or read-only.
+    case.step(OP_IRQ_SERVICE, 0)
+    case.step(OP_IRQ_EVENTS, 0)
+    case.step(OP_RESET_CORE, 8)
+    check_reset_values(case)
+    for value in (MASK32, 0xAAAAAAAA, 0xFFFFFF80, 0x00000055):
+        enable(value)
+        case.step(OP_READ_CHECK, REG_IRQ, MASK32, irq.enable)
+    case.step(OP_WRITE, REG_IRQ | 3, 0x2A)
+    irq.edge(enable=0x2A)
+    case.step(OP_READ_CHECK, REG_IRQ | 2, MASK32, 0x2A)
+    neighbours = (REG_COUNT, 0x038, 0x03C, 0x074, 0x0B4, 0x234, 0x434, 0x834)
+    for address in neighbours:
+        case.step(OP_WRITE, address, 0x55)
+    case.step(OP_READ_CHECK, REG_IRQ, MASK32, 0x2A)
+    for address in neighbours:
+        case.step(OP_READ_CHECK, address, MASK32, 0)
+
+    # config_error with its enable off, then enabled and disabled while set
+    case.step(OP_CONFIG, refused[0])
+    case.step(OP_WRITE, REG_CTRL, 1)
+    enable(0)
+    case.step(OP_IRQ_EVENTS, STATUS_CONFIG_ERROR)
+    case.step(OP_SEND, refused[0], PACE_FULL)
+    case.step(OP_WAIT_SENT)
+    case.step(OP_IDLE, 100)
+    irq.edge(events=STATUS_CONFIG_ERROR)
+    expect()
+    enable(STATUS_CONFIG_ERROR)
+
+    # rst_reg_n with the pin high changes neither register
+    case.step(OP_IRQ_WATCH, 1)
+    case.step(OP_RESET_REG, 3, 1)
+    case.step(OP_IRQ_WATCH, 0, 1)
+    irq.reset_register_port()
+    case.step(OP_READ_CHECK, REG_IRQ, MASK32, irq.enable)
+    expect()
+    enable(0)
+    enable(STATUS_CONFIG_ERROR)
+    clear(STATUS_CONFIG_ERROR)
+    case.step(OP_IRQ_LEVEL, 0)
+
+    # config_error with its enable on
+    case.step(OP_SEND, refused[1], PACE_FULL)
+    case.step(OP_WAIT_IRQ, 1)
+    irq.edge(events=STATUS_CONFIG_ERROR)
+    expect()
+    clear(STATUS_CONFIG_ERROR)
+    case.step(OP_IRQ_EVENTS, 0)
+    case.step(OP_IRQ_LEVEL, 0)
+
+    # A 256 x 128 frame whose pass 2 reads wait from line 120 on, so the
+    # frames started after the next one are dropped. Enable bits above 6
+    # leave the pin low while the busy bits are set.
+    case.step(OP_CONFIG, trailing)
+    enable(STATUS_FRAME_DONE)
+    case.step(OP_HOLD_BAND, first.base0, 120, 1)
+    case.step(OP_SEND, trailing, PACE_FULL)
+    case.step(OP_WAIT_LINE, 8)
+    enable(0xFFFFFF80)
+    case.step(OP_READ_CHECK, REG_IRQ, MASK32, 0)
+    expect(STATUS_PASS1_BUSY, STATUS_PASS1_BUSY)
+
+    # bus_error with its enable off, enabled while set, then on
+    enable(0)
+    case.step(OP_IRQ_EVENTS, STATUS_BUS_ERROR)
+    case.step(OP_BUS_ERRORS, 2, 0)
+    case.step(OP_WAIT_STATUS, STATUS_BUS_ERROR, STATUS_BUS_ERROR)
+    case.step(OP_IDLE, 300)
+    irq.edge(events=STATUS_BUS_ERROR)
+    expect()
+    enable(STATUS_BUS_ERROR)
+    clear(STATUS_BUS_ERROR)
+    case.step(OP_IRQ_LEVEL, 0)
+    enable(STATUS_BUS_ERROR | STATUS_FRAME_ERROR)
+    case.step(OP_BUS_ERRORS, 1, 0)
+    case.step(OP_WAIT_IRQ, 1)
+    irq.edge(events=STATUS_BUS_ERROR)
+    expect()
+    case.step(OP_IRQ_EVENTS, 0)
+    case.step(OP_CONFIG, second)
+
+    # Every trailing pixel is a frame_error event, so each clear below meets
+    # a new event of that bit in its cycle. The first also clears bus_error.
+    case.step(OP_IRQ_EVENTS, STATUS_FRAME_ERROR)
+    case.step(OP_WAIT_LINE, 128)
+    case.step(OP_IDLE, 20)
+    irq.edge(events=STATUS_FRAME_ERROR)
+    case.step(OP_IRQ_WATCH, 1)
+    clear(STATUS_BUS_ERROR | STATUS_FRAME_ERROR, events=STATUS_FRAME_ERROR)
+    clear(STATUS_FRAME_ERROR, events=STATUS_FRAME_ERROR)
+    case.step(OP_IRQ_WATCH, 0, int(irq.pin))
+    case.step(OP_WAIT_SENT)
+    case.step(OP_IDLE, 20)
+    case.step(OP_IRQ_EVENTS, 0)
+    expect()
+    clear(STATUS_FRAME_ERROR)
+    case.step(OP_IRQ_LEVEL, 0)
+
+    # The 256 x 192 frame, whose trailing pixels set frame_error with its
+    # enable off
+    enable(0)
+    case.step(OP_WAIT_READY)
+    case.step(OP_SEND, second, PACE_FULL)
+    case.step(OP_IRQ_EVENTS, STATUS_FRAME_ERROR)
+    case.step(OP_WAIT_SENT)
+    case.step(OP_IDLE, 50)
+    irq.edge(events=STATUS_FRAME_ERROR)
+    expect()
+
+    # overrun with its enable off; the enables then change while bits are set
+    case.step(OP_IRQ_EVENTS, STATUS_OVERRUN)
+    case.step(OP_SEND, dropped[0], PACE_FULL)
+    case.step(OP_WAIT_SENT)
+    case.step(OP_IDLE, 100)
+    irq.edge(events=STATUS_OVERRUN)
+    expect()
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1 << 16)
+    enable(STATUS_OVERRUN)
+    enable(STATUS_OVERRUN | STATUS_FRAME_ERROR)
+    case.step(OP_IRQ_WATCH, 1)
+    clear(STATUS_OVERRUN)
+    case.step(OP_IRQ_WATCH, 0, int(irq.pin))
+    enable(STATUS_OVERRUN)
+    clear(STATUS_FRAME_ERROR)
+
+    # overrun with its enable on
+    case.step(OP_SEND, dropped[1], PACE_FULL)
+    case.step(OP_WAIT_IRQ, 1)
+    irq.edge(events=STATUS_OVERRUN)
+    expect()
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 2 << 16)
+    case.step(OP_IRQ_EVENTS, 0)
+
+    # frame_done with its enable on: the held reads return and the first
+    # frame ends with a rise of the pin
+    enable(STATUS_FRAME_DONE)
+    case.step(OP_FREE_BAND)
+    case.step(OP_WAIT_DONE, 1)
+    irq.edge(events=STATUS_FRAME_DONE)
+    expect()
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1 | 2 << 16)
+    clear(STATUS_FRAME_DONE)
+    case.step(OP_IRQ_LEVEL, 0)
+
+    # frame_done with its enable off, under a set and enabled overrun: the
+    # pin holds and FRAME_COUNT counts the frame
+    enable(STATUS_OVERRUN)
+    case.step(OP_IRQ_WATCH, 1)
+    case.step(OP_WAIT_COUNT, 2)
+    irq.edge(events=STATUS_FRAME_DONE)
+    case.step(OP_IRQ_WATCH, 0, int(irq.pin))
+    expect()
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 2 | 2 << 16)
+    clear(STATUS_OVERRUN)
+    case.step(OP_IRQ_LEVEL, 0)
+    clear(STATUS_FRAME_DONE)
+
+    # A frame with history whose first search band is held: write_overflow
+    # from a write stall, then band_late at pixel (31, 131), both with their
+    # enables off. The core reset ends it before its device match.
+    enable(0)
+    case.step(OP_HOLD_BAND, lambda: case.records[late].result.prev_base, 0)
+    case.step(OP_WAIT_READY)
+    case.step(OP_SEND, late, PACE_FULL)
+    case.step(OP_IRQ_EVENTS, STATUS_OVERFLOW)
+    case.step(OP_WAIT_LINE, 20)
+    case.step(OP_AXI_MODE, *stall)
+    case.step(OP_WAIT_STATUS, STATUS_OVERFLOW, STATUS_OVERFLOW)
+    case.step(OP_IRQ_LEVEL, 0)
+    case.step(OP_WAIT_LINE, 60)
+    case.step(OP_AXI_MODE, *normal)
+    case.step(OP_IDLE, 300)
+    irq.edge(events=STATUS_OVERFLOW)
+    expect()
+    clear(STATUS_OVERFLOW)
+    case.step(OP_IRQ_EVENTS, STATUS_BAND_LATE)
+    case.step(OP_WAIT_LINE, 133)
+    irq.edge(events=STATUS_BAND_LATE)
+    expect()
+    enable(STATUS_BAND_LATE)
+    clear(STATUS_BAND_LATE)
+    case.step(OP_IRQ_LEVEL, 0)
+    case.step(OP_IRQ_EVENTS, 0)
+
+    # rst_core_n with the enables changed and the pin low
+    case.step(OP_RESET_CORE, 8)
+    irq.reset_core()
+    check_reset_values(case)
+    case.step(OP_FREE_BAND)
+
+    # The same with both enables on, and rst_core_n with the pin high
+    case.step(OP_CONFIG, base)
+    case.step(OP_WRITE, REG_CTRL, 1)
+    case.step(OP_SEND, base, PACE_FULL)
+    case.step(OP_HOLD_BAND, lambda: case.records[late_again].result.prev_base, 0)
+    enable(STATUS_OVERFLOW)
+    case.step(OP_WAIT_READY)
+    case.step(OP_SEND, late_again, PACE_FULL)
+    case.step(OP_IRQ_EVENTS, STATUS_OVERFLOW)
+    case.step(OP_WAIT_LINE, 20)
+    case.step(OP_AXI_MODE, *stall)
+    case.step(OP_WAIT_IRQ, 1)
+    irq.edge(events=STATUS_OVERFLOW)
+    expect()
+    case.step(OP_WAIT_LINE, 60)
+    case.step(OP_AXI_MODE, *normal)
+    case.step(OP_IDLE, 300)
+    clear(STATUS_OVERFLOW)
+    case.step(OP_IRQ_LEVEL, 0)
+    case.step(OP_IRQ_EVENTS, STATUS_BAND_LATE)
+    enable(STATUS_BAND_LATE)
+    case.step(OP_WAIT_IRQ, 1)
+    irq.edge(events=STATUS_BAND_LATE)
+    expect()
+    case.step(OP_IRQ_EVENTS, 0)
+    case.step(OP_RESET_CORE, 8, 1)
+    irq.reset_core()
+    check_reset_values(case)
+    case.step(OP_FREE_BAND)
+    case.step(OP_END)
+    return case
+
+
 BUILDERS = (case_workload, case_back_to_back, case_first_frame, case_borders, case_resets,
             case_registers, case_write_stalls, case_frame_errors, case_tracking,
-            case_band, case_late_band)
+            case_band, case_late_band, case_interrupts)
 
 # ----------------------------------------------------------------------------
 # Replay on the model
@@ -863,6 +1143,10 @@ def replay(case, tables):
             model.set_enable(value & 1)
         elif address == REG_COMMIT:
             model.commit(pending)
+        elif address >> 2 == REG_STATUS >> 2:
+            model.interrupt.edge(clear=value)
+        elif address >> 2 == REG_IRQ >> 2:
+            model.interrupt.edge(enable=value)
         elif 0x100 <= address < 0x200:
             model.write_ktable((address - 0x100) >> 2, value)
 
