@@ -147,4 +147,4 @@ block*).
      - medium
      - The one-cycle pulse of ``irq_frame_done`` could be missed by the chip's interrupt controller, which samples level interrupts on its own clock, and the STATUS error events reached software only by polling.
      - ``irq_frame_done`` is a level driven by a register, high while a STATUS event bit is set whose bit in the new register ``IRQ_ENABLE`` is set. ``IRQ_ENABLE`` resets to frame_done alone (specification 3.9, interface 3).
-     - Bench run ``interrupts`` and the interrupt monitor in every run (bench record, section 7); ``tests/model``; ``tests/xprop``.
+     - Bench run ``interrupts`` and the interrupt monitor in every run (bench record, section 7, run B5: passed, with 97 hand mutants of the interrupt logic caught). Model tests of the interrupt rule (``tests/model``: passed). Four-state run ``tests/xprop`` (passed).

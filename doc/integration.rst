@@ -134,26 +134,31 @@ from the same ``clk_core`` source, and each balances its own tree so that its
 port flops are clocked at the block's mean ``clk_core`` arrival. The
 register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
-routed block (layout R4, as its stand-alone constraints give them, run V1)
-are listed below. Each register's arrival is taken
+routed block of release 1.1 (the ECO layout of run E1, as its stand-alone
+constraints give them, run V2) are listed below, with those of release 1.0
+(layout R4, run V1). Each register's arrival is taken
 midway between its early and late arrival with the 5% derates, and SRAMs and
 clock gates are left out.
 
 .. table:: Mean clock arrival at the registers (ns)
 
-   ============  ======  =======  ======
-   clock         slow    typical  fast
-   ============  ======  =======  ======
-   ``clk_core``  2.144   1.374    0.939
-   ``clk_reg``   0.412   0.264    0.182
-   ============  ======  =======  ======
+   ============  ========  ======  =======  ======
+   clock         release   slow    typical  fast
+   ============  ========  ======  =======  ======
+   ``clk_core``  1.1       2.393   1.538    1.056
+   ``clk_reg``   1.1       0.408   0.263    0.184
+   ``clk_core``  1.0       2.144   1.374    0.939
+   ``clk_reg``   1.0       0.412   0.264    0.182
+   ============  ========  ======  =======  ======
 
-The project's clock check on layout R4 gives an insertion delay of 2.274 ns
-and a skew of 0.597 ns for ``clk_core`` at the slow corner, with the SRAM
-clock pins 0.35 to 0.44 ns ahead of the registers (flow extraction, without
-fill). The floating fill adds an estimated 0.12 ns to the insertion, which
-then stands at 2.39 to 2.48 ns on the two extractions of that estimate,
-against the 3.0 ns of the specification (*Metal and Activ fill of the
+The project's clock check on the layout of release 1.1 gives an insertion
+delay of 2.509 ns and a skew of 0.652 ns for ``clk_core`` at the slow corner
+(flow extraction, without fill), against 2.274 ns and 0.597 ns on layout R4
+of release 1.0; the 192 spare flops of the base are sinks of the tree. On
+R4 the floating fill was estimated to add 0.12 ns to the insertion, which
+then stood at 2.39 to 2.48 ns on the two extractions of that estimate,
+against the 3.0 ns of the specification; the estimate was not redone on
+release 1.1, where the same allowance gives about 2.63 ns (*Metal and Activ fill of the
 routed block*, section 5). The chip should balance against the
 mean arrivals above with that allowance. The Liberty views give the least and
 greatest tree delay of each clock as its clock tree paths, and the
@@ -268,8 +273,11 @@ and of 0.005 to 0.006 ns in the worst hold slack, and a clock insertion
 
 ``make views`` writes the views of the 115 MHz revision into
 ``build/views``, and ``make views-faster`` those of the 120 MHz revision into
-``build/faster/views``. Neither is committed. The files of each revision are
-listed below.
+``build/faster/views``. Neither is committed. In release 1.1 both come from
+the ECO layout. Its LEF pins equal those of release 1.0 in direction, use,
+layer and shape, 347 of 347 (``make lef-pins`` against the views of run V1,
+run V2); only the antenna figures of the pins changed with the wires behind
+them. The files of each revision are listed below.
 
 .. table:: Views of a revision
 
@@ -390,6 +398,26 @@ The table gives what the pool leaves after release 1.1 by region, from
 In the east column, where the register file lies, the change took its
 spares from clusters 40, 41, 44 and 45 only: 7 of their 8 mux2 and 8 a21o,
 4 of their 8 inverters and 8 of their 16 flops. The other 24 clusters of
-the column are untouched. The release 1.0 pulse flop
+the column are untouched. The kinds that the change drew on are left in
+the east column as the table below gives; every other kind, and every kind
+in the bands, is left whole.
+
+.. table:: Spares left in the east column, by kind
+
+   ===============================  ====  =====
+   kind                             left  of
+   ===============================  ====  =====
+   scan flop with reset             104   112
+   mux2, a21o                       49    56 each
+   inv_2                            52    56
+   a22oi                            53    56
+   nand2                            54    56
+   nor2                             55    56
+   buf_4                            25    28
+   nand4                            26    28
+   nand3, nor3, nor4                27    28 each
+   ===============================  ====  =====
+
+The release 1.0 pulse flop
 ``u_regs.u_frame.irq_frame_done`` is now unused, with its data input on a
 tie, and may serve as a further spare flop near the register file.

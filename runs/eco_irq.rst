@@ -139,3 +139,25 @@ base DEF. ``equiv`` proves 19,310 of 19,310 registers and 184 of 184
 outputs equal to the changed RTL synthesized again. ``rtl`` proves 19,229
 registers outright, and 81 ``blend`` compare points rest on 64 random runs of
 20,000 cycles, as sign-off notes.
+
+Sign-off's timing of the ECO layout (recording runs S25 and S26) puts the
+same path at +0.715 ns at 8.70 ns and +0.345 ns at 8.33 ns, against
++1.290 ns and +0.920 ns on the base, where the worst path lies in
+``axi_master``. Sign-off's extraction of the long inter-cluster wires is
+slower than the flow's estimate. Hold is unchanged at +0.049 ns. The path
+is the change's own and meets both periods; a later change that reuses
+these clusters should take spares nearer the register port, or a spare
+``buf_4`` on the decode's long wire.
+
+.. table:: Sign-off figures of the base and the ECO layout
+
+   ======================  ============  ============
+   figure                  base (S22)    ECO (S25)
+   ======================  ============  ============
+   setup at 8.70 ns        +1.290 ns     +0.715 ns
+   setup at 8.33 ns        +0.920 ns     +0.345 ns
+   hold (fast)             +0.049 ns     +0.049 ns
+   power at 8.70 ns        66.02 mW      66.03 mW
+   power at 8.33 ns        68.95 mW      68.95 mW
+   wire length             5.635 m       5.657 m
+   ======================  ============  ============

@@ -129,7 +129,7 @@ Mutants 18, 19, 101 and 106 are caught in run M1 by the runs named. Mutants
        been loaded again from ``m_axi_rvalid``.
      - Equivalent for every input.
 
-Run B3 of the bench record (*Bench run time*, section 5) drew the mutants
+Run B3 of the bench record (*Bench runs*, section 5) drew the mutants
 again on the RTL with the late search band. It numbers mutants 99 and 107
 of this record as 100 and 108 and adds one survivor, mutant 110, which the
 table below answers. The change was applied by hand to a copy of the
@@ -260,3 +260,50 @@ whose 512 x 768 is the least that outlasts its window rows and the match.
 * Mutant 110 of run B3 rests on the reasoning and the traced comparison in
   section 1. The sign-off command's proof left it undecided.
 * Gate-level simulation was not run with the new bench.
+
+5 Interrupt logic (release 1.1)
+===============================
+
+Release 1.1 adds ``IRQ_ENABLE`` and the level of ``irq_frame_done`` to the
+register file. Run B5 of the bench record (*Bench runs*, section 7) drew
+the mutants on that RTL. Its survivors are the five above (1, 14, 100, 108
+and 110) under the same numbers, and none of the 51 mutants it drew lies
+in the new logic.
+
+The new logic was therefore mutated by hand in copies of the RTL, each
+copy holding one change of the kind that the draw makes: one bit of an
+operator, condition, constant or register inverted or stuck, or a lost
+reset. Each copy was built with the bench and ran ``interrupts``. The table
+below gives the changes by kind, and ``interrupts`` failed on every one of
+the 97.
+
+.. table:: Hand mutants of the interrupt logic
+
+   ==========================================  =====  =============================================
+   change                                      count  first report
+   ==========================================  =====  =============================================
+   enable bit stuck in the pin's AND           14     ``irq_frame_done is 0, expected 1``, or
+                                                      ``high while no bit enabled by 0x00 is set``
+   STATUS bit stuck in the pin's AND           14     the same, or ``with no frame outstanding``
+   OR of the pin stuck or inverted             3      ``irq_frame_done is 0, expected 1``
+   reset value bit inverted                    7      ``IRQ_ENABLE reads 0x00000003, expected 0x01``
+   write data bit stuck                        14     ``IRQ_ENABLE reads 0x0000007e, expected 0x7f``
+   register bit stuck                          14     the same kind of read
+   read data bit stuck                         14     the same kind of read
+   write address bit inverted                  10     ``IRQ_ENABLE reads 0x00000001, expected 0x7f``
+   write select stuck or inverted              5      the same kind of read
+   lost reset of ``IRQ_ENABLE`` or of the pin  2      ``IRQ_ENABLE reads 0x00000000, expected
+                                                      0x01``, ``still high after rst_core_n
+                                                      asserted``
+   ==========================================  =====  =============================================
+
+Two further changes, which are not of the draw's kind, pass every run. One
+loads the pin from the present ``STATUS`` and ``IRQ_ENABLE`` in place of
+the values of the same edge, the other from the present ``IRQ_ENABLE``
+alone. Either makes the pin follow its bits one cycle late. No legal input
+can show that cycle, because no port fixes the cycle in which an event sets
+its bit (a frame is done after the write response of its last burst, with
+no stated latency) or in which a register write lands behind the
+synchronizers of the register port. The bench reads ``STATUS`` and
+``IRQ_ENABLE`` through that port, so it checks the level against them but
+not the cycle. The RTL was not changed.

@@ -10,13 +10,15 @@ Runs
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
-ECO1, ECO2 and S18) against 8.33 ns. Hold is the worse of the two corners, and
+ECO1, ECO2, S18, S23, S26 and S28) against 8.33 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
 rows. From R3 on, the RTL has packed register arrays and the late search
 band, and the floorplan the fixed outline. R4 keeps the placement of R3
-and builds a shallower clock tree. Cells are the placed cells
+and builds a shallower clock tree. R5, the base of release 1.1, adds the
+spare pool and the routing repair, with release 1.0's RTL, and E1 is the
+metal ECO of release 1.1 on it. Cells are the placed cells
 without fill, as sign-off counts them.
 
 .. list-table:: Runs
@@ -446,3 +448,129 @@ without fill, as sign-off counts them.
      - --
      - 0
      - SIGNOFF PASS, 31 checks, ``lock`` among them; 72 min; ``signoff.rst``
+   * - C1
+     - ``make signoff`` at 8e55a92 (release 1.0), clean checkout, empty build folder
+     - 80,057
+     - +1.435
+     - 0
+     - +0.056
+     - --
+     - 0
+     - SIGNOFF PASS for both revisions, 31 checks each, ``lock`` among them; 83 min
+   * - R5
+     - base of release 1.1: layout R4's flow with the spare pool and the routing repair (commit 765f258)
+     - 81,683
+     - +1.292
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 48 clusters, 1,872 spare cells; insertion 2.509 ns, skew 0.652 ns; ``spares.rst``
+   * - S20
+     - release runs of the base before the routing repair (commit 755ff5b)
+     - 81,683
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped: ``parasitics`` failed on one net, 4 of 5 loads unjoined; ``make repair`` added
+   * - S22
+     - release run of ``mctf.toml`` on R5 (``make signoff``, commit 765f258)
+     - 81,683
+     - +1.290
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF FAIL: 29 checks pass, ``record`` fails (66.0 mW against 64.35 recorded for R4); IR 0.085%
+   * - S23
+     - release run of ``mctf_eco120.toml`` on R5
+     - 81,683
+     - +0.920
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF FAIL: 28 checks pass, ``record`` fails (68.9 mW; ``eco_changed_pct`` recorded, not measured); IR 0.089%
+   * - E1
+     - ``make eco-irq`` on R5: IRQ_ENABLE on 40 spares, metal and vias only
+     - 81,683
+     - +1.257
+     - 0
+     - +0.046
+     - --
+     - 0
+     - 103 nets rerouted, 0 cells added, resized or moved; ``eco_irq.rst``
+   * - S24
+     - sign-off's ``frozen``, ``structure``, ``equiv``, ``rtl`` and ``parasitics`` on E1
+     - 81,683
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all five pass; ``base_layers``, ports, pins and outline unchanged; 19,310 registers equal
+   * - B5
+     - bench, coverage and mutants on the changed RTL (commit f0b701e)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 runs pass in 192 s; lines 99.49%, branches 98.94%; mutants 93.3% and 85%; ``bench.rst``
+   * - V2
+     - ``make handoff`` on E1: views of both revisions of release 1.1
+     - 81,683
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18.7 min; LEF pins equal release 1.0's, 347 of 347 (``make lef-pins``)
+   * - S25
+     - recording run of ``mctf.toml`` on E1 (``--record --only bench,size,placement,routing,slack,exceptions,constrained,power,frozen,goals``)
+     - 81,683
+     - +0.715
+     - 0
+     - +0.049
+     - --
+     - 0
+     - 10 checks pass; 66.03 mW; figures written to ``signoff.csv``
+   * - S26
+     - the same for ``mctf_eco120.toml``
+     - 81,683
+     - +0.345
+     - 0
+     - +0.049
+     - --
+     - 0
+     - 10 checks pass; 68.95 mW; ``eco_changed_pct`` 0
+   * - S27
+     - release run of ``mctf.toml`` on E1 (``signoff run --release``)
+     - 81,683
+     - +0.715
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF FAIL on ``faults`` alone (31 pass); 66.0 mW, IR 0.085%; ``signoff.rst``
+   * - S28
+     - release run of ``mctf_eco120.toml`` on E1
+     - 81,683
+     - +0.345
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF PASS (S28, 31 checks); 69.0 mW, IR 0.089%
+   * - S29
+     - ``mctf.toml --only faults`` with the repair stage's files in the faults' ``needs``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5 of 5 faults pass in 88 s

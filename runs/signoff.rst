@@ -7,7 +7,8 @@
 Sign-off runs of both revisions
 =================================
 
-Both revisions share the routed layout of run R4: the RTL with packed
+Sections 1 to 4 are release 1.0, section 5 release 1.1. In release 1.0
+both revisions share the routed layout of run R4: the RTL with packed
 register arrays and the late search band, on the fixed outline of the
 freeze, with the clock tree of section 5 of the clock tree trials.
 ``signoff/mctf.toml`` signs off the 115 MHz revision at 8.70 ns and
@@ -190,7 +191,164 @@ tree) and the 120 MHz revision 67.2 mW, and the static drop is 0.075% and
 2.144 ns at the slow corner, and the clock slew at the registers at most
 63 ps against 150 ps.
 
-5 Notes and what was not checked
+5 Release 1.1
+=============
+
+5.1 Base
+--------
+
+The base of release 1.1 (layout R5, ``runs/spares.rst``) was signed off with
+release 1.0's configurations in a checkout of its own commit.
+
+Runs S20 and S21 (commit 755ff5b) were stopped once ``parasitics`` had
+failed on one net of ``axi_master``: sign-off's extraction joined only one
+of its five loads, three abutting inverters that the router had reached by
+Metal1 stubs from vias on the cell edges, although the router and the
+flow's own extraction found the net whole. The ECO round of the 120 MHz
+revision had stopped on the same net, and the views would have too. The
+repair stage (``make repair``) now finds such nets with the same extractor
+and moves the abutting loads apart; on the base it moved two inverters by
+six sites each, with slack unchanged.
+
+Runs S22 and S23 (commit 765f258, ``make signoff``) then passed every check
+but ``record``, as the table below shows.
+
+.. table:: Checks of runs S22 and S23
+
+   ============  ====================================  ====================================
+   check         S22, 115 MHz                          S23, 120 MHz
+   ============  ====================================  ====================================
+   lock          n/a                                   n/a
+   design        pass (14 of 14 items passed)          pass (14 of 14 items passed)
+   bench         pass (15 of 15 items passed)          pass (15 of 15 items passed)
+   coverage      pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   mutants       pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   gatesim       pass (22 of 22 items passed)          pass (22 of 22 items passed)
+   size          pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   equiv         pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   rtl           pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   structure     pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   crossings     pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   frozen        n/a                                   n/a
+   placement     pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   macros        pass (15 of 15 items passed)          pass (15 of 15 items passed)
+   grid          pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   routing       pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   antenna       pass (1 of 1 items passed)            pass (1 of 1 items passed)
+   power         pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   ir            pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   drc           pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   lvs           pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   corners       pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   parasitics    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   slack         pass (39 of 39 items passed)          pass (39 of 39 items passed)
+   clocks        pass (16 of 16 items passed)          pass (16 of 16 items passed)
+   electrical    pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   sdc           pass (21 of 21 items passed)          pass (21 of 21 items passed)
+   constrained   pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   exceptions    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   rebuilt       n/a                                   n/a
+   levels        n/a                                   n/a
+   goals         pass (2 of 2 items passed)            pass (3 of 3 items passed)
+   faults        pass (5 of 5 items passed)            n/a
+   record        fail (16 of 17 items passed)          fail (15 of 17 items passed)
+
+
+``record`` compared the base with release 1.0's recorded figures in
+``runs/signoff.csv``. The power of the workload is 66.02 mW against 64.35 mW
+(2.6%, with 2% allowed) at 8.70 ns, and 68.95 against 67.20 mW at 8.33 ns,
+where ``eco_changed_pct`` was also recorded and is no longer measured,
+since the base's 120 MHz revision has no ECO round. The base was not
+recorded and run again, because release 1.1 records and signs off its ECO
+layout in its place, so the base has no ``SIGNOFF PASS`` of its own. Every
+other check passed on it, DRC and LVS with the spare cells included.
+
+5.2 ECO layout
+--------------
+
+Run S24 ran ``frozen``, ``structure``, ``equiv``, ``rtl`` and ``parasitics``
+on the ECO layout of run E1 (``runs/eco_irq.rst``), and all five passed.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 192 s
+   PASS  equiv        6 of 6 items passed, 240 s
+   PASS  parasitics   3 of 3 items passed, 368 s
+   PASS  rtl          7 of 7 items passed, 521 s
+           note: not a full proof: 81 of 61476 compare points rest on 20000 random cycles
+
+``frozen`` reports 0 changes in ``base_layers``, ``ports``, ``pins`` and
+``outline``, 0 cells added, resized or moved, 2 cells removed (two cluster
+ties left without a pin, which stay placed) and 112 nets rerouted.
+
+5.3 Release runs
+----------------
+
+Runs S27 and S28 are the two release runs of ``make signoff``
+(``signoff run --release``), side by side with ``-j 8`` each, in a checkout
+of the release 1.1 commits whose build folder make had filled from empty
+(the flow inputs are those of commit f0b701e) and where ``make
+own-checks-115 own-checks-120`` had passed. S28 ended ``SIGNOFF PASS``. S27
+failed ``faults`` only: two faults copy the project without built files over
+1 MB unless listed, and the routed DEF that the repair stage reads was not
+listed. With it and the repair files listed, a faults-only run passed 5 of 5
+(run S29); S27 was not repeated. The locked limits stood beside
+the checkout, so ``lock`` compared them. ``runs/signoff.csv`` holds the
+figures of the recording runs S25 and S26 on the same layout. The table
+below gives every check.
+
+.. table:: Checks of runs S27 and S28
+
+   ============  ====================================  ====================================
+   check         S27, 115 MHz                          S28, 120 MHz
+   ============  ====================================  ====================================
+   lock          pass (2 of 2 items passed)            pass (1 of 1 items passed)
+   design        pass (14 of 14 items passed)          pass (14 of 14 items passed)
+   bench         pass (16 of 16 items passed)          pass (16 of 16 items passed)
+   coverage      pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   mutants       pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   gatesim       pass (24 of 24 items passed)          pass (24 of 24 items passed)
+   size          pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   equiv         pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   rtl           pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   structure     pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   crossings     pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   frozen        pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   placement     pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   macros        pass (15 of 15 items passed)          pass (15 of 15 items passed)
+   grid          pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   routing       pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   antenna       pass (1 of 1 items passed)            pass (1 of 1 items passed)
+   power         pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   ir            pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   drc           pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   lvs           pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   corners       pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   parasitics    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   slack         pass (39 of 39 items passed)          pass (39 of 39 items passed)
+   clocks        pass (16 of 16 items passed)          pass (16 of 16 items passed)
+   electrical    pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   sdc           pass (21 of 21 items passed)          pass (21 of 21 items passed)
+   constrained   pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   exceptions    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   rebuilt       n/a                                   n/a
+   levels        n/a                                   n/a
+   goals         pass (2 of 2 items passed)            pass (4 of 4 items passed)
+   faults        error (3 of 5 items passed)           n/a
+   record        pass (17 of 17 items passed)          pass (18 of 18 items passed)
+   ============  ====================================  ====================================
+
+.. code-block:: text
+
+   SIGNOFF FAIL mctf: 31 passed; failed: faults (error: scan_chain_cut fails without the fault,
+                      build/repair/key, since the copy lacked build/drt/mctf.def)
+   SIGNOFF PASS mctf_eco120
+
+On the workload the 115 MHz revision takes 66.0 mW and the 120 MHz
+revision 69.0 mW, and the static drop is 0.085% and 0.089% against 3%. The
+mean ``clk_core`` arrival at the registers is 2.393 ns at the slow corner.
+
+6 Notes and what was not checked
 ================================
 
 * The SRAMs are black boxes in DRC and LVS; only their pins and the spacing

@@ -76,3 +76,40 @@ one row, are up to 624 um from a cluster.
 
 One spare flop of the east column came out of the flow's repairs as
 ``sg13g2_sdfrbpq_2``, since flops are left free. It is still a spare.
+
+3 Cost
+======
+
+The table compares the base with layout R4 of release 1.0. Sign-off figures
+are from the release runs of the base (S22 at 8.70 ns, S23 at 8.33 ns) and
+from S13, S14 and S17 for R4; the clock figures are from ``make
+check-clock`` (flow extraction, slow corner).
+
+.. table:: Spare pool against layout R4
+
+   ===============================  ============  ============  ==========
+   figure                           R4            base (R5)     change
+   ===============================  ============  ============  ==========
+   placed cells                     80,057        81,683        +1,626
+   cell area (um2)                  1,817,000     1,841,952     +1.4%
+   utilization, routed              56.2%         56.6%         +0.4 points
+   setup, 8.70 ns (slow)            +1.435 ns     +1.290 ns     -0.145 ns
+   setup, 8.33 ns (slow)            +1.066 ns     +0.920 ns     -0.146 ns
+   hold (fast)                      +0.056 ns     +0.049 ns     -0.007 ns
+   clock insertion, ``clk_core``    2.274 ns      2.509 ns      +0.235 ns
+   skew, ``clk_core``               0.597 ns      0.652 ns      +0.055 ns
+   power at 8.70 ns (workload)      64.4 mW       66.0 mW       +1.7 mW
+   power at 8.33 ns                 67.2 mW       68.9 mW       +1.7 mW
+   IR drop, worst rail              0.075%        0.085%        +0.010
+   ===============================  ============  ============  ==========
+
+The 1,872 spare cells take 28,392 um2. The flow's repairs placed 246 fewer
+cells of their own than on R4, so the placed count grew by 1,626. The 192
+spare flops are sinks of the clock tree, which grew by 0.235 ns of
+insertion and 0.055 ns of skew, inside the 3.0 ns and 0.7 ns of the
+specification. The floating metal fill was estimated at +0.12 ns of
+insertion on R4 (*Metal and Activ fill of the routed block*, section 5),
+which would bring the base to about 2.63 ns; that estimate was not redone
+on R5. Of the 1.7 mW, 0.73 mW is in the clock tree and 0.93 mW in the flops,
+which the 192 spare flops load with their clock pins; combinational power is
+unchanged at 3.90 mW, since the spares' data is constant.
