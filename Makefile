@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco synth-eco eco-irq own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco synth-eco eco-irq own-checks-115 own-checks-120 signoff-115 signoff-120 signoff signoff-base views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -804,6 +804,29 @@ signoff-120: own-checks-120 $(SYNTH_ECO_NETLIST) $(ECO_IRQ_FILLED_GDS)
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)
 
 signoff: signoff-115 signoff-120
+
+# The base of release 1.1 is the layout of commit 765f258: release 1.0's RTL
+# and flow with the spare pool and the routing repair. Its sign-off runs in a
+# clean checkout of that commit beside this one, so that the locked limits are
+# beside it as well, with the base's own record runs/base/signoff.csv as its
+# runs/signoff.csv (written by the base's recording runs). The last step
+# checks that the signed-off base is, byte for byte, the start of this
+# checkout's ECO.
+BASE_COMMIT ?= 765f258
+BASE_TREE   ?= ../mctf-base-$(BASE_COMMIT)
+# The base's make sees none of the variables that this Makefile exports
+BASE_ENV    := PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" TMPDIR="$${TMPDIR:-/tmp}" \
+               PDK="$$PDK" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" \
+               PYTHON_EXE="$$PYTHON_EXE" MAKEFLAGS="$$MAKEFLAGS"
+
+signoff-base: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+	test ! -e $(BASE_TREE)
+	git clone -q --no-checkout . $(BASE_TREE)
+	git -C $(BASE_TREE) checkout -q --detach $(BASE_COMMIT)
+	cp runs/base/signoff.csv $(BASE_TREE)/runs/signoff.csv
+	cd $(BASE_TREE) && env -i $(BASE_ENV) $(MAKE) signoff
+	cmp $(BASE_TREE)/build/finish/$(TOP).def $(FINISH_DIR)/$(TOP).def
+	cmp $(BASE_TREE)/build/finish/$(TOP)_fill.gds $(FINISH_DIR)/$(TOP)_fill.gds
 
 # ----------------------------------------------------------------------------
 # Function

@@ -306,6 +306,40 @@ limit. The clock check passes on every row: the skew reaches 0.623 ns
 against 0.7 ns, and the SRAM lead stays within 0.35 to 0.48 ns. The two
 extractions still differ by 0.09 ns on the clock tree alone.
 
+The base of release 1.1 (layout R5, with the spare pool and its own fill)
+was estimated again in the same way (run T2, ``make fill-timing`` at commit
+35762bd, four threads), with the share of 0.857 not measured again. Grounded
+fill raises the net capacitance from 823.3 pF to 953.8 pF (+15.9%), by a
+median of 9.3% per net and at most 2.08 times; floating fill to 935.2 pF
+(+13.6%). The figures are estimates. Sign-off timed R5 without fill at
++1.290 ns of setup and +0.049 ns of hold (run S22), so the flow's SPEF reads
+0.001 ns high and 0.003 ns low there.
+
+.. table:: Slack and insertion of layout R5 with and without fill, estimates (ns)
+
+   ======================================  ==========  =========  =========
+   parasitics                              setup slow  hold fast  insertion
+   ======================================  ==========  =========  =========
+   flow's SPEF, no fill                    +1.291      +0.046     2.509
+   flow's SPEF, floating fill              +1.254      +0.051     2.622
+   flow's SPEF, grounded fill              +1.248      +0.050     2.643
+   DEF extracted again, no fill            +1.291      +0.037     2.597
+   DEF extracted again, floating fill      +1.254      +0.032     2.738
+   DEF extracted again, grounded fill      +1.247      +0.033     2.758
+   ======================================  ==========  =========  =========
+
+The worst setup path is R4's in every row
+(``u_axi_master.u_write.slack_q[10]`` to ``tightest_q[1]``), and floating
+fill lowers it by 0.037 ns. The worst hold slack moves by at most 0.005 ns
+either way. The insertion delay grows by 0.113 ns on the flow's SPEF and by
+0.141 ns on the DEF extracted again with floating fill, 0.134 to 0.161 ns
+with grounded fill; the largest figure, 2.758 ns, leaves 0.24 ns to the
+3.0 ns limit. The clock check passes on every row: skew at most 0.659 ns
+against 0.7 ns, SRAM lead 0.375 to 0.538 ns. The run timed the base: the
+103 nets that the ECO of release 1.1 rerouted are not in it, and its worst
+path (+0.715 ns at 8.70 ns without fill, run S27) was not estimated with
+fill.
+
 6 Misses and what was not checked
 =================================
 

@@ -574,3 +574,30 @@ without fill, as sign-off counts them.
      - --
      - --
      - 5 of 5 faults pass in 88 s
+   * - T2
+     - ``make fill-timing`` on R5, floating and grounded fill (estimates; commit 35762bd)
+     - 81,683
+     - +1.254
+     - 0
+     - +0.032
+     - --
+     - --
+     - insertion 2.62 to 2.76 ns with fill, skew at most 0.659 ns; ``fill.rst``
+   * - S30
+     - recording run of ``mctf.toml`` on R5 in a checkout of 765f258 (``--record --only bench,size,placement,routing,slack,exceptions,constrained,power,goals``)
+     - 81,683
+     - +1.290
+     - 0
+     - +0.049
+     - --
+     - 0
+     - 9 checks pass; 66.02 mW; figures written to ``runs/base/signoff.csv``
+   * - S31
+     - the same for ``mctf_eco120.toml`` of 765f258, without ``eco_changed_pct``, which the base does not measure
+     - 81,683
+     - +0.920
+     - 0
+     - +0.049
+     - --
+     - 0
+     - 9 checks pass; 68.95 mW; figures written to ``runs/base/signoff.csv``
