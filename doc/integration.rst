@@ -154,12 +154,12 @@ clock gates are left out.
 The project's clock check on the layout of release 1.1 gives an insertion
 delay of 2.509 ns and a skew of 0.652 ns for ``clk_core`` at the slow corner
 (flow extraction, without fill), against 2.274 ns and 0.597 ns on layout R4
-of release 1.0; the 192 spare flops of the base are sinks of the tree. On
-R4 the floating fill was estimated to add 0.12 ns to the insertion, which
-then stood at 2.39 to 2.48 ns on the two extractions of that estimate,
-against the 3.0 ns of the specification; the estimate was not redone on
-release 1.1, where the same allowance gives about 2.63 ns (*Metal and Activ fill of the
-routed block*, section 5). The chip should balance against the
+of release 1.0; the 192 spare flops of the base are sinks of the tree. With
+the floating fill the insertion was estimated at 2.62 to 2.74 ns on the two
+extractions of that estimate for the base of release 1.1, and 2.76 ns at
+most with the fill grounded, against the 3.0 ns of the specification; the
+skew stays at or under 0.659 ns (*Metal and Activ fill of the routed block*,
+section 5; these are estimates, and the ECO's rerouted nets are not in them). The chip should balance against the
 mean arrivals above with that allowance. The Liberty views give the least and
 greatest tree delay of each clock as its clock tree paths, and the
 stand-alone constraints name the register whose arrival stands for the mean

@@ -601,3 +601,30 @@ without fill, as sign-off counts them.
      - --
      - 0
      - 9 checks pass; 68.95 mW; figures written to ``runs/base/signoff.csv``
+   * - C2
+     - ``make signoff -j2`` at 7045ac4 (release 1.1), clean checkout, empty build folder and HOME
+     - 81,683
+     - +0.715
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF PASS for both revisions (S32, S33); 92 min; exit status 0
+   * - S32
+     - release run of ``mctf.toml`` on E1 in run C2
+     - 81,683
+     - +0.715
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF PASS, 32 checks, ``lock`` and ``faults`` among them; 66.03 mW, IR 0.085%; ``signoff.rst``
+   * - S33
+     - release run of ``mctf_eco120.toml`` on E1 in run C2
+     - 81,683
+     - +0.345
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF PASS, 31 checks; 68.95 mW, IR 0.089%; ``eco_changed_pct`` 0

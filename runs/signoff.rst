@@ -348,6 +348,78 @@ On the workload the 115 MHz revision takes 66.0 mW and the 120 MHz
 revision 69.0 mW, and the static drop is 0.085% and 0.089% against 3%. The
 mean ``clk_core`` arrival at the registers is 2.393 ns at the slow corner.
 
+5.4 Release run from a clean checkout
+-------------------------------------
+
+Run C2 cloned commit 7045ac4 (release 1.1) into an empty folder, linked an
+empty build folder, set an empty HOME and ran ``make signoff -j2`` as one
+command, with the locked limits beside the checkout. It built the base, the
+changed RTL's synthesis, the ECO and both fills, ran the project's own checks
+on the ECO layout, and then the two release runs S32 and S33, side by side
+with ``-j 12`` each. Both ended ``SIGNOFF PASS``, and make ended with exit
+status 0 after 92 minutes. The ECO layout, the base and its netlists are
+byte for byte those of runs E1 and R5 (same MD5 sums of the DEF, the filled
+GDS and the synthesized netlist). An earlier attempt at commit 35762bd was
+stopped: with two recording runs of the base on the machine, the kernel
+ended one release run for lack of memory, so release runs now run with
+nothing else beside them.
+
+.. table:: Checks of runs S32 and S33 (run C2)
+
+   ============  ====================================  ====================================
+   check         S32, 115 MHz                          S33, 120 MHz
+   ============  ====================================  ====================================
+   lock          pass (2 of 2 items passed)            pass (1 of 1 items passed)
+   design        pass (14 of 14 items passed)          pass (14 of 14 items passed)
+   bench         pass (16 of 16 items passed)          pass (16 of 16 items passed)
+   coverage      pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   mutants       pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   gatesim       pass (24 of 24 items passed)          pass (24 of 24 items passed)
+   size          pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   equiv         pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   rtl           pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   structure     pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   crossings     pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   frozen        pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   placement     pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   macros        pass (15 of 15 items passed)          pass (15 of 15 items passed)
+   grid          pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   routing       pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   antenna       pass (1 of 1 items passed)            pass (1 of 1 items passed)
+   power         pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   ir            pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   drc           pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   lvs           pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   corners       pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   parasitics    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   slack         pass (39 of 39 items passed)          pass (39 of 39 items passed)
+   clocks        pass (16 of 16 items passed)          pass (16 of 16 items passed)
+   electrical    pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   sdc           pass (21 of 21 items passed)          pass (21 of 21 items passed)
+   constrained   pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   exceptions    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   rebuilt       n/a                                   n/a
+   levels        n/a                                   n/a
+   goals         pass (2 of 2 items passed)            pass (4 of 4 items passed)
+   faults        pass (5 of 5 items passed)            n/a
+   record        pass (17 of 17 items passed)          pass (18 of 18 items passed)
+   ============  ====================================  ====================================
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 671 s
+   PASS  faults       5 of 5 items passed, 106 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mctf: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS mctf_eco120: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures equal those of the recording runs S25 and S26: setup +0.715 ns
+at 8.70 ns and +0.345 ns at 8.33 ns (slow corner), hold +0.049 ns (fast
+corner), 66.03 mW and 68.95 mW on the workload, static drop 0.085% and
+0.089%, ``frozen`` 0 changes in ``base_layers``, ``ports``, ``pins`` and
+``outline`` with 112 nets rerouted, ``eco_changed_pct`` 0. All five faults
+were caught in S32, ``scan_chain_cut`` among them.
+
 6 Notes and what was not checked
 ================================
 
