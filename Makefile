@@ -812,6 +812,8 @@ signoff: signoff-115 signoff-120
 # runs/signoff.csv (written by the base's recording runs). The last step
 # checks that the signed-off base is, byte for byte, the start of this
 # checkout's ECO.
+# That commit's release recipes write their logs into build/signoff
+# without creating it, so the folder is made first.
 BASE_COMMIT ?= 765f258
 BASE_TREE   ?= ../mctf-base-$(BASE_COMMIT)
 # The base's make sees none of the variables that this Makefile exports
@@ -824,6 +826,7 @@ signoff-base: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
 	git clone -q --no-checkout . $(BASE_TREE)
 	git -C $(BASE_TREE) checkout -q --detach $(BASE_COMMIT)
 	cp runs/base/signoff.csv $(BASE_TREE)/runs/signoff.csv
+	mkdir -p $(BASE_TREE)/build/signoff
 	cd $(BASE_TREE) && env -i $(BASE_ENV) $(MAKE) signoff
 	cmp $(BASE_TREE)/build/finish/$(TOP).def $(FINISH_DIR)/$(TOP).def
 	cmp $(BASE_TREE)/build/finish/$(TOP)_fill.gds $(FINISH_DIR)/$(TOP)_fill.gds
