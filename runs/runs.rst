@@ -10,7 +10,7 @@ Runs
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
-ECO1, ECO2, S18, S23, S26 and S28) against 8.33 ns. Hold is the worse of the two corners, and
+ECO1, ECO2, S18, S23, S26, S28, S31, S33 and S35) against 8.33 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
@@ -628,3 +628,30 @@ without fill, as sign-off counts them.
      - --
      - 0
      - SIGNOFF PASS, 31 checks; 68.95 mW, IR 0.089%; ``eco_changed_pct`` 0
+   * - C3
+     - ``make signoff-base -j2`` from the checkout of C2: clean checkout of 765f258 beside it, with ``runs/base/signoff.csv``
+     - 81,683
+     - +1.290
+     - 0
+     - +0.049
+     - --
+     - 0
+     - both release runs SIGNOFF PASS (S34, S35); make's verdict step failed on a log folder (fixed, not rerun); 86 min
+   * - S34
+     - release run of ``mctf.toml`` of 765f258 on R5 in run C3
+     - 81,683
+     - +1.290
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF PASS, 31 checks, ``lock``, ``faults`` and ``record`` among them; 66.02 mW, IR 0.085%
+   * - S35
+     - release run of ``mctf_eco120.toml`` of 765f258 on R5 in run C3
+     - 81,683
+     - +0.920
+     - 0
+     - +0.049
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 68.95 mW, IR 0.089%; ``signoff.rst``

@@ -259,9 +259,82 @@ but ``record``, as the table below shows.
 (2.6%, with 2% allowed) at 8.70 ns, and 68.95 against 67.20 mW at 8.33 ns,
 where ``eco_changed_pct`` was also recorded and is no longer measured,
 since the base's 120 MHz revision has no ECO round. The base was not
-recorded and run again, because release 1.1 records and signs off its ECO
-layout in its place, so the base has no ``SIGNOFF PASS`` of its own. Every
-other check passed on it, DRC and LVS with the spare cells included.
+recorded and run again at first, and S22 and S23 are not a sign-off of
+the base. Every other check passed on it, DRC and LVS with the spare cells
+included.
+
+The base was then given a record of its own. Runs S30 and S31, in a
+checkout of 765f258, ran ``--record --only
+bench,size,placement,routing,slack,exceptions,constrained,power,goals`` for
+each revision after the 120 MHz configuration's stale ``eco_changed_pct``
+row had been taken out, since the base measures no such figure; sign-off
+wrote the figures, which are committed as ``runs/base/signoff.csv``.
+
+Run C3 is ``make signoff-base -j2`` in the checkout of run C2 (commit
+7045ac4). It cloned 765f258 into ``../mctf-base-765f258``, beside the locked
+limits, put ``runs/base/signoff.csv`` in place of that commit's record, and
+ran that commit's ``make signoff`` with an empty HOME and build folder. The
+base's release runs S34 and S35 both ended ``SIGNOFF PASS``, ``lock``,
+``faults`` and ``record`` included, in 86 minutes. make itself then ended
+with an error: 765f258's release recipes pipe each log into
+``build/signoff`` without creating the folder, and the 120 MHz run, which
+started first, had no log for the verdict step to read, although sign-off
+had printed its verdict. The target now makes the folder first (commit
+ee021f4); C3 was not run again. The comparison that the target makes last
+was run by hand: the base's routed DEF and filled GDS are byte for byte
+those from which the ECO of C2 starts.
+
+.. table:: Checks of runs S34 and S35 (run C3, the base)
+
+   ============  ====================================  ====================================
+   check         S34, 115 MHz                          S35, 120 MHz
+   ============  ====================================  ====================================
+   lock          pass (2 of 2 items passed)            pass (1 of 1 items passed)
+   design        pass (14 of 14 items passed)          pass (14 of 14 items passed)
+   bench         pass (15 of 15 items passed)          pass (15 of 15 items passed)
+   coverage      pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   mutants       pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   gatesim       pass (22 of 22 items passed)          pass (22 of 22 items passed)
+   size          pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   equiv         pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   rtl           pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   structure     pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   crossings     pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   frozen        n/a                                   n/a
+   placement     pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   macros        pass (15 of 15 items passed)          pass (15 of 15 items passed)
+   grid          pass (7 of 7 items passed)            pass (7 of 7 items passed)
+   routing       pass (6 of 6 items passed)            pass (6 of 6 items passed)
+   antenna       pass (1 of 1 items passed)            pass (1 of 1 items passed)
+   power         pass (4 of 4 items passed)            pass (4 of 4 items passed)
+   ir            pass (2 of 2 items passed)            pass (2 of 2 items passed)
+   drc           pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   lvs           pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   corners       pass (12 of 12 items passed)          pass (12 of 12 items passed)
+   parasitics    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   slack         pass (39 of 39 items passed)          pass (39 of 39 items passed)
+   clocks        pass (16 of 16 items passed)          pass (16 of 16 items passed)
+   electrical    pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   sdc           pass (21 of 21 items passed)          pass (21 of 21 items passed)
+   constrained   pass (19 of 19 items passed)          pass (19 of 19 items passed)
+   exceptions    pass (3 of 3 items passed)            pass (3 of 3 items passed)
+   rebuilt       n/a                                   n/a
+   levels        n/a                                   n/a
+   goals         pass (2 of 2 items passed)            pass (3 of 3 items passed)
+   faults        pass (5 of 5 items passed)            n/a
+   record        pass (17 of 17 items passed)          pass (17 of 17 items passed)
+   ============  ====================================  ====================================
+
+.. code-block:: text
+
+   SIGNOFF PASS mctf_eco120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mctf: 31 passed; not applicable: frozen, rebuilt, levels
+   make: *** [Makefile:729: signoff-120] Error 1
+
+The base's figures: setup +1.290 ns at 8.70 ns and +0.920 ns at 8.33 ns
+(slow corner), hold +0.049 ns (fast corner), 66.02 mW and 68.95 mW on the
+workload, static drop 0.085% and 0.089%. ``frozen`` has nothing to judge on
+the base, whose configurations freeze nothing.
 
 5.2 ECO layout
 --------------
