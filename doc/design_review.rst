@@ -148,3 +148,96 @@ block*).
      - The one-cycle pulse of ``irq_frame_done`` could be missed by the chip's interrupt controller, which samples level interrupts on its own clock, and the STATUS error events reached software only by polling.
      - ``irq_frame_done`` is a level driven by a register, high while a STATUS event bit is set whose bit in the new register ``IRQ_ENABLE`` is set. ``IRQ_ENABLE`` resets to frame_done alone (specification 3.9, interface 3).
      - Bench run ``interrupts`` and the interrupt monitor in every run (bench record, section 7, run B5: passed, with 97 hand mutants of the interrupt logic caught). Model tests of the interrupt rule (``tests/model``: passed). Four-state run ``tests/xprop`` (passed).
+
+2 Review of the compact derivative
+==================================
+
+Sections 10 and 11 of the specification, the floorplan and power plan of
+release 2.0, were reviewed before routing by a reviewer who had only the
+statement of work and those two sections, and who computed each case from
+the kit's data. The floorplan trials at global route had been run while the
+plan was derived (*Floorplan trials of release 2.0*). Each finding below
+was fixed in the specification, and the last column names the run that
+covers it. The reviewer's own estimates found no region over its routing
+supply on average (20% to 31% of Metal2 to Metal5), clock insertion of
+about 2.3 ns against 3.0 ns, and a static drop far under 3%.
+
+.. list-table:: Findings on the plan of release 2.0
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-24
+     - high
+     - The statement of work sets the outline from 53% utilization, and the plan of release 2.0 starts at 66.3%, (1.615 + 1.729) / 5.040 mm2. At 53% the core would need 6.31 mm2, more than the derivative's die of at most 5.14 mm2, and the plan did not say which governs.
+     - The die-area goal governs release 2.0, and 66.3% at the floorplan takes the place of 53%; the floorplan check holds that figure (specification 10.1).
+     - ``make check-floorplan`` in CI and ``check-floorplan-final`` in the release run C4 (not run yet).
+   * - DR-25
+     - medium
+     - The power plan named only Metal5 and TopMetal1. Metal5 straps run along the rails and reach one row in 40, so read as written the other rows had no supply.
+     - The Metal1 rails and their via stacks to TopMetal1 at every strap crossing are stated (specification 11).
+     - The grid stage's supply check in every build, and the IR-drop analysis of sign-off runs S36 and S37 (not run yet).
+   * - DR-26
+     - medium
+     - The track figures did not name their track grid. With the kit's own track script Metal3 would run at 0.48 um, band A would hold 492 tracks per layer instead of 563, and the pin spacings would differ; with the LEF pitches the gcell would be 6.3 um and the pin edges on a 7.2 um grid would mean nothing.
+     - The flow's tracks (0.42 um east to west, 0.48 um north to south), the hold-back of every layer and the router's gcell of 7.2 um are stated (specification 10.4).
+     - Floorplan trial F20: guides and congestion report on 7.2 um gcells, no overflow (*Floorplan trials of release 2.0*).
+   * - DR-27
+     - medium
+     - Release 1.1 routed 0.65 ns of skew against 0.7 ns, and the plan gave release 2.0 no skew budget or the way the 0.4 ns SRAM lead is made. A 5% derate on about 2.3 ns of insertion is about 0.11 ns.
+     - The lead is a latency of -0.4 ns on the SRAM clock pins that the tree builder balances to, and the flops' spread must stay within 0.3 ns (specification 10.6).
+     - ``make check-clock`` at both periods in the release run C4, and sign-off's clock checks in S36 and S37 (not run yet).
+   * - DR-28
+     - medium
+     - Band B stood at 61.9% and the column at 61.4%, within 4 points of the plan's own ceiling of 65%, an ECO of 3% of the cells could add about 0.02 mm2, and the plan did not give the overflow of its trial.
+     - Zero overflow at global route and the 95th percentile of gcell use per region are given with the densities, and the ECO's room is stated (specification 10.3).
+     - Floorplan trial F20 (no overflow) and the routed layout R6 (not run yet).
+   * - DR-29
+     - low
+     - The region table's extents did not reproduce its areas: the column's free area of 1.655 mm2 was larger than the rectangle east of x = 1,816.6 um.
+     - The regions end at the east-most macro edge, x = 1,796.6 um, which the table now gives (specification 10.3).
+     - Region table of trial F20 (*Floorplan trials of release 2.0*, section 3).
+   * - DR-30
+     - low
+     - A TopMetal1 pair stands on the centre channel, where rows and rails remain, so its via stacks could take about 25 tracks of each vertical layer and leave 84, not 120.
+     - The bound is stated with the nets that cross, about 50 (specification 10.4).
+     - Floorplan trial F20 (no overflow) and the routed layout R6 (not run yet).
+   * - DR-31
+     - medium
+     - The kit's density rules check TopMetal1 and TopMetal2 over the whole GDS. The straps alone give TopMetal1 about 21%, and TopMetal2 is empty, and the plan did not say how either is met.
+     - The block's GDS carries its own fill up to TopMetal1, and TopMetal2 is left to the chip's fill (specification 11).
+     - ``make density`` in the release run C4 (not run yet). The TopMetal2 rule stays with the chip, as in releases 1.0 and 1.1.
+   * - DR-32
+     - low
+     - The text said the back-to-back rows stand one cell row apart and that the bands get 738 um, where the gaps are 6.12 um and the bands sum to 733.5 um, and it gave the centre channel's west edge as its place.
+     - Wording corrected (specification 10.2 and 10.4).
+     - No test.
+   * - DR-33
+     - low
+     - The AXI pins were said to meet 4,500 Metal3 tracks, the whole core height, where their span holds 3,594.
+     - Figure corrected (specification 10.4).
+     - No test.
+   * - DR-34
+     - low
+     - The plan gave no route for the search-band read data into band B and did not address the ridge's squaring multipliers and square root.
+     - Both are stated, with band B's tracks and the slack at global route (specification 10.4).
+     - Floorplan trial F20 (+1.154 ns at global route) and sign-off runs S36 and S37 (not run yet).
+   * - DR-35
+     - low
+     - The IR-drop estimate named neither its corner nor the 120 MHz revision, which draws about 4% more power.
+     - The analysis corner and both revisions are stated (specification 11).
+     - IR drop of sign-off runs S36 and S37 (not run yet).
+   * - DR-36
+     - low
+     - The Metal5 straps were stated over the bands and the SRAMs but not over the column.
+     - They run over the whole core (specification 11).
+     - The grid stage's supply check in every build.
+   * - DR-37
+     - low
+     - Only ``clk_core`` had a stated tree; ``clk_reg`` and shift mode had none.
+     - Both are stated (specification 10.6).
+     - Sign-off's clock checks in S36 and S37 (not run yet).

@@ -858,22 +858,52 @@ synchronizer's first stage. The scan ports stand in the RTL, with
 10.1 Outline
 ------------
 
-The outline follows from 53% utilization, counted as standard-cell plus macro
-area over the core area. The macros take 1.729 mm2 (eight 784.48 x 191.34 um,
-six 416.64 x 191.34 um and one 416.64 x 118.78 um). With about 0.9 mm2 of
-cells the core is about 2.63 x 1.88 mm at 1.4:1. The exact outline is set from
-the first synthesis.
+Release 2.0 is a compact derivative of the block, with the same function and
+ports as release 1.1, for a die of at most 5,138,880 um2. The outline follows
+from the macro and cell areas, with the die at that area and an aspect ratio
+of 1.4:1.
+
+.. table:: Outline of release 2.0 against releases 1.0 and 1.1
+
+   ==============================  ======================  ======================
+   figure                          releases 1.0 and 1.1    release 2.0
+   ==============================  ======================  ======================
+   die (um)                        2,991.84 x 2,147.04     2,681.28 x 1,916.46
+   die area (um2)                  6,423,600               5,138,566
+   core (um)                       2,971.68 x 2,124.36     2,661.12 x 1,893.78
+   macros (um2)                    1,728,627               1,728,627
+   cells at the floorplan (um2)    about 1,600,000         1,615,101
+   utilization at the floorplan    53%                     66.3%
+   utilization routed (estimate)   56.6%                   about 71%
+   ==============================  ======================  ======================
+
+The macros take 1.729 mm2 (eight 784.48 x 191.34 um, six 416.64 x 191.34 um
+and one 416.64 x 118.78 um). The cells count 1.615 mm2 once every flop is a
+scan flop, and scan stitching, the clock tree, repair and the spare pool
+bring them to about 1.84 mm2. The core keeps 10.08 um and 11.34 um (three
+cell rows) to the die edge, as before. The core is a whole number of cell
+rows high (501) and sites wide (5,544).
+
+Releases 1.0 and 1.1 set the outline from 53% utilization. At 53% the core
+of this block would need 6.31 mm2, more than the derivative's whole die, so
+the die-area goal governs release 2.0, and 66.3% at the floorplan takes the
+place of 53%. The floorplan check holds the placed block within 3 points
+below and 13 points above that figure.
 
 10.2 Macro rows
 ---------------
 
+The macro rows of releases 1.0 and 1.1 follow the data flow and are kept.
 Every SRAM has its pins on one long edge, and the macros block Metal1 to
-Metal4. The macros are therefore placed in six rows facing three logic bands,
-in orientations R0 (pins down) and MX (pins up) only, so that every macro's
-pins face its unit's logic and no wide bus crosses a macro row. The rows, from
-the south edge up, are listed below.
+Metal4, so the 15 macros stand in six rows facing three logic bands, in
+orientations R0 (pins down) and MX (pins up) only. The line buffers face
+band A, where the ridge's vertical filter reads the 112-bit column bus.
+The current and search bands face band B, the background lanes. The device
+windows face band C, the device lanes. The AXI master, which every unit
+reads or writes through, stays in the column east of the rows beside the
+AXI pins.
 
-.. list-table:: Macro rows, from the south edge up
+.. list-table:: Macro rows of release 2.0, from the south edge up
    :header-rows: 1
    :widths: 8 14 48 30
 
@@ -884,15 +914,15 @@ the south edge up, are listed below.
    * - 1
      - MX
      - ``u_lb0``, ``u_lb1``, ``u_lb2``
-     - A, ridge front end
+     - A
    * - 2
      - R0
      - ``u_lb3``, ``u_lb4``, ``u_lb5``, ``u_colsum``
-     - A, and the decimator
+     - A
    * - 3
      - MX
      - ``u_cur0``, ``u_cur1``
-     - B, background lanes
+     - B
    * - 4
      - R0
      - ``u_sb0``, ``u_sb1``
@@ -900,39 +930,176 @@ the south edge up, are listed below.
    * - 5
      - MX
      - ``u_win0``, ``u_win1``
-     - C, device lanes
+     - C
    * - 6
      - R0
      - ``u_win2``, ``u_win3``
      - C
 
-Rows 2 and 3, and rows 4 and 5, stand back to back. The six rows are
-6 x 191.34 = 1,148 um high, which leaves each band about 240 um in a core of
-about 1,880 um. The rows span about 1,800 um from the west edge, so signals
-between bands pass through the east column or through a channel of about
-40 um kept open at the same place in every row. East of the rows, a logic
-column about 800 um wide runs the full height and holds the ridge's
-eigenvalue stage, ``blend``, ``axi_master`` and ``regs``.
+Rows 2 and 3, and rows 4 and 5, stand back to back, at least one cell row
+apart. The six rows take 1,148 um of the core height and leave 738 um to
+the bands and the two back-to-back gaps.
+Band B carries the background lanes and most of the traffic between the
+bands and the column, and at equal heights it was the fullest region at
+global route, so the bands take 32%, 36% and 32% of that height. The pin
+edges of rows 2 to 5 then move onto the 7.2 um grid of global routing
+(15 Metal2 tracks), so that no gcell along a pin face is partly closed by
+its macro. The back-to-back gaps grow to 6.12 um, and the bands come to
+236.5 um (A), 266.4 um (B) and 230.6 um (C), 733.5 um in all.
 
-10.3 Pins and layers
+Each macro keeps a halo of 10 um at its edges and 4 um at its pin edge. The
+space that a macro row leaves closed on three sides is kept free of cells
+and serves as routing space. These are the strip above ``u_colsum``, which
+is 72.6 um lower than its row, the strips at the west ends of rows 3 to 6,
+and the strips between the east ends of rows 3 to 6 and the column. In
+each of them global routing overflowed while cells stood there (*Floorplan
+trials of release 2.0*).
+
+10.3 Regions and densities
+--------------------------
+
+The core is divided into the three bands, the macro rows with their
+channels, and the east column. Band units stay in their bands, and
+``axi_master``, ``blend`` and ``regs`` in the column. For the densities the
+bands and the rows end at the east edge of ``u_colsum`` (x = 1,796.6 um),
+the east-most macro edge, and the column starts there. The densities below
+are placed standard-cell area over the free area of each region at global
+route of floorplan trial F20 (*Floorplan trials of release 2.0*), whose
+global route ended with no overflow.
+
+.. table:: Regions of release 2.0 at global route (trial F20)
+
+   ===============  ==============  =========  =========  =======  ========
+   region           extent (x, um)  free mm2   cells mm2  density  95% use
+   ===============  ==============  =========  =========  =======  ========
+   band A           10 to 1,797     0.423      0.253      59.9%    72%
+   band B           10 to 1,797     0.476      0.295      61.9%    90%
+   band C           10 to 1,797     0.412      0.233      56.6%    81%
+   beside the rows  10 to 1,797     0.345      0.045      13.1%    85%
+   east column      1,797 to 2,671  1.655      1.017      61.4%    63%
+   ===============  ==============  =========  =========  =======  ========
+
+The last column is the 95th percentile of gcell use, the nets crossing a
+gcell over its tracks less the hold-back, on the worse of Metal2 to Metal5.
+No region is planned above 65% density. If the 120 MHz revision needs
+timing ECO rounds, their 3% of the cells (about 2,400 instances, mostly
+resized in place) add at most about 0.02 mm2, or 1.2 points of the column.
+
+10.4 Channels
+-------------
+
+The macro rows block vertical routing below Metal5, and Metal5 runs east to
+west, so every vertical wire between the bands passes a channel. Three are
+kept free of cells through the rows. The flow's tracks lie on the cells'
+grid: Metal1, Metal3 and Metal5 run east to west at 0.42 um, Metal2 and
+Metal4 north to south at 0.48 um. Global routing holds back 45% of Metal2,
+35% of Metal3 and 10% of Metal4 and Metal5, and its gcell is 7.2 um, as its
+guides and reports show. Channel capacity is counted in vertical tracks
+after the hold-back.
+
+.. table:: Channels through the macro rows
+
+   ======================  ===========  ============  ===========================
+   channel                 rows         width (um)    vertical tracks after hold-back
+   ======================  ===========  ============  ===========================
+   centre, x = 903 to 943  1 to 6       40            120
+   west edge               1 and 2      40            120
+   west edge               3 to 6       108.8         328
+   east, beside the rows   3 to 6       88.8          268
+   ======================  ===========  ============  ===========================
+
+Cell rows, and with them Metal1 rails, remain in the channels and in the
+strips kept free of cells, and a pair of TopMetal1 straps stands on the
+centre channel. Its
+via stacks take at most 25 tracks of each layer, which leaves at least 84.
+Nearly all data between the bands passes through the column, so the centre
+and west channels carry scan, reset and control nets, about 50 by count, and
+the east channel about 60 more.
+
+The ridge's 112-bit column bus runs east to west inside band A, between
+the line-buffer pins and the vertical filter, and crosses no channel. Band A
+offers 563 tracks on each of Metal3 and Metal5 (0.42 um pitch), 366 and 506
+after the hold-back, against 224 wires for the bus in both directions. The
+64-bit AXI read and write data run inside the column, from ``axi_master`` to
+the east edge, where the 224 pins span 3,594 Metal3 tracks. The read data
+for the search band run west from the column along band B, which has 634
+tracks on each of Metal3 and Metal5. Vesselness and the decimated frame
+reach the column through band A and the east channel in registered stages,
+as before. The ridge's squaring multipliers and square root lie in band A
+and the column, pipelined as section 8.2 gives, and the worst setup slack
+at global route of F20 was +1.154 ns at the slow corner.
+
+10.5 Pins and layers
 --------------------
 
-The AXI pins are on the east edge of the east column, the register,
-interrupt, scan, clock and reset pins on its north edge, and the pixel pins on
-the west edge at band A. Vesselness reaches the device window through the
-east column in registered stages. Signals route on Metal1 to Metal5. The grid
-uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+The pin edges are those of releases 1.0 and 1.1. Pins are on Metal3 on the
+east and west edges and on Metal2 on the north edge.
+
+.. table:: Pin edges of release 2.0 (trial F20, placed)
+
+   =====================================  ======  ========================  =======  =========
+   pins                                   edge    span (um)                 mean     least
+                                                                            pitch    spacing
+   =====================================  ======  ========================  =======  =========
+   ``pix_*``, 19 pins                     west    y = 202.9 to 438.9        13.1 um  0.84 um
+   ``m_axi_*``, 224 pins                  east    y = 127.3 to 1,636.7      6.8 um   0.84 um
+   ``reg_*``, ``irq_*``, ``scan_*``,      north   x = 1,816.8 to 2,671.2    8.3 um   0.96 um
+   ``clk_*``, ``rst_*``, 104 pins
+   =====================================  ======  ========================  =======  =========
+
+The pin placer keeps each group within its span and at least two tracks
+apart, and groups the pins by the logic behind them. Signals route on Metal1 to
+Metal5, the grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
+chip.
+
+10.6 Clock tree
+---------------
+
+The tree is the tree builder's own, as in section 8.3, from the ``clk_core``
+pin at the west end of the north pins (x = 1,816.8 um). The farthest sinks
+are the line buffers at the south-west corner, about 1,770 um west and
+1,900 um south of the pin, or 3,670 um of Manhattan distance against about
+3,910 um on the die of releases 1.0 and 1.1, where the routed tree reached
+2.51 ns of insertion and 0.65 ns of skew (run R5). The tree of release 2.0 is therefore expected
+within 3.0 ns of insertion. All 15 SRAM clock pins are sinks of the same
+tree. Of the 0.7 ns of skew, the SRAM lead takes 0.4 ns by design: before
+the tree is built, the SRAM clock pins get a latency 0.4 ns shorter than
+the flops', which the tree builder balances to. The flops' own spread must
+then stay within 0.3 ns. The project's clock check measures insertion and
+skew on the routed layout at the slow corner at both periods, and sign-off
+checks the tree again.
+
+``clk_reg`` has a tree of its own from its north pin (x = 1,962.7 um in
+F20) to the 127 flops of ``regs`` on that clock, which sit in the column.
+In shift mode both clocks run at 40 ns on the same trees.
 
 11 Power
 ========
 
-The grid uses Metal5 and TopMetal1 only. TopMetal1 straps run north to south
-over the whole block and are its supply pins. Metal5 straps run east to west
-over the bands and over each SRAM, where they cross the macro's ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins on Metal4. Signals may use Metal5 between the
-straps. The IR-drop analysis is fed where the chip's TopMetal2 rails cross
-the TopMetal1 pins, at the pitch that the integration notes state, and not
-over whole straps. The block is flat, so the static drop limit of 3% per rail
+The grid uses Metal5 and TopMetal1 above the cells' Metal1 rails.
+TopMetal1 straps run north to south over the whole block and are its supply
+pins: one VDD and one VSS strap of 6 um, 4 um apart, every 75.6 um, with
+one pair centred on the centre channel. Each rail reaches every strap of
+its net that crosses it by a stack of vias, four cuts a layer from Via1 to
+TopVia1. Metal5 straps of 1.2 um run east to west over the whole core,
+bands and column alike, every 151.2 um, and over each SRAM at a pitch of
+20.16 um, where they cross the macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins on Metal4. Signals may use Metal5 between the straps. The channels
+and the strips kept free of cells keep their rows and rails, fed like the
+others, but hold no logic.
+
+The block's GDS carries its own Activ and metal fill up to TopMetal1, for
+the kit's density rules. TopMetal2 is left to the chip, whose fill must
+meet the TopMetal2 density rule over the block as well.
+
+The IR-drop analysis is fed only where the chip's TopMetal2 rails cross the
+TopMetal1 pins, each net every 150 um, as the integration notes state. It
+runs at the typical corner, which draws more current than the slow one, for
+each revision with its own period. On the smaller die the grid keeps its
+pitches, so the same power of about 66 mW at 8.70 ns (69 mW at 8.33 ns)
+flows through 36 TopMetal1 pairs in place of 39. Release 1.1 dropped
+0.085% and 0.089% (runs S32 and S33), and the derivative is expected under
+0.2%, far inside the limit of 3% per rail. The block is flat, so the limit
 is the block's own.
 
 12 120 MHz revision

@@ -65,7 +65,8 @@ output_ns = [0.0, 3.1]
 figure = "bench_frame_done_cycles"
 max = 1916666
 
-# Outline, fixed at RTL freeze: die 2,991.84 x 2,147.04 um, 52.9% utilization
+# Outline of the compact derivative: a fifth below the 6,423,600 um2 die
+# of releases 1.0 and 1.1
 [[goal]]
 figure = "die_area_um2"
-max = 6424000
+max = 5138880
