@@ -78,8 +78,6 @@ PNR_ALLOW_views := --allow LPN-0006
 # The ECO round and its extraction load both corners (STA-1556), and the
 # router holds no density or current rule (DRT-9890)
 PNR_ALLOW_eco120 := --allow STA-1556,DRT-9890
-# The metal ECO of release 1.1 likewise
-PNR_ALLOW_eco_irq := --allow STA-1556,DRT-9890
 
 # ----------------------------------------------------------------------------
 # Equivalence
