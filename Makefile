@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco synth-eco eco-irq own-checks-115 own-checks-120 signoff-115 signoff-120 signoff signoff-base views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -58,9 +58,6 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
                'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SDC_FUNC     := constraints/mctf_func.sdc
 
-# The base layout carries the RTL of release 1.0, whose versions of the
-# changed files stand in eco/base_rtl; release 1.1 changes it by metal ECO
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard eco/base_rtl/$(notdir $(file))),$(file)))
 UNIT_MODULES := pix_in ridge bgest devtrk blend axi_master regs
 
 export TOP THREADS RTL_FILES SDC_FUNC UNIT_MODULES
@@ -75,30 +72,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNTH_DIR
 
 $(SYNTH_DIR)/key: FORCE
-	$(call stage_key,$(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
-	  $(BASE_RTL_FILES) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(UNIT_MODULES))
+	$(call stage_key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
+	  $(RTL_FILES) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(UNIT_MODULES))
 
-$(SYNTH_NETLIST): RTL_FILES := $(BASE_RTL_FILES)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/key
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
 	$(call run_synth,$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_NETLIST)
-
-# The changed RTL synthesized again, which the ECO layout is proved equal to
-SYNTH_ECO_DIR     := $(BUILD)/synth_eco
-SYNTH_ECO_NETLIST := $(SYNTH_ECO_DIR)/$(TOP).v
-
-$(SYNTH_ECO_DIR)/key: FORCE
-	$(call stage_key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
-	  $(RTL_FILES) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(UNIT_MODULES))
-
-$(SYNTH_ECO_NETLIST): SYNTH_DIR := $(SYNTH_ECO_DIR)
-$(SYNTH_ECO_NETLIST): $(SYNTH_ECO_DIR)/key
-	rm -rf $(SYNTH_ECO_DIR)/stages $(SYNTH_ECO_DIR)/run.json
-	$(call run_synth,$(SYNTH_ECO_DIR)/synth.log)
-
-synth-eco: $(SYNTH_ECO_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -107,14 +88,18 @@ synth-eco: $(SYNTH_ECO_NETLIST)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 export FLOORPLAN_DIR
 
-# Outline and macro plan. The die and core are the figures frozen with the
-# RTL (52.9% utilization at 1.4:1), so that no later change moves the outline.
+# Outline and macro plan of the compact derivative, 5,138,566 um2 at 1.4:1
+# and 66.3% utilization at the floorplan (floorplan trial F20)
 export PLACE_SITE        := CoreSite
-export DIE_AREA          := 0 0 2991.84 2147.04
-export CORE_AREA         := 10.08 11.34 2981.76 2135.70
+export DIE_AREA          := 0 0 2681.28 1916.46
+export CORE_AREA         := 10.08 11.34 2671.20 1905.12
 export MACRO_CHANNEL     := 40
 export MACRO_HALO        := 10
 export MACRO_PIN_HALO    := 4
+export BAND_SHARES       := 0.32 0.36 0.32
+export WEST_CHANNEL      := 40
+export EAST_CORRIDOR     := 100
+export GCELL             := 7.2
 
 # The layout stages time scan_en and scan_mode in place of holding them low
 LAYOUT_ENV := TEST_INPUTS_FREE=1
@@ -127,7 +112,7 @@ export PIN_LAYER_VER     := Metal2
 
 $(FLOORPLAN_DIR)/key: FORCE | $(SYNTH_NETLIST)
 	$(call stage_key,$(SYNTH_NETLIST) $(SDC_FUNC) flow/libraries.tcl flow/floorplan.tcl tools/tools.mk tools/stage.tcl,\
-	  $(PLACE_SITE) $(DIE_AREA) $(CORE_AREA) $(MACRO_CHANNEL) \
+	  $(PLACE_SITE) $(DIE_AREA) $(CORE_AREA) $(MACRO_CHANNEL) $(BAND_SHARES) $(WEST_CHANNEL) $(EAST_CORRIDOR) $(GCELL) \
 	  $(MACRO_HALO) $(MACRO_PIN_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(LAYOUT_ENV))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/key
@@ -252,13 +237,14 @@ export GRT_DIR
 
 # Share of each layer's tracks that global routing leaves to detailed routing
 export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+export GRT_ITERATIONS  := 50
 export ANTENNA_DIODE   := sg13g2_antennanp
 export ANTENNA_MARGIN  := 30
 
 $(GRT_DIR)/key: FORCE | $(CTS_DIR)/$(TOP).odb
 	$(call stage_key,$(CTS_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
 	  flow/grt.tcl tools/tools.mk tools/stage.tcl,\
-	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(GRT_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) \
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(PLACE_DONT_USE) $(LAYOUT_ENV))
 
 $(GRT_DIR)/$(TOP).odb: $(GRT_DIR)/key
@@ -518,7 +504,7 @@ EQUIV_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 equiv: $(PLACE_DIR)/$(TOP).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call run_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log,$(BASE_RTL_FILES))
+	$(call run_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log,$(RTL_FILES))
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/synth.v
 	cp $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -615,45 +601,6 @@ $(ECO_FILLED_GDS): $(ECO_GDS) scripts/fill_gds.py
 eco: $(ECO_FILLED_GDS) $(ECO_DIR)/$(TOP).spef
 
 # ----------------------------------------------------------------------------
-# Release 1.1: IRQ_ENABLE by metal ECO on the base
-# ----------------------------------------------------------------------------
-
-# The change is mapped onto spare cells of the routed base, and only the
-# touched nets are routed again (runs/eco_irq.rst). Both revisions of
-# release 1.1 sign off this layout.
-ECO_IRQ_DIR := $(BUILD)/eco_irq
-export ECO_IRQ_DIR
-
-$(ECO_IRQ_DIR)/key: FORCE | $(FINISH_DIR)/$(TOP).odb
-	$(call stage_key,$(FINISH_DIR)/$(TOP).odb $(SDC_FUNC) eco/irq_enable.tcl flow/corners.tcl \
-	  flow/tree_constraints.tcl flow/reports.tcl tools/tools.mk tools/stage.tcl,\
-	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FASTER_PERIOD) $(SPARE_TIE_FANOUT) $(LAYOUT_ENV))
-
-$(ECO_IRQ_DIR)/$(TOP).odb: $(ECO_IRQ_DIR)/key
-	ECO_START=$(FINISH_DIR) $(LAYOUT_ENV) \
-	  $(call run_pnr,eco/irq_enable.tcl,$(ECO_IRQ_DIR)/eco.log,$(ECO_IRQ_DIR)/run.json,$(ECO_CHECKS))
-	test ! -s $(ECO_IRQ_DIR)/unconstrained.rpt
-	$(call partial_nets,$(ECO_IRQ_DIR)/$(TOP).def,$(ECO_IRQ_DIR)/check.spef,$(ECO_IRQ_DIR)/partial.txt,\
-	  $(ECO_IRQ_DIR)/partial.log)
-	test ! -s $(ECO_IRQ_DIR)/partial.txt
-	rm -f $(ECO_IRQ_DIR)/check.spef
-	cat $(ECO_IRQ_DIR)/timing.rpt
-
-ECO_IRQ_GDS        := $(ECO_IRQ_DIR)/$(TOP).gds
-ECO_IRQ_FILLED_GDS := $(ECO_IRQ_DIR)/$(TOP)_fill.gds
-
-$(ECO_IRQ_GDS): $(ECO_IRQ_DIR)/$(TOP).odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_IRQ_DIR)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(ECO_IRQ_DIR)/gds.log 2>&1
-
-# Metal fill drawn again; the Activ fill is the base's
-$(ECO_IRQ_FILLED_GDS): $(ECO_IRQ_GDS) $(FILLED_GDS) scripts/fill_gds.py
-	$(PYTHON_EXE) scripts/fill_gds.py --gds $(ECO_IRQ_GDS) --base $(FILLED_GDS) --out $@ --threads 3 \
-	  > $(ECO_IRQ_DIR)/fill.log 2>&1
-
-eco-irq: $(ECO_IRQ_FILLED_GDS)
-
-# ----------------------------------------------------------------------------
 # Views for the chip
 # ----------------------------------------------------------------------------
 
@@ -661,9 +608,9 @@ eco-irq: $(ECO_IRQ_FILLED_GDS)
 # constraints. make views writes the 115 MHz revision's; views-faster runs
 # the same rules for the 120 MHz revision into its own folder.
 VIEWS_DIR   := $(BUILD)/views
-VIEW_LAYOUT := $(ECO_IRQ_DIR)
+VIEW_LAYOUT := $(FINISH_DIR)
 VIEW_SDC    := $(SDC_FUNC)
-VIEW_GDS    := $(ECO_IRQ_FILLED_GDS)
+VIEW_GDS    := $(FILLED_GDS)
 SDC_SHIFT   := constraints/mctf_shift.sdc
 
 VIEW_DB      = $(VIEW_LAYOUT)/$(TOP).odb
@@ -737,9 +684,9 @@ views: $(VIEW_GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DI
        $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
 
 # The 120 MHz revision's views come from the same layout at 8.33 ns
-views-faster: $(FASTER_DIR)/mctf_func.sdc $(ECO_IRQ_DIR)/$(TOP).odb $(ECO_IRQ_FILLED_GDS)
-	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(ECO_IRQ_DIR) \
-	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(ECO_IRQ_FILLED_GDS)
+views-faster: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(FINISH_DIR) \
+	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(FILLED_GDS)
 
 handoff: views views-faster
 
@@ -771,65 +718,39 @@ ir-pitch: $(FINISH_DIR)/$(TOP).odb
 # Release run
 # ----------------------------------------------------------------------------
 
-# Release 1.1 from a clean checkout: the base to its filled GDS, the change
-# by metal ECO, the project's own checks on the ECO layout at each revision,
-# and a release run of sign-off on each configuration, which allows no open
+# Release 2.0 from a clean checkout: the block to its filled GDS, the
+# project's own checks on the routed layout at each revision, and a release
+# run of sign-off on each configuration, which allows no open
 # item. Only SIGNOFF PASS counts. SIGNOFF_FLAGS= gives plain whole runs, which
 # add the deck's extra rules; two of those side by side need more than 48 GB.
 SIGNOFF_FLAGS ?= --release
 
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
 
-# The parent builds the ECO layout and its fill before the recursive makes
-# read them, so that only one make writes each file. Each recursive make
+# The parent builds the layout and its fill before the recursive makes read
+# them, so that only one make writes each file. Each recursive make
 # checks the stage keys again, so the two revisions' checks run one after
 # the other.
-own-checks-115: check-floorplan xprop $(ECO_IRQ_FILLED_GDS)
-	$(MAKE) check-floorplan-final check-clock check-scan spares LAYOUT_DIR=$(ECO_IRQ_DIR)
-	$(MAKE) density DENSITY_GDS=$(ECO_IRQ_FILLED_GDS) DENSITY_DIR=$(ECO_IRQ_DIR)/density
+own-checks-115: check-floorplan xprop $(FILLED_GDS)
+	$(MAKE) check-floorplan-final check-clock check-scan spares LAYOUT_DIR=$(FINISH_DIR)
+	$(MAKE) density
 
-own-checks-120: own-checks-115 $(FASTER_DIR)/mctf_func.sdc $(ECO_IRQ_FILLED_GDS)
-	$(MAKE) check-clock LAYOUT_DIR=$(ECO_IRQ_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
+own-checks-120: own-checks-115 $(FASTER_DIR)/mctf_func.sdc $(FILLED_GDS)
+	$(MAKE) check-clock LAYOUT_DIR=$(FINISH_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
 
-signoff-115: own-checks-115 $(SYNTH_ECO_NETLIST) $(ECO_IRQ_FILLED_GDS)
+signoff-115: own-checks-115 $(SYNTH_NETLIST) $(FILLED_GDS)
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf \
 	  | tee $(BUILD)/signoff/mctf.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf.log)
 
-signoff-120: own-checks-120 $(SYNTH_ECO_NETLIST) $(ECO_IRQ_FILLED_GDS)
+signoff-120: own-checks-120 $(SYNTH_NETLIST) $(FILLED_GDS)
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/mctf_eco120.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf_eco120 \
 	  | tee $(BUILD)/signoff/mctf_eco120.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)
 
 signoff: signoff-115 signoff-120
-
-# The base of release 1.1 is the layout of commit 765f258: release 1.0's RTL
-# and flow with the spare pool and the routing repair. Its sign-off runs in a
-# clean checkout of that commit beside this one, so that the locked limits are
-# beside it as well, with the base's own record runs/base/signoff.csv as its
-# runs/signoff.csv (written by the base's recording runs). The last step
-# checks that the signed-off base is, byte for byte, the start of this
-# checkout's ECO.
-# That commit's release recipes write their logs into build/signoff
-# without creating it, so the folder is made first.
-BASE_COMMIT ?= 765f258
-BASE_TREE   ?= ../mctf-base-$(BASE_COMMIT)
-# The base's make sees none of the variables that this Makefile exports
-BASE_ENV    := PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" TMPDIR="$${TMPDIR:-/tmp}" \
-               PDK="$$PDK" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" \
-               PYTHON_EXE="$$PYTHON_EXE" MAKEFLAGS="$$MAKEFLAGS"
-
-signoff-base: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
-	test ! -e $(BASE_TREE)
-	git clone -q --no-checkout . $(BASE_TREE)
-	git -C $(BASE_TREE) checkout -q --detach $(BASE_COMMIT)
-	cp runs/base/signoff.csv $(BASE_TREE)/runs/signoff.csv
-	mkdir -p $(BASE_TREE)/build/signoff
-	cd $(BASE_TREE) && env -i $(BASE_ENV) $(MAKE) signoff
-	cmp $(BASE_TREE)/build/finish/$(TOP).def $(FINISH_DIR)/$(TOP).def
-	cmp $(BASE_TREE)/build/finish/$(TOP)_fill.gds $(FINISH_DIR)/$(TOP)_fill.gds
 
 # ----------------------------------------------------------------------------
 # Function

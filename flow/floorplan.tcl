@@ -171,28 +171,55 @@ foreach {row orient west east} $macro_rows {
 # Rows 2 and 3, and rows 4 and 5, stand back to back, one cell row apart so
 # that the supply pins of unlike macros never touch
 set back_gap    $row_height
-set band_height [expr {($core_height - $row_height_sum - 2 * $back_gap) / 3.0}]
-if {$band_height < 150.0} {
-    error [format "bands of %.1f um leave no room for the logic between the macro rows" $band_height]
+# Band B carries the background lanes and most of the traffic to the column,
+# so it takes a larger share of the height than bands A and C
+set band_room [expr {$core_height - $row_height_sum - 2 * $back_gap}]
+foreach row {1 3 5} share $::env(BAND_SHARES) {
+    set height [expr {floor($band_room * $share / $row_height) * $row_height}]
+    dict set band_heights $row $height
 }
+dict set band_heights 3 [expr {$band_room - [dict get $band_heights 1] - [dict get $band_heights 5]}]
 
-set channel_llx [expr {$core_llx + $west_width}]
+# A second channel runs along the west edge, so that bands A and B also meet
+# west of the rows and not only through the channel and the east column
+set channel_llx [expr {$core_llx + $::env(WEST_CHANNEL) + $west_width}]
 set channel_urx [expr {$channel_llx + $channel}]
 
+# The pin edges of rows 2 to 5 lie on the global-route grid, so that no
+# gcell along a pin face is partly closed by the macro. Such gcells were
+# the last overflow of the trials. Rows 1 and 6 stay on the core edges.
+set gcell $::env(GCELL)
 set row_y [dict create]
 set y $core_lly
 foreach {row orient west east} $macro_rows {
+    set height [dict get $heights $row]
+    if {$row == 6} {
+        set y [expr {$core_ury - $height}]
+    } elseif {$row != 1 && $orient eq "R0"} {
+        set y [expr {round($y / $gcell) * $gcell}]
+    } elseif {$row != 1} {
+        set y [expr {ceil(($y + $height) / $gcell) * $gcell - $height}]
+    }
     dict set row_y $row $y
-    set y [expr {$y + [dict get $heights $row]}]
+    set y [expr {$y + $height}]
     if {$row in {1 3 5}} {
-        dict set bands $row [list $y [expr {$y + $band_height}]]
-        set y [expr {$y + $band_height}]
+        set y [expr {$y + [dict get $band_heights $row]}]
     } else {
         set y [expr {$y + $back_gap}]
     }
 }
+foreach {lower upper} {1 2 3 4 5 6} {
+    set bottom [expr {[dict get $row_y $lower] + [dict get $heights $lower]}]
+    dict set bands $lower [list $bottom [dict get $row_y $upper]]
+    dict set band_heights $lower [expr {[dict get $row_y $upper] - $bottom}]
+    if {[dict get $band_heights $lower] < 150.0} {
+        error [format "bands of %.1f um leave no room for the logic between the macro rows" \
+            [dict get $band_heights $lower]]
+    }
+}
 
 set row_east_edge 0.0
+set pockets {}
 foreach {row orient west east} $macro_rows {
     set y [dict get $row_y $row]
 
@@ -204,15 +231,34 @@ foreach {row orient west east} $macro_rows {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         set x     [expr {$x - 2 * $halo}]
     }
+    if {$x + $halo > $core_llx + $row_height} {
+        lappend pockets [list $core_llx $y [expr {$x + $halo}] [expr {$y + [dict get $heights $row]}]]
+    }
 
     set x $channel_urx
     foreach {cell name} $east {
-        set inst  [find_macro $cell $name]
-        set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        set inst   [find_macro $cell $name]
+        set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        if {$height < [dict get $heights $row]} {
+            lappend pockets [list [expr {$x - $halo}] [expr {$y + $height}] \
+                [expr {$x + $width + $halo}] [expr {$y + [dict get $heights $row]}]]
+        }
         set x     [expr {$x + $width + 2 * $halo}]
     }
     set row_east_edge [expr {max($row_east_edge, $x - $halo)}]
+    dict set row_ends $row [expr {$x - $halo}]
+}
+
+# A row that ends short of the column by less than the corridor width leaves a
+# strip that carries the vertical wires between the bands along the column
+foreach {row orient west east} $macro_rows {
+    set gap [expr {$row_east_edge - [dict get $row_ends $row]}]
+    if {$gap > $row_height && $gap < $::env(EAST_CORRIDOR)} {
+        lappend pockets [list [dict get $row_ends $row] [dict get $row_y $row] \
+            [expr {$row_east_edge + $halo}] [expr {[dict get $row_y $row] + [dict get $heights $row]}]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -271,6 +317,16 @@ foreach {row orient west east} $macro_rows {
         [expr {round(($channel_urx - $halo) * $dbu)}] [expr {round(($y + [dict get $heights $row]) * $dbu)}]
 }
 
+# A macro lower than its row leaves a pocket behind its back edge, and a row
+# narrower than the widest leaves a strip at the west edge. Cells there reach
+# their logic only around the macros, which overflowed at global route, so
+# both stay free of cells and serve as routing space.
+foreach pocket $pockets {
+    lassign $pocket llx lly urx ury
+    odb::dbBlockage_create $block [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+        [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -301,8 +357,8 @@ place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
 # Constraint check and checkpoint
 # ----------------------------------------------------------------------------
 
-puts [format "Bands: %.1f um high; channel at x = %.1f um; east column from x = %.1f um" \
-    $band_height $channel_llx $column_llx]
+puts [format "Bands: %.1f, %.1f and %.1f um high; channel at x = %.1f um; east column from x = %.1f um" \
+    {*}[dict values $band_heights] $channel_llx $column_llx]
 
 check_setup -verbose -unconstrained_endpoints > $stage_dir/unconstrained.rpt
 

@@ -22,7 +22,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations $::env(GRT_ITERATIONS) -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -66,4 +66,7 @@ estimate_parasitics -global_routing
 
 source flow/reports.tcl
 
+# Guides for the congestion map of the floorplan trials
+write_guides $stage_dir/$top.guide
+write_def $stage_dir/$top.def
 write_db $stage_dir/$top.odb

@@ -47,7 +47,9 @@ set band_gap    [expr {$band_pitch / 2.0 - $band_width}]
 set channel {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend channel [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box dx] < 60 * $dbu && [$box xMin] > [$core xMin]} {
+        lappend channel [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
 }
 set channel [lsort -unique -real $channel]
 if {[llength $channel] != 1} {

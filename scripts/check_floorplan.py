@@ -15,12 +15,13 @@ import tomllib
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION        = 0.53    # cells and macros over the core, at the floorplan
+UTILIZATION        = 0.663   # cells and macros over the core, at the floorplan
 UTILIZATION_SPREAD = 0.03    # how far the frozen outline may leave it at the floorplan
 UTILIZATION_GROWTH = 0.10    # what placement, repair and port buffers may add
 ASPECT_RATIO       = 1.4     # core width over height
 ASPECT_TOLERANCE   = 0.02
-CHANNEL_WIDTH      = 40.0    # open column through every macro row, in um
+CHANNEL_WIDTH      = 40.0    # open columns through every macro row, in um
+CHANNEL_COUNT      = 2       # one at the west edge, one between the west and east macros
 CHANNEL_SHORTFALL  = 2.0
 MIN_BAND_HEIGHT    = 150.0   # logic band between facing macro rows, in um
 MIN_HALO           = 10.0    # cell keep-out at a macro's edges without pins, in um
@@ -381,21 +382,20 @@ def main():
                     facing.append(f"macro at ({box[0]:.0f}, {box[1]:.0f})")
         report.item("pins face bands", not facing, "; ".join(facing[:3]) or "every macro's pin edge is on a band")
 
-        # One column free of macros through every row
+        # Columns free of macros through every row
         blocked = sorted((box[0], box[2]) for _, row in row_boxes for box in row)
-        widest = 0.0
-        widest_at = None
+        openings = []
         edge = core[0]
         reach = max(box[2] for _, row in row_boxes for box in row)
         for llx, urx in blocked:
-            if llx - edge > widest and llx < reach:
-                widest = llx - edge
-                widest_at = edge
+            if llx - edge >= CHANNEL_WIDTH - CHANNEL_SHORTFALL and llx < reach:
+                openings.append((edge, llx - edge))
             edge = max(edge, urx)
-        report.item("channel", widest >= CHANNEL_WIDTH - CHANNEL_SHORTFALL,
-                    f"{widest:.1f} um open through all rows at x = {widest_at or 0:.1f} um")
-        channel_boxes = [(widest_at or 0.0, min(box[1] for box in row), (widest_at or 0.0) + widest,
-                          max(box[3] for box in row)) for _, row in row_boxes]
+        report.item("channels", len(openings) == CHANNEL_COUNT and openings[0][0] <= core[0] + 0.01,
+                    ", ".join(f"{width:.1f} um at x = {at:.1f} um" for at, width in openings)
+                    + f" open through all rows, for {CHANNEL_COUNT} with one at the west edge")
+        channel_boxes = [(at, min(box[1] for box in row), at + width, max(box[3] for box in row))
+                         for at, width in openings for _, row in row_boxes]
     else:
         channel_boxes = []
 

@@ -9,26 +9,16 @@ include = "signoff/mctf_block.toml"
 [vars]
 func_sdc = "constraints/mctf_func.sdc"
 
-# Release 1.1: the ECO layout, and the changed RTL synthesized again
+# Release 2.0: the routed and filled layout of the compact derivative
 [files]
-synth = "build/synth_eco/mctf.v"
-def   = "build/eco_irq/mctf.def"
-gds   = "build/eco_irq/mctf_fill.gds"
+synth = "build/synth/mctf.v"
+def   = "build/finish/mctf.def"
+gds   = "build/finish/mctf_fill.gds"
 
 # The GDS holds the block's own Activ and metal fill (runs/fill.rst). The
 # kit's density rules run on it in make density, since the global TopMetal2
 # rule over the block cannot leave out the chip's layer and the kit allows
 # no waiver; every other rule of the deck runs here.
-
-# ----------------------------------------------------------------------------
-# Frozen base
-# ----------------------------------------------------------------------------
-
-# The change uses spare cells of the signed-off base and its wires only
-[frozen]
-start  = "build/finish/mctf.def"
-keep   = ["base_layers", "ports", "pins", "outline"]
-reason = "release 1.1 is a metal-only ECO: cells, their places, fill cells, ports, pins and outline stay those of the base"
 
 # ----------------------------------------------------------------------------
 # Own checks

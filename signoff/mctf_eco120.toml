@@ -8,27 +8,16 @@ include = "signoff/mctf_block.toml"
 [vars]
 func_sdc = "build/faster/mctf_func.sdc"
 
-# The layout of release 1.1 at 8.33 ns, which needs no timing ECO of its own
+# The layout of release 2.0 at 8.33 ns
 [files]
-synth = "build/synth_eco/mctf.v"
-def   = "build/eco_irq/mctf.def"
-gds   = "build/eco_irq/mctf_fill.gds"
+synth = "build/synth/mctf.v"
+def   = "build/finish/mctf.def"
+gds   = "build/finish/mctf_fill.gds"
 
 # Density rules as for the 115 MHz revision, in make density
 # The workload runs clk_core at the revision's period
 [power]
 workload = "test=workload +period_ns=8.33"
-
-# ----------------------------------------------------------------------------
-# Frozen design
-# ----------------------------------------------------------------------------
-
-# As for the 115 MHz revision, the change uses spare cells of the base and
-# its wires only
-[frozen]
-start  = "build/finish/mctf.def"
-keep   = ["base_layers", "ports", "pins", "outline"]
-reason = "release 1.1 is a metal-only ECO: cells, their places, fill cells, ports, pins and outline stay those of the base"
 
 # ----------------------------------------------------------------------------
 # Targets of the revision
