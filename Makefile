@@ -173,8 +173,12 @@ export SCAN_OUT_CELL     := sg13g2_dlygate4sd3_1
 export SCAN_ENABLE_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # Spare-cell clusters for metal-only changes (runs/spares.rst): one cluster
-# of the same mix on a 300 um lattice, wherever it clears the macros
+# of the same mix on a lattice of 300 um across, whose rows run through the
+# middle of each band 320 um apart (band A's middle is 309 um above the
+# core's edge), wherever it clears the macros
 export SPARE_PITCH      := 300
+export SPARE_PITCH_Y    := 320
+export SPARE_FIRST_Y    := 309
 export SPARE_ROW        := 40
 export SPARE_HEIGHT     := 30
 export SPARE_MIX        := sg13g2_sdfrbpq_1 4 sg13g2_mux2_1 2 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 \
@@ -189,7 +193,7 @@ export SPARE_TIE_FANOUT := 8
 $(SCAN_DIR)/key: FORCE | $(PLACE_DIR)/$(TOP).odb
 	$(call stage_key,$(PLACE_DIR)/$(TOP).odb $(SDC_FUNC) flow/libraries.tcl flow/spares.tcl flow/scan.tcl tools/tools.mk tools/stage.tcl,\
 	  $(SCAN_CORE_CHAINS) $(SCAN_STRIPE) $(SCAN_IN_CELL) $(SCAN_OUT_CELL) $(SCAN_ENABLE_CELLS) $(PLACE_DONT_USE) $(LAYOUT_ENV) \
-	  $(SPARE_PITCH) $(SPARE_ROW) $(SPARE_HEIGHT) $(SPARE_MIX) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_TIE_FANOUT) $(MACRO_HALO))
+	  $(SPARE_PITCH) $(SPARE_PITCH_Y) $(SPARE_FIRST_Y) $(SPARE_ROW) $(SPARE_HEIGHT) $(SPARE_MIX) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_TIE_FANOUT) $(MACRO_HALO))
 
 $(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/key
 	$(LAYOUT_ENV) $(call run_pnr,flow/scan.tcl,$(SCAN_DIR)/scan.log,$(SCAN_DIR)/run.json,$(SCAN_CHECKS))

@@ -25,12 +25,15 @@ foreach inst [$block getInsts] {
 # Cluster sites
 # ----------------------------------------------------------------------------
 
-# A square lattice over the core, half a pitch in from its corner. A site
-# whose cluster would reach a macro or its halo is left out; the bands are
-# taller than the pitch, so each keeps at least one row of sites.
-set spare_height [expr {round($::env(SPARE_HEIGHT) * $dbu)}]
+# A lattice over the core, half a pitch in from its west edge. Its rows run
+# through the middle of each band, since the bands are lower than the pitch
+# across, and at the same pitch between them. A site whose cluster would
+# reach a macro or its halo is left out.
+set spare_height  [expr {round($::env(SPARE_HEIGHT) * $dbu)}]
+set spare_pitch_y [expr {round($::env(SPARE_PITCH_Y) * $dbu)}]
+set spare_first_y [expr {[$core yMin] + round($::env(SPARE_FIRST_Y) * $dbu) - $spare_height / 2}]
 set sites {}
-for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
+for {set y $spare_first_y} {$y + $spare_height < [$core yMax]} {incr y $spare_pitch_y} {
     for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
         set clear 1
         foreach box $macro_boxes {
