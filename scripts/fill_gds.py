@@ -54,12 +54,15 @@ CELL_OUTLINE  = (189, 4)
 # ----------------------------------------------------------------------------
 
 # Metal fill is cut from the free area by slots on a grid whose pitch
-# divides the tile, so that no fill shape crosses a tile edge.
+# divides the tile, so that no fill shape crosses a tile edge. Metal2 takes
+# slots of the least fill space: on the compact die the macros cover a third
+# of the area, and with 1.2 um slots Metal2 stayed at 33% against its 35%
+# minimum.
 #
 # name          clearance  piece  slot  min width  min space  (um)
 FILL = {
     "Metal1":    (0.42,      4.0,   1.2,  1.0,       0.42),
-    "Metal2":    (0.42,      4.0,   1.2,  1.0,       0.42),
+    "Metal2":    (0.42,      4.78,  0.42, 1.0,       0.42),
     "Metal3":    (0.42,      4.0,   1.2,  1.0,       0.42),
     "Metal4":    (0.42,      4.0,   1.2,  1.0,       0.42),
     "Metal5":    (0.42,      4.0,   1.2,  1.0,       0.42),
