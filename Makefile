@@ -239,11 +239,18 @@ cts: $(CTS_DIR)/$(TOP).odb
 GRT_DIR := $(BUILD)/grt
 export GRT_DIR
 
-# Share of each layer's tracks that global routing leaves to detailed routing
-export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+# Share of each layer's tracks that global routing leaves to detailed routing.
+# With the spare pool on the compact die one horizontal track stayed over in
+# band B at 35% on Metal3 (runs/floorplan.rst, trial G2).
+export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export GRT_ITERATIONS  := 50
 export ANTENNA_DIODE   := sg13g2_antennanp
 export ANTENNA_MARGIN  := 30
+
+# The router writes its congestion report only where overflow is left, and
+# detailed routing starts only without it
+no_overflow = test ! -e $(1)/congestion.rpt || { echo "global route left overflow:"; \
+              grep -A3 'violation type' $(1)/congestion.rpt | grep 'bbox\|comment'; exit 1; }
 
 $(GRT_DIR)/key: FORCE | $(CTS_DIR)/$(TOP).odb
 	$(call stage_key,$(CTS_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
@@ -252,8 +259,10 @@ $(GRT_DIR)/key: FORCE | $(CTS_DIR)/$(TOP).odb
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(PLACE_DONT_USE) $(LAYOUT_ENV))
 
 $(GRT_DIR)/$(TOP).odb: $(GRT_DIR)/key
+	rm -f $(GRT_DIR)/congestion.rpt
 	$(LAYOUT_ENV) $(call run_pnr,flow/grt.tcl,$(GRT_DIR)/grt.log,$(GRT_DIR)/run.json,$(GRT_CHECKS))
 	test ! -s $(GRT_DIR)/unconstrained.rpt
+	$(call no_overflow,$(GRT_DIR))
 
 grt: $(GRT_DIR)/$(TOP).odb
 

@@ -993,7 +993,7 @@ west, so every vertical wire between the bands passes a channel. Three are
 kept free of cells through the rows. The flow's tracks lie on the cells'
 grid: Metal1, Metal3 and Metal5 run east to west at 0.42 um, Metal2 and
 Metal4 north to south at 0.48 um. Global routing holds back 45% of Metal2,
-35% of Metal3 and 10% of Metal4 and Metal5, and its gcell is 7.2 um, as its
+30% of Metal3 and 10% of Metal4 and Metal5, and its gcell is 7.2 um, as its
 guides and reports show. Channel capacity is counted in vertical tracks
 after the hold-back.
 
@@ -1018,7 +1018,7 @@ the east channel about 60 more.
 
 The ridge's 112-bit column bus runs east to west inside band A, between
 the line-buffer pins and the vertical filter, and crosses no channel. Band A
-offers 563 tracks on each of Metal3 and Metal5 (0.42 um pitch), 366 and 506
+offers 563 tracks on each of Metal3 and Metal5 (0.42 um pitch), 394 and 506
 after the hold-back, against 224 wires for the bus in both directions. The
 64-bit AXI read and write data run inside the column, from ``axi_master`` to
 the east edge, where the 224 pins span 3,594 Metal3 tracks. The read data
@@ -1043,8 +1043,8 @@ east and west edges and on Metal2 on the north edge.
    =====================================  ======  ========================  =======  =========
    ``pix_*``, 19 pins                     west    y = 202.9 to 438.9        13.1 um  0.84 um
    ``m_axi_*``, 224 pins                  east    y = 127.3 to 1,636.7      6.8 um   0.84 um
-   ``reg_*``, ``irq_*``, ``scan_*``,      north   x = 1,816.8 to 2,671.2    8.3 um   0.96 um
-   ``clk_*``, ``rst_*``, 104 pins
+   ``reg_*``, ``irq_*``, ``scan_*``,      north   x = 1,816.8 to 2,671.2    8.5 um   0.96 um
+   ``clk_*``, ``rst_*``, 102 pins
    =====================================  ======  ========================  =======  =========
 
 The pin placer keeps each group within its span and at least two tracks

@@ -109,7 +109,34 @@ no overflow at any step and was kept. At 1.52:1 (F22) the same change left
 4 tracks at the east end of row 2, so the 1.4:1 outline of the
 specification stands.
 
-3 Pictures
+3 Spare pool and the Metal3 hold-back
+=====================================
+
+The trials ran before the spare lattice was fitted to the compact die
+(*Spare-cell pool*, section 4). With its 33 clusters the placement moved,
+and the first global route of F20's floorplan left one horizontal track
+over in band B at (1,058, 857) um, capacity 20 against 21, after repair
+and the incremental routes. The detailed router routed that layout with no
+violation, but the flow starts detailed routing only with no overflow. Two
+trials followed, each changing one item, with the spare pool in place.
+
+.. table:: Trials with the spare pool
+
+   =====  =====================================  ========  =====  ======
+   trial  change                                 overflow  edges  WNS
+                                                 (tracks)  left   (ns)
+   =====  =====================================  ========  =====  ======
+   --     F20 with the spare pool                1         1      +1.367
+   G1     bands 31%, 38% and 31%                 2         2      +1.325
+   G2     Metal3 hold-back 30%, not 35%          0         0      +1.371
+   =====  =====================================  ========  =====  ======
+
+Global routing of G2 ended with no overflow at any step, and its detailed
+route had no violation, so the flow holds back 30% of Metal3 (*mctf:
+motion-compensated recursive noise filter*, section 10.4). Metal5 keeps
+10%, and Metal2 45%, where the rows' pin access lies.
+
+4 Pictures
 ==========
 
 The sheet shows the congestion map of each trial at global route, F1 to F22
@@ -142,7 +169,7 @@ The regions of trial F20 are below.
    east column      1.655      1.017      61.4%    43%        63%
    ===============  =========  =========  =======  =========  ========
 
-4 Not checked
+5 Not checked
 =============
 
 Only F20 is rebuilt by the committed flow. The other trials ran with the

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # mctf_eco120.toml
-# Sign-off configuration of the 120 MHz ECO revision
+# Sign-off configuration of the 120 MHz revision
 # ----------------------------------------------------------------------------
 
 include = "signoff/mctf_block.toml"
@@ -27,9 +27,6 @@ workload = "test=workload +period_ns=8.33"
 figure = "period_ns"
 max    = 8.33
 
-# Instances added or resized, as a share of the placed cells; moved cells
-# are added from the round's report (none in round 1)
-[[goal]]
-figure = "eco_changed_pct"
-value  = "100 * (cells_added + cells_resized) / placed_cells"
-max    = 3
+# Release 2.0 meets 8.33 ns on the 115 MHz layout with no ECO round, so the
+# revision has no frozen start and no ECO-size goal. A round would bring back
+# [frozen] on build/finish/mctf.def and the goal on eco_changed_pct.
