@@ -180,7 +180,7 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - medium
      - The power plan named only Metal5 and TopMetal1. Metal5 straps run along the rails and reach one row in 40, so read as written the other rows had no supply.
      - The Metal1 rails and their via stacks to TopMetal1 at every strap crossing are stated (specification 11).
-     - The grid stage's supply check in every build, and the IR-drop analysis of sign-off runs S36 and S37 (not run yet).
+     - The grid stage's supply check in every build, and the IR-drop analysis of sign-off runs S38 and S39 (not run yet).
    * - DR-26
      - medium
      - The track figures did not name their track grid. With the kit's own track script Metal3 would run at 0.48 um, band A would hold 492 tracks per layer instead of 563, and the pin spacings would differ; with the LEF pitches the gcell would be 6.3 um and the pin edges on a 7.2 um grid would mean nothing.
@@ -190,7 +190,7 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - medium
      - Release 1.1 routed 0.65 ns of skew against 0.7 ns, and the plan gave release 2.0 no skew budget or the way the 0.4 ns SRAM lead is made. A 5% derate on about 2.3 ns of insertion is about 0.11 ns.
      - The lead is a latency of -0.4 ns on the SRAM clock pins that the tree builder balances to, and the flops' spread must stay within 0.3 ns (specification 10.6).
-     - ``make check-clock`` at both periods in the release run C4, and sign-off's clock checks in S36 and S37 (not run yet).
+     - ``make check-clock`` at both periods in the release run C4, and sign-off's clock checks in S38 and S39 (not run yet).
    * - DR-28
      - medium
      - Band B stood at 61.9% and the column at 61.4%, within 4 points of the plan's own ceiling of 65%, an ECO of 3% of the cells could add about 0.02 mm2, and the plan did not give the overflow of its trial.
@@ -225,12 +225,12 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - low
      - The plan gave no route for the search-band read data into band B and did not address the ridge's squaring multipliers and square root.
      - Both are stated, with band B's tracks and the slack at global route (specification 10.4).
-     - Floorplan trial F20 (+1.154 ns at global route) and sign-off runs S36 and S37 (not run yet).
+     - Floorplan trial F20 (+1.154 ns at global route) and sign-off runs S38 and S39 (not run yet).
    * - DR-35
      - low
      - The IR-drop estimate named neither its corner nor the 120 MHz revision, which draws about 4% more power.
      - The analysis corner and both revisions are stated (specification 11).
-     - IR drop of sign-off runs S36 and S37 (not run yet).
+     - IR drop of sign-off runs S38 and S39 (not run yet).
    * - DR-36
      - low
      - The Metal5 straps were stated over the bands and the SRAMs but not over the column.
@@ -240,4 +240,4 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - low
      - Only ``clk_core`` had a stated tree; ``clk_reg`` and shift mode had none.
      - Both are stated (specification 10.6).
-     - Sign-off's clock checks in S36 and S37 (not run yet).
+     - Sign-off's clock checks in S38 and S39 (not run yet).

@@ -10,8 +10,10 @@ mctf integration notes
 1 Block
 =======
 
-``mctf`` is placed in the chip as one hard block of 2,991.84 x 2,147.04 um in
-IHP SG13G2. It uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
+``mctf`` is placed in the chip as one hard block of 2,681.28 x 1,916.46 um in
+IHP SG13G2. This is the outline of release 2.0, the compact derivative;
+releases 1.0 and 1.1 measured 2,991.84 x 2,147.04 um, and their notes stand
+at commit 2252c47. It uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
 its power grid. TopMetal2 is free for the chip over the whole block, and the
 chip draws nothing on TopMetal1 or below inside the outline. Coordinates in
 these notes are in um from the lower left corner of the block in orientation
@@ -39,8 +41,8 @@ listed below.
    =====  =========  ======  ================================  ===================
    net    layer      width   strap centers (x)                 extent (y)
    =====  =========  ======  ================================  ===================
-   VSS    TopMetal1  6.0 um  46.76 + 75.6 k, k = 0 to 38       10.71 to 2,136.33
-   VDD    TopMetal1  6.0 um  56.76 + 75.6 k, k = 0 to 38       11.12 to 2,135.92
+   VSS    TopMetal1  6.0 um  11.16 + 75.6 k, k = 0 to 35       10.71 to 1,905.34
+   VDD    TopMetal1  6.0 um  21.16 + 75.6 k, k = 0 to 35       11.12 to 1,905.75
    =====  =========  ======  ================================  ===================
 
 The strap positions follow the floorplan. A new floorplan moves them, and
@@ -63,8 +65,8 @@ with the rails at the positions below, in block coordinates.
    =====  ===================================  ==============  ======================
    net    rail centers (y)                     minimum width   crossings with the pins
    =====  ===================================  ==============  ======================
-   VDD    75 + 150 k, k = 0 to 13              10 um           546
-   VSS    150 + 150 k, k = 0 to 13             10 um           546
+   VDD    75 + 150 k, k = 0 to 12              10 um           468
+   VSS    150 + 150 k, k = 0 to 11             10 um           432
    =====  ===================================  ==============  ======================
 
 Each rail is joined to every TopMetal1 pin of its own net that it crosses by
@@ -134,37 +136,33 @@ from the same ``clk_core`` source, and each balances its own tree so that its
 port flops are clocked at the block's mean ``clk_core`` arrival. The
 register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
-routed block of release 1.1 (the ECO layout of run E1, as its stand-alone
-constraints give them, run V2) are listed below, with those of release 1.0
-(layout R4, run V1). Each register's arrival is taken
-midway between its early and late arrival with the 5% derates, and SRAMs and
-clock gates are left out.
+routed block of release 2.0 (layout R6, as its stand-alone constraints give
+them, run V3) are listed below, with those of release 1.1 (the ECO layout
+of run E1, run V2). Each register's arrival is taken midway between its
+early and late arrival with the 5% derates, and SRAMs and clock gates are
+left out.
 
 .. table:: Mean clock arrival at the registers (ns)
 
    ============  ========  ======  =======  ======
    clock         release   slow    typical  fast
    ============  ========  ======  =======  ======
+   ``clk_core``  2.0       2.635   1.727    1.208
+   ``clk_reg``   2.0       0.399   0.258    0.181
    ``clk_core``  1.1       2.393   1.538    1.056
    ``clk_reg``   1.1       0.408   0.263    0.184
-   ``clk_core``  1.0       2.144   1.374    0.939
-   ``clk_reg``   1.0       0.412   0.264    0.182
    ============  ========  ======  =======  ======
 
-The project's clock check on the layout of release 1.1 gives an insertion
-delay of 2.509 ns and a skew of 0.652 ns for ``clk_core`` at the slow corner
-(flow extraction, without fill), against 2.274 ns and 0.597 ns on layout R4
-of release 1.0; the 192 spare flops of the base are sinks of the tree. With
-the floating fill the insertion was estimated at 2.62 to 2.74 ns on the two
-extractions of that estimate for the base of release 1.1, and 2.76 ns at
-most with the fill grounded, against the 3.0 ns of the specification; the
-skew stays at or under 0.659 ns (*Metal and Activ fill of the routed block*,
-section 5; these are estimates, and the ECO's rerouted nets are not in them). The chip should balance against the
-mean arrivals above with that allowance. The Liberty views give the least and
-greatest tree delay of each clock as its clock tree paths, and the
-stand-alone constraints name the register whose arrival stands for the mean
-(section 8). The 120 MHz revision keeps the tree, and its views state its own
-figures.
+The project's clock check on layout R6 gives an insertion delay of
+2.687 ns and a skew of 0.585 ns for ``clk_core`` at the slow corner (flow
+extraction, without fill, run C4), against 2.509 ns and 0.652 ns on release
+1.1; the 132 spare flops are sinks of the tree. The floating fill adds to
+the insertion as estimated in section 7. The chip should balance against
+the mean arrivals above with that allowance. The Liberty views give the
+least and greatest tree delay of each clock as its clock tree paths, and
+the stand-alone constraints name the register whose arrival stands for the
+mean (section 8). The 120 MHz revision keeps the tree, and its views state
+its own figures.
 
 5 Resets and scan
 =================
@@ -233,10 +231,10 @@ pin centers are listed below.
    ==========================================  ======  ======  ===============================
    ports                                       edge    layer   range of centers
    ==========================================  ======  ======  ===============================
-   ``pix_*`` (link receiver), 19 pins          west    Metal3  y = 202.86 to 525.42 (band A)
-   ``m_axi_*`` (frame store controller),       east    Metal3  y = 287.70 to 1,682.10
+   ``pix_*`` (link receiver), 19 pins          west    Metal3  y = 202.86 to 438.90 (band A)
+   ``m_axi_*`` (frame store controller),       east    Metal3  y = 127.26 to 1,636.74
    224 pins
-   ``reg_*``, ``irq_*``, ``scan_*``,           north   Metal2  x = 1,777.44 to 2,981.28
+   ``reg_*``, ``irq_*``, ``scan_*``,           north   Metal2  x = 1,816.80 to 2,671.20
    ``clk_*``, ``rst_*``, 102 pins
    ==========================================  ======  ======  ===============================
 
@@ -246,24 +244,52 @@ the pin table, ``pins.rst`` and ``pins.csv`` among the views (section 8),
 which ``scripts/pin_table.py`` writes from the LEF view: name, direction,
 edge, layer and the center of the pin along its edge.
 
+Against release 1.1, every one of the 345 signal pins keeps its edge,
+layer and direction, and every pin moves, since the outline is smaller and
+the pin placer orders the pins again. The table below gives the ranges of
+both releases (pin placement of release 1.1 rebuilt from commit 7045ac4,
+and layout R6). A chip that moves from release 1.1 to 2.0 must take every
+pin position from the new pin table.
+
+.. table:: Pin ranges of releases 1.1 and 2.0
+
+   ===========  ======  =========================  =========================
+   pins         edge    release 1.1                release 2.0
+   ===========  ======  =========================  =========================
+   ``pix_*``    west    y = 202.86 to 524.58       y = 202.86 to 438.90
+   ``m_axi_*``  east    y = 441.42 to 1,969.38     y = 127.26 to 1,636.74
+   north pins   north   x = 1,777.44 to 2,981.28   x = 1,816.80 to 2,671.20
+   ===========  ======  =========================  =========================
+
+Along the west edge the pixel pins shift by -86.5 to +52.1 um, along the
+east edge the AXI pins by -1,837.1 to +1,113.8 um, and along the north
+edge the other pins by -310.1 to +869.8 um, in the block's own
+coordinates. The notes of release 1.1 still gave the ranges of an
+earlier layout (AXI pins at y = 287.70 to 1,682.10 um), which the rebuild
+of commit 7045ac4 does not reproduce.
+
 7 Fill and density
 ==================
 
 The delivered GDS holds the block's own fill (``make fill``): Activ bars in
 the strips beside the rows and macros and inside the SRAM halos, and metal
-fill on Metal1 to Metal5 and TopMetal1. On layout R4 Activ
-stands at 36.0% against the kit's minimum of 35%, and every metal meets its
-global and window limits. Sign-off reads this GDS with the kit's main
-rules, and ``make density`` runs the kit's density rules on it. TopMetal2 carries no shape of the block, and the chip's rails over
-it cover about 13%, so the chip's own TopMetal2 fill must bring the layer
-over the block to its minimum of 25%. That rule (TM2.c) is the only density
-rule that the block leaves to the chip.
+fill on Metal1 to Metal5 and TopMetal1. On layout R6 Activ stands at 40.1%
+against the kit's minimum of 35%, Metal1 to Metal5 at 35.4% to 42.6% and
+TopMetal1 at 40.2%, and every metal meets its global and window limits.
+Metal3 (35.4%) and Metal5 (35.6%) lie closest to their minimum. Sign-off
+reads this GDS with the kit's main rules, and ``make density`` runs the
+kit's density rules on it. TopMetal2 carries no shape of the block, and the
+chip's rails over it cover about 13%, so the chip's own TopMetal2 fill must
+bring the layer over the block to its minimum of 25%. That rule (TM2.c) is
+the only density rule that the block leaves to the chip.
 
 The fill is floating and is not in the block's extraction or in its views.
-Its estimated effect on layout R4 (*Metal and Activ fill of the routed
-block*, section 5) is a loss of 0.026 to 0.027 ns in the worst setup slack
-and of 0.005 to 0.006 ns in the worst hold slack, and a clock insertion
-0.12 ns longer, at 2.39 to 2.48 ns against the 3.0 ns limit.
+Its estimated effect on layout R6 (``make fill-timing``, run T3, *Metal and
+Activ fill of the routed block*, section 5) is a loss of at most 0.018 ns
+in the worst setup slack and up to 0.032 ns in the worst hold slack, which
+stays at +0.021 ns or more, and a clock insertion of up to 2.929 ns with
+the fill grounded against the 3.0 ns limit, with skew at most 0.578 ns.
+These are estimates.
 
 8 Views
 =======
@@ -273,11 +299,10 @@ and of 0.005 to 0.006 ns in the worst hold slack, and a clock insertion
 
 ``make views`` writes the views of the 115 MHz revision into
 ``build/views``, and ``make views-faster`` those of the 120 MHz revision into
-``build/faster/views``. Neither is committed. In release 1.1 both come from
-the ECO layout. Its LEF pins equal those of release 1.0 in direction, use,
-layer and shape, 347 of 347 (``make lef-pins`` against the views of run V1,
-run V2); only the antenna figures of the pins changed with the wires behind
-them. The files of each revision are listed below.
+``build/faster/views``. Neither is committed. In release 2.0 both come from
+the routed layout R6 (views of run V3). Its pins keep the names, directions,
+edges and layers of release 1.1 and move to the new outline (section 6).
+The files of each revision are listed below.
 
 .. table:: Views of a revision
 

@@ -359,3 +359,55 @@ fill.
   where sign-off treats them as black boxes. LVS was not run on it.
 * The fill of the 120 MHz revision comes from the same script but was
   neither checked nor timed here.
+
+7 Release 2.0
+=============
+
+On the compact die the macros cover 34% of the area, against 27% before,
+and the routed Metal2 of the logic is denser. With the slots of release
+1.1, Metal2 reached only 33.1% against its 35% global minimum (layout R6
+before the change). Metal2 fill therefore takes 4.78 um pieces with
+0.42 um slots, the fill rules' least space, in place of 4.0 um pieces with
+1.2 um slots. The pitch of 5.2 um still divides the 208 um tile. The other
+layers keep their settings.
+
+.. table:: Density after fill, layout R6 (%)
+
+   =========  ======  ======  =============
+   layer      global  global  window min
+              before  after   after
+   =========  ======  ======  =============
+   Activ      33.3    40.1    37.3
+   Metal1     31.4    39.6    37.3
+   Metal2     18.8    38.7    34.7
+   Metal3     22.1    35.4    32.1
+   Metal4     20.4    42.6    33.2
+   Metal5     14.0    35.6    26.1
+   TopMetal1  15.9    40.2    26.3
+   TopMetal2  0.0     0.0     0.0
+   =========  ======  ======  =============
+
+``make density`` on the filled GDS left only TM2.c, the chip's rule. Metal3
+and Metal5 stand within 0.6 points of their minimum.
+
+Run T3 repeated the timing estimate of section 5 on layout R6, with the
+floating share of run F2. The table gives setup at the slow corner, hold
+at the fast corner and the insertion of ``clk_core``.
+
+.. table:: Timing with fill, layout R6 (run T3, estimates)
+
+   ==============  ==========  =========  =========  =====
+   parasitics      setup slow  hold fast  insertion  skew
+   ==============  ==========  =========  =========  =====
+   flow_nofill     +1.422      +0.063     2.679      0.578
+   flow_floating   +1.406      +0.068     2.765      0.549
+   flow_grounded   +1.404      +0.068     2.784      0.551
+   def_nofill      +1.423      +0.053     2.798      0.576
+   def_floating    +1.421      +0.026     2.915      0.570
+   def_grounded    +1.422      +0.021     2.929      0.571
+   ==============  ==========  =========  =========  =====
+
+The insertion with fill comes within 0.07 ns of the 3.0 ns limit on the
+DEF extraction with grounded fill, which is the most pessimistic case, and
+hold at the fast corner keeps +0.021 ns. Both are estimates from scaled
+capacitance, not sign-off figures.

@@ -655,3 +655,57 @@ without fill, as sign-off counts them.
      - --
      - 0
      - SIGNOFF PASS, 30 checks; 68.95 mW, IR 0.089%; ``signoff.rst``
+   * - F1 to F22
+     - floorplan trials of release 2.0 through global route, die of at most 5,138,880 um2 (``floorplan.rst``)
+     - --
+     - +0.715 to +1.472
+     - 0
+     - --
+     - 51 to 0
+     - --
+     - F20 the first with no overflow: 2,681.28 x 1,916.46 um, 7.79 m of global-route wire
+   * - G1, G2
+     - F20 with the spare pool: bands 31/38/31 (G1), Metal3 hold-back 30% (G2)
+     - --
+     - +1.325, +1.371
+     - 0
+     - --
+     - 2, 0
+     - --
+     - G2 kept; its detailed route had no violation; ``floorplan.rst``, section 3
+   * - X1
+     - release 1.1's base rebuilt from 7045ac4 through fill on this machine, for the comparison of release 2.0
+     - 81,683
+     - +1.292
+     - 0
+     - +0.046
+     - 2
+     - 0
+     - the cell count of R5; global-route wire 7.46 m, routed 5.63 m; ``compact.rst``
+   * - R6
+     - layout of release 2.0: F20's floorplan, the spare lattice through the bands, Metal3 hold-back 30% (commit 5b13351)
+     - 81,842
+     - +1.422
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 33 clusters, 1,287 spare cells; insertion 2.687 ns, skew 0.585 ns; 70.9% routed; ``compact.rst``
+   * - T3
+     - ``make fill-timing`` on R6, floating and grounded fill (estimates)
+     - 81,842
+     - +1.404
+     - 0
+     - +0.021
+     - --
+     - --
+     - insertion 2.68 to 2.93 ns with fill, skew at most 0.578 ns; ``fill.rst``, section 7
+   * - V3
+     - ``make handoff`` on R6: views of both revisions
+     - 81,842
+     - --
+     - --
+     - --
+     - --
+     - --
+     - LEF, Liberty and SPEF per corner, stand-alone SDC, pin table; 19 min

@@ -113,3 +113,37 @@ which would bring the base to about 2.63 ns; that estimate was not redone
 on R5. Of the 1.7 mW, 0.73 mW is in the clock tree and 0.93 mW in the flops,
 which the 192 spare flops load with their clock pins; combinational power is
 unchanged at 3.90 mW, since the spares' data is constant.
+
+4 Release 2.0
+=============
+
+On the compact die of release 2.0 the bands are 236.5, 266.4 and 230.6 um
+high, lower than the 300 um pitch. The square lattice of section 1 then
+left bands A and B without a cluster, with points of band A up to 1,610 um
+from the nearest one (25 clusters in all, a trial build of this release
+before the change). The rule therefore keeps the mix, the cluster size and
+the pitch of 300 um across, and runs the lattice's rows through the middle
+of each band. The first row lies 309 um above the core's lower edge, the
+middle of band A, and the rows follow 320 um apart, which puts every
+second row within 3 um of the middle of bands B and C and the rows between
+them in the column. A site whose cluster would reach a macro or its halo is
+left out, as before.
+
+.. table:: Clusters and reach by region (layout R6, ``make spares``)
+
+   ==============  ========  ==========
+   region          clusters  reach (um)
+   ==============  ========  ==========
+   band A          6         262
+   band B          6         271
+   band C          6         254
+   east column     15        467
+   beside macros   0         472
+   ==============  ========  ==========
+
+The rule gave 33 clusters and 1,287 spare cells, ties included. Every point
+of a band has a cluster within 271 um, shorter than on release 1.1, since
+each band has a row through its middle. The column's reach grew from 354
+to 467 um, because its five rows are 320 um apart and only three columns
+of sites fit in its 855 um. The pool's cost on release 2.0 was not
+measured against a layout without it.
