@@ -175,12 +175,12 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - high
      - The statement of work sets the outline from 53% utilization, and the plan of release 2.0 starts at 66.3%, (1.615 + 1.729) / 5.040 mm2. At 53% the core would need 6.31 mm2, more than the derivative's die of at most 5.14 mm2, and the plan did not say which governs.
      - The die-area goal governs release 2.0, and 66.3% at the floorplan takes the place of 53%; the floorplan check holds that figure (specification 10.1).
-     - ``make check-floorplan`` in CI and ``check-floorplan-final`` in the release run C4 (not run yet).
+     - ``make check-floorplan`` in CI and ``check-floorplan-final`` in the release run C4 (66.3% placed, 70.9% routed: passed).
    * - DR-25
      - medium
      - The power plan named only Metal5 and TopMetal1. Metal5 straps run along the rails and reach one row in 40, so read as written the other rows had no supply.
      - The Metal1 rails and their via stacks to TopMetal1 at every strap crossing are stated (specification 11).
-     - The grid stage's supply check in every build, and the IR-drop analysis of sign-off runs S38 and S39 (not run yet).
+     - The grid stage's supply check in every build, and the IR-drop analysis of release runs S38 and S39 (0.094% and 0.098%: passed).
    * - DR-26
      - medium
      - The track figures did not name their track grid. With the kit's own track script Metal3 would run at 0.48 um, band A would hold 492 tracks per layer instead of 563, and the pin spacings would differ; with the LEF pitches the gcell would be 6.3 um and the pin edges on a 7.2 um grid would mean nothing.
@@ -190,12 +190,12 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - medium
      - Release 1.1 routed 0.65 ns of skew against 0.7 ns, and the plan gave release 2.0 no skew budget or the way the 0.4 ns SRAM lead is made. A 5% derate on about 2.3 ns of insertion is about 0.11 ns.
      - The lead is a latency of -0.4 ns on the SRAM clock pins that the tree builder balances to, and the flops' spread must stay within 0.3 ns (specification 10.6).
-     - ``make check-clock`` at both periods in the release run C4, and sign-off's clock checks in S38 and S39 (not run yet).
+     - ``make check-clock`` at both periods in the release run C4 (2.679 ns, skew 0.578 ns: passed), and sign-off's clock checks in S38 and S39 (passed).
    * - DR-28
      - medium
      - Band B stood at 61.9% and the column at 61.4%, within 4 points of the plan's own ceiling of 65%, an ECO of 3% of the cells could add about 0.02 mm2, and the plan did not give the overflow of its trial.
      - Zero overflow at global route and the 95th percentile of gcell use per region are given with the densities, and the ECO's room is stated (specification 10.3).
-     - Floorplan trial F20 (no overflow) and the routed layout R6 (not run yet).
+     - Floorplan trial F20 and trial G2 with the spare pool (no overflow), and the routed layout R6 (no router violation, sign-off DRC clean in S38 and S39).
    * - DR-29
      - low
      - The region table's extents did not reproduce its areas: the column's free area of 1.655 mm2 was larger than the rectangle east of x = 1,816.6 um.
@@ -205,12 +205,12 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - low
      - A TopMetal1 pair stands on the centre channel, where rows and rails remain, so its via stacks could take about 25 tracks of each vertical layer and leave 84, not 120.
      - The bound is stated with the nets that cross, about 50 (specification 10.4).
-     - Floorplan trial F20 (no overflow) and the routed layout R6 (not run yet).
+     - Floorplan trial F20 and trial G2 with the spare pool (no overflow), and the routed layout R6 (no router violation, sign-off DRC clean in S38 and S39).
    * - DR-31
      - medium
      - The kit's density rules check TopMetal1 and TopMetal2 over the whole GDS. The straps alone give TopMetal1 about 21%, and TopMetal2 is empty, and the plan did not say how either is met.
      - The block's GDS carries its own fill up to TopMetal1, and TopMetal2 is left to the chip's fill (specification 11).
-     - ``make density`` in the release run C4 (not run yet). The TopMetal2 rule stays with the chip, as in releases 1.0 and 1.1.
+     - ``make density`` in the release run C4 (only TM2.c left: passed). The TopMetal2 rule stays with the chip, as in releases 1.0 and 1.1.
    * - DR-32
      - low
      - The text said the back-to-back rows stand one cell row apart and that the bands get 738 um, where the gaps are 6.12 um and the bands sum to 733.5 um, and it gave the centre channel's west edge as its place.
@@ -225,12 +225,12 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - low
      - The plan gave no route for the search-band read data into band B and did not address the ridge's squaring multipliers and square root.
      - Both are stated, with band B's tracks and the slack at global route (specification 10.4).
-     - Floorplan trial F20 (+1.154 ns at global route) and sign-off runs S38 and S39 (not run yet).
+     - Floorplan trial F20 (+1.154 ns at global route) and release runs S38 and S39 (+1.422 ns and +1.052 ns: passed).
    * - DR-35
      - low
      - The IR-drop estimate named neither its corner nor the 120 MHz revision, which draws about 4% more power.
      - The analysis corner and both revisions are stated (specification 11).
-     - IR drop of sign-off runs S38 and S39 (not run yet).
+     - IR drop of release runs S38 and S39 (0.094% and 0.098%: passed).
    * - DR-36
      - low
      - The Metal5 straps were stated over the bands and the SRAMs but not over the column.
@@ -240,4 +240,4 @@ about 2.3 ns against 3.0 ns, and a static drop far under 3%.
      - low
      - Only ``clk_core`` had a stated tree; ``clk_reg`` and shift mode had none.
      - Both are stated (specification 10.6).
-     - Sign-off's clock checks in S38 and S39 (not run yet).
+     - Sign-off's clock checks in S38 and S39 (passed).

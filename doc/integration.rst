@@ -98,9 +98,12 @@ arrays.
    900 um      0.104%          0.192%          run I1
    ==========  ==============  ==============  ==============================
 
-The chip may therefore thin its mesh over the block to 300 um with almost no
-change in the block's drop, and a mesh up to 900 um keeps that drop more than
-15 times under its limit. The figures are static and at the typical corner,
+These figures are those of release 1.0's layout on the larger die and were
+not measured again on release 2.0, whose own drop at the 150 um pitch is
+given by its sign-off runs (S38 and S39). The chip may therefore thin its
+mesh over the block to 300 um with almost no change in the block's drop on
+release 1.0, and a mesh up to 900 um kept that drop more than 15 times
+under its limit. The figures are static and at the typical corner,
 so they are estimates for any other corner or activity. A mesh at another
 offset, or with narrower rails, needs the analysis run again.
 
@@ -154,7 +157,7 @@ left out.
    ============  ========  ======  =======  ======
 
 The project's clock check on layout R6 gives an insertion delay of
-2.687 ns and a skew of 0.585 ns for ``clk_core`` at the slow corner (flow
+2.679 ns and a skew of 0.578 ns for ``clk_core`` at the slow corner (flow
 extraction, without fill, run C4), against 2.509 ns and 0.652 ns on release
 1.1; the 132 spare flops are sinks of the tree. The floating fill adds to
 the insertion as estimated in section 7. The chip should balance against

@@ -46,7 +46,7 @@ trial is within 5,138,880 um2.
    F12    F9        east ends of rows 3 to 6 kept free   1         1      7.62        +1.416
    F13    F11       as F12                               1         1      7.50        +1.284
    F14    F12       pin halo 8 um                        3         4      7.76        +1.375
-   F15    F12       placement density 0.58              12        9      7.86        +0.715
+   F15    F12       placement density 0.58               12        9      7.86        +0.715
    F16    F13       pin halo 8 um                        1         1      7.62        +1.390
    F17    F12       bands 31%, 38% and 31%               1         1      7.82        +1.302
    F18    F16       bands 31%, 38% and 31%               1         1      7.79        +1.168
@@ -134,7 +134,14 @@ trials followed, each changing one item, with the spare pool in place.
 Global routing of G2 ended with no overflow at any step, and its detailed
 route had no violation, so the flow holds back 30% of Metal3 (*mctf:
 motion-compensated recursive noise filter*, section 10.4). Metal5 keeps
-10%, and Metal2 45%, where the rows' pin access lies.
+10%, and Metal2 45%, where the rows' pin access lies. The global-route
+stage now fails where the router's congestion report shows overflow left.
+That test, run on the stage folder of the layout with one track left,
+failed and printed the edge::
+
+   global route left overflow:
+           comment: capacity:20 usage:21 congestion:1
+           bbox = (1058.4000, 856.8000) - (1065.6000, 864.0000) on Layer -
 
 4 Pictures
 ==========
@@ -178,4 +185,5 @@ kept. F1's map was drawn on the DEF of its clock-tree stage, since its
 global-route stage wrote no DEF. The trials ran at one placement seed. The
 map's use is an estimate from the guides, not the router's own count, and
 the supply straps are not deducted from it. The pictures and region figures
-are not part of any check.
+are not part of any check. The map script was seen to stop with an error
+on a guide line that it cannot parse and on a missing input file.

@@ -41,19 +41,19 @@ register changes. The arrays are listed below.
 
 .. table:: Register arrays declared packed
 
-   ====================  ============================  =====================
-   module                array                         form
-   ====================  ============================  =====================
-   axi_channel_buffer    ``entry``                     ``[1:0][WIDTH-1:0]``
-   axi_fifo              ``entry``                     ``[DEPTH-1:0][WIDTH-1:0]``
-   axi_write_buffer      ``slot_addr``                 ``[BURSTS-1:0][31:3]``
+   ====================  =============================  =====================
+   module                array                          form
+   ====================  =============================  =====================
+   axi_channel_buffer    ``entry``                      ``[1:0][WIDTH-1:0]``
+   axi_fifo              ``entry``                      ``[DEPTH-1:0][WIDTH-1:0]``
+   axi_write_buffer      ``slot_addr``                  ``[BURSTS-1:0][31:3]``
    axi_write_buffer      ``slot_len``, ``slot_parity``  ``[BURSTS-1:0][2:0]``, ``[BURSTS-1:0]``
-   axi_write_response    ``class_count``               ``[2:0][COUNT-1:0]``
-   devtrk                ``mem_addr``                  ``[3:0][8:0]``
-   regs_frame            ``snap_*`` (11 arrays)        ``[1:0][...]``
-   ridge_eigen           ``sum_pos``                   ``[2:1][15:0]``
-   ridge_horiz           ``window_d2``, ``window_d1``  ``[6:0][17:2]``, ``[6:0][18:0]``
-   ====================  ============================  =====================
+   axi_write_response    ``class_count``                ``[2:0][COUNT-1:0]``
+   devtrk                ``mem_addr``                   ``[3:0][8:0]``
+   regs_frame            ``snap_*`` (11 arrays)         ``[1:0][...]``
+   ridge_eigen           ``sum_pos``                    ``[2:1][15:0]``
+   ridge_horiz           ``window_d2``, ``window_d1``   ``[6:0][17:2]``, ``[6:0][18:0]``
+   ====================  =============================  =====================
 
 Arrays that hold no register (``mem_rdata`` and ``shadow`` of devtrk, ``e``
 and ``f`` of ridge_horiz) stay unpacked. The ``window_*`` arrays lose their

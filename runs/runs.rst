@@ -10,7 +10,7 @@ Runs
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
-ECO1, ECO2, S18, S23, S26, S28, S31, S33 and S35) against 8.33 ns. Hold is the worse of the two corners, and
+ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37 and S39) against 8.33 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
@@ -18,7 +18,9 @@ rows. From R3 on, the RTL has packed register arrays and the late search
 band, and the floorplan the fixed outline. R4 keeps the placement of R3
 and builds a shallower clock tree. R5, the base of release 1.1, adds the
 spare pool and the routing repair, with release 1.0's RTL, and E1 is the
-metal ECO of release 1.1 on it. Cells are the placed cells
+metal ECO of release 1.1 on it. R6 is the layout of release 2.0 on the
+compact die, from the RTL of release 1.1, and X1 the base of release 1.1
+rebuilt for the comparison with it. Cells are the placed cells
 without fill, as sign-off counts them.
 
 .. list-table:: Runs
@@ -690,7 +692,7 @@ without fill, as sign-off counts them.
      - +0.055
      - 0
      - 0
-     - 33 clusters, 1,287 spare cells; insertion 2.687 ns, skew 0.585 ns; 70.9% routed; ``compact.rst``
+     - 33 clusters, 1,287 spare cells; insertion 2.679 ns, skew 0.578 ns; 70.9% routed; ``compact.rst``
    * - T3
      - ``make fill-timing`` on R6, floating and grounded fill (estimates)
      - 81,842
@@ -709,3 +711,48 @@ without fill, as sign-off counts them.
      - --
      - --
      - LEF, Liberty and SPEF per corner, stand-alone SDC, pin table; 19 min
+   * - S36
+     - recording run of ``mctf.toml`` on R6 (``--record --only bench,size,placement,routing,slack,exceptions,constrained,power,goals``)
+     - 81,842
+     - +1.422
+     - 0
+     - +0.055
+     - --
+     - --
+     - 9 checks pass; 66.17 mW; figures recorded in ``signoff.csv``
+   * - S37
+     - recording run of ``mctf_eco120.toml`` on R6, the same checks
+     - 81,842
+     - +1.052
+     - 0
+     - +0.055
+     - --
+     - --
+     - 9 checks pass; 69.10 mW at 8.33 ns; figures recorded
+   * - C4
+     - ``make signoff -j2`` from a clean checkout of 507dede (release 2.0), empty build folder and HOME
+     - 81,842
+     - +1.422
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - both release runs SIGNOFF PASS (S38, S39); own checks pass; 83 min, exit status 0
+   * - S38
+     - release run of ``mctf.toml`` on R6 in run C4
+     - 81,842
+     - +1.422
+     - 0
+     - +0.055
+     - --
+     - 0
+     - SIGNOFF PASS, 31 checks, ``lock``, ``faults`` and ``record`` among them; 66.17 mW, IR 0.094%
+   * - S39
+     - release run of ``mctf_eco120.toml`` on R6 in run C4
+     - 81,842
+     - +1.052
+     - 0
+     - +0.055
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 69.10 mW, IR 0.098%; no ECO round

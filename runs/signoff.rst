@@ -252,6 +252,7 @@ but ``record``, as the table below shows.
    goals         pass (2 of 2 items passed)            pass (3 of 3 items passed)
    faults        pass (5 of 5 items passed)            n/a
    record        fail (16 of 17 items passed)          fail (15 of 17 items passed)
+   ============  ====================================  ====================================
 
 
 ``record`` compared the base with release 1.0's recorded figures in
@@ -493,6 +494,62 @@ corner), 66.03 mW and 68.95 mW on the workload, static drop 0.085% and
 ``outline`` with 112 nets rerouted, ``eco_changed_pct`` 0. All five faults
 were caught in S32, ``scan_chain_cut`` among them.
 
+5.5 Release 2.0
+---------------
+
+Release 2.0 is layout R6 on the compact die. Recording runs S36 and S37
+renewed ``runs/signoff.csv`` for both configurations on that layout, since
+die, core, wire and slack had moved far beyond the 2% of the record. The
+120 MHz configuration has no frozen start and no ECO-size goal, since no
+ECO round was made, and its row of that figure was taken out of the
+record. Run C4 then cloned commit 507dede into an empty folder and ran
+``make signoff -j2`` with an empty HOME and build folder and the locked
+limits of release 2.0 beside it, on 2026-12-24. It built the block from
+synthesis to its filled GDS, passed the project's own checks (floorplan
+before and after routing, four-state reset, shift through all eight
+chains, clock insertion and skew at both periods, the spare pool and the
+kit's density rules, where only TM2.c remains for the chip) and ran the
+release runs S38 and S39 side by side. make ended with exit status 0 after
+83 minutes. The checks of S38 and the last lines of both runs are below.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 262 s
+   PASS  slack        39 of 39 items passed, 305 s
+   PASS  lvs          12 of 12 items passed, 1621 s
+   PASS  drc          3 of 3 items passed, 1849 s
+   PASS  mutants      2 of 2 items passed, 2826 s
+   PASS  power        4 of 4 items passed, 3394 s
+   PASS  ir           2 of 2 items passed, 3583 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 83 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mctf: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS mctf_eco120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. table:: Figures of release runs S38 and S39
+
+   ===============================  ==============  ==============
+   figure                           S38             S39
+   ===============================  ==============  ==============
+   period                           8.70 ns         8.33 ns
+   setup slack (slow)               +1.422 ns       +1.052 ns
+   hold slack (fast)                +0.055 ns       +0.055 ns
+   die area                         5,138,566 um2   5,138,566 um2
+   placed cells                     81,842          81,842
+   utilization, routed              70.9%           70.9%
+   routed wire                      5.83 m          5.83 m
+   power, workload                  66.17 mW        69.10 mW
+   static IR drop, worst rail       0.094%          0.098%
+   DRC violations                   0               0
+   lines, branches covered          99.5%, 98.9%    99.5%, 98.9%
+   mutants, control mutants killed  93.3%, 85.0%    93.3%, 85.0%
+   ===============================  ==============  ==============
+
+The IR drop is fed at the 468 VDD and 432 VSS feed points of the compact
+grid.
+
 6 Notes and what was not checked
 ================================
 
@@ -503,8 +560,8 @@ were caught in S32, ``scan_chain_cut`` among them.
   (``runs/fill.rst`` estimates its effect).
 * Power is from activity without cell delays, so glitch power is left out,
   and it counts from the first frame at the period.
-* The IR drop is static, with ideal supplies at the 546 feed points of each
-  net.
+* The IR drop is static, with ideal supplies at the feed points of each
+  net (546 on the die of releases 1.0 and 1.1, 468 and 432 on release 2.0).
 * ``rst_core_n`` and ``rst_reg_n`` are timed by their maximum delay alone,
   with no port budget.
 * The bench took 209 s, over the 40 s aimed at, which slows the gate-level

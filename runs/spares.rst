@@ -30,17 +30,17 @@ a21o), a mux, an XOR pair and drivers. The table below gives one cluster.
 
 .. table:: One cluster
 
-   ===================================  =====  ==============
-   cells                                count  area (um2)
-   ===================================  =====  ==============
-   ``sg13g2_sdfrbpq_1``                 4      254.0
+   ===================================  ======  ==============
+   cells                                count   area (um2)
+   ===================================  ======  ==============
+   ``sg13g2_sdfrbpq_1``                 4       254.0
    mux2, a22oi, a21oi, a21o, o21ai      2 each
    nand2, nor2, inv_2                   2 each
    nand3, nor3, nand4, nor4             1 each
    and2, or2, xor2, xnor2, buf_4        1 each
-   gates together                       25     264.9
-   tie cells (9 low, 1 high)            10     72.6
-   ===================================  =====  ==============
+   gates together                       25      264.9
+   tie cells (9 low, 1 high)            10      72.6
+   ===================================  ======  ==============
 
 Every data input is tied: the flops' ``RESET_B`` high and every other input
 low, from tie cells of the cluster with at most eight pins each. Gates and
