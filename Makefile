@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -467,6 +467,16 @@ unit-report: $(FINISH_DIR)/$(TOP).odb
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(FINISH_DIR)/$(TOP).def $(UNIT_ARGS) \
 	  --spef $(FINISH_DIR)/$(TOP).spef $(if $(UNIT_ACTIVITY),--activity $(UNIT_ACTIVITY)) \
 	  --report $(FINISH_DIR)/units.rpt
+
+# Energy by group, unit, clock branch and macro, from the power reports and
+# activity of the two revisions' sign-off runs of one build
+POWER_RUNS   ?= S38=$(BUILD)/signoff/mctf S39=$(BUILD)/signoff/mctf_eco120
+POWER_RECORD ?= runs/power.rst
+POWER_NAMES  ?= --release 2.0 --layout R6
+
+power-table:
+	python3 scripts/power_table.py $(POWER_RUNS) --lib $(CELL_LIB_TYP) --macro-lib $(MACRO_LIBS_TYP) \
+	  $(POWER_NAMES) --out $(POWER_RECORD)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1113,3 +1113,138 @@ is proved equal to the frozen RTL and signed off against its own
 configuration. Because repair stops at zero slack, the 115 MHz flow repairs
 setup with a margin of 0.3 ns beyond its 8.70 ns clock, while its sign-off
 constraints keep 8.70 ns.
+
+13 Energy per cycle
+===================
+
+Release 2.1 is the block of release 2.0 with its energy on the workload cut
+by a tenth, to at most 518 pJ per core cycle (``power_mw * period_ns``) at
+both periods, against 575.7 pJ in release runs S38 and S39. The function,
+macros, ports, pin edges and die are those of release 2.0.
+
+13.1 Where the energy goes
+--------------------------
+
+Power at the typical corner on the workload of release 2.0 is 66.17 mW at
+8.70 ns (run S38). The table gives its groups. *Energy of release
+2.0* has the whole breakdown by unit, tree branch and macro.
+
+.. table:: Power groups of release 2.0 (S38)
+
+   ==============  =========  =========  =================================
+   group           power      share      held in
+   ==============  =========  =========  =================================
+   clock           19.13 mW   29%        4,350 tree buffers, 331 gates
+   sequential      34.97 mW   53%        19,442 flops
+   combinational    4.04 mW    6%        55,700 cells
+   macro            8.03 mW   12%        15 SRAMs
+   ==============  =========  =========  =================================
+
+Most of the energy is clock. A flop whose clock runs on every cycle draws
+about 4.8 uW at 8.70 ns however rarely it loads, against about 0.5 uW
+behind a gate that is mostly shut. The 6,130 flops on an ungated clock draw
+29.3 mW, of which 3,635 flops that only load under an enable draw 16.8 mW.
+The tree drives its sinks with an edge of at most 64 ps at the typical
+corner, against the limit of 150 ps, and half its buffers are
+sg13g2_buf_8 and sg13g2_buf_16.
+
+13.2 Measures
+-------------
+
+Two measures are taken. The table gives each with its estimated saving at
+8.70 ns, which scales with the clock at 8.33 ns.
+
+.. table:: Power measures of release 2.1 (estimates)
+
+   ====  ========================================  ===============  ==========================================
+   name  measure                                   saving           cost
+   ====  ========================================  ===============  ==========================================
+   E1    clock gates on register banks that load   8 to 11 mW       about 150 gates, enable paths lose the
+         under an enable                                            delay behind the gate (0.2 to 0.4 ns)
+   E2    tree aimed at a 0.20 ns sink edge and     about 4.5 mW     edge about 110 ps at the typical corner
+         0.30 ns above it at the slow corner                        (limit 150 ps)
+   ====  ========================================  ===============  ==========================================
+
+E1 moves each register bank that holds its value under an enable onto a
+clock gate (``clock_gate``, an sg13g2_slgcp_1), as the frame store's buffers
+already do. The gate's enable is the OR of every condition under which a
+register of the bank is assigned outside reset, such as the first candidate
+or a lower sum of a minimum, or the clear and the increment of a counter.
+Where the bank's registers load under different conditions, it shares a
+gate on their OR and each register keeps its own condition in its process.
+Elsewhere the registers load on every edge of the gated clock, and the
+enable test leaves the process. A bank is gated where it holds at least
+four bits under one enable. The banks are those of ``regs`` (the pending
+and committed configuration, the coefficient write and the counters), the
+window, line store and packing registers of ``ridge``, the registers of
+``pix_in`` behind its input stage, the control and address registers of the
+AXI read and write channels and of the buffers' bookkeeping, the
+decimation, minimum, sequencing and load registers of ``bgest``, and the
+sequencer, position, capture, minimum and frame registers of ``devtrk``.
+Each bank's saving is its clock power times the share of cycles in which
+its enable is low, less its gate's own power. The ridge window loads with
+``v_present``, high in 44.6% of the cycles of the workload. Configuration
+registers load a few times a frame.
+
+Three kinds of bank stay ungated. A bank whose enable comes combinationally
+from an input port (``pix_*``, ``m_axi_*``, ``reg_*``) stays on the free
+clock, since the port's budget would otherwise end at the gate, earlier
+than the flops. The registers that cross from ``clk_reg`` stay as they are,
+and the pending configuration is gated on the core-domain write strobe
+alone, with each register's address decode kept in its process, so that no
+signal of the register clock reaches a gate's enable. The SRAM read-data
+registers and the synchronizers are not touched.
+
+Every gate takes ``scan_mode`` as its test enable, as the gates of release
+2.0 do, so every chain shifts, and in capture the gated registers load as
+if their enable were high. A gate adds one cell to its branch of the tree,
+which the tree builder balances with the flops' other branches. On the
+branch to the line buffers of band A, the farthest sinks, a gate adds 0.2
+to 0.4 ns, so E1 stays within 3.0 ns of insertion with the fill estimate
+only together with E2, which lowers the tree's latency. A gate's enable
+must settle before the gate's clock, which comes earlier than the flops'
+clock by the buffers behind it, so an enable path loses 0.2 to 0.7 ns.
+Enables therefore come from registers of the bank's own unit where
+possible. Hold into a gate is repaired and judged at the fast corner like
+any other hold path.
+
+E2 relaxes the tree's edge aims at the slow corner from 0.12 ns at the
+sinks and 0.25 ns above them to 0.20 ns and 0.30 ns, with the same buffers
+and leaves of at most 8 sinks. On the placed layout of release 2.0 this
+built 4,059 buffers in place of 4,350, with smaller ones at the leaves, and
+the placed estimate of the tree's power fell from 20.1 mW to 15.6 mW
+(trial TT2). The largest edge at a register was 162 ps at the slow corner,
+about 110 ps at the typical corner by the ratio seen in S38, and the tree's
+latency at the placed stage fell from 2.61 ns to 2.00 ns.
+
+Three other measures were weighed and not taken. The line buffers and the
+column sums, 7.3 mW of the macros' 8.0 mW, are accessed within 0.2% of the
+least the algorithm needs. The band and window macros re-read shared words
+(the current band 9 times per tile, the window's template once per group of
+eight candidates) and the current band is written in frames without
+history, but they are enabled in at most 2.2% of the cycles and draw
+0.7 mW together. The ridge filter's free-running pipeline stages (about
+1,100 flops, 5.4 mW) could be gated by their stage's valid, but their
+contents on empty cycles would then differ from release 2.0, so no
+register-exact proof would cover the change. Combinational logic draws only
+4 mW, so operand isolation and downsizing would gain little.
+
+13.3 Estimate and cover
+-----------------------
+
+E1 alone may miss the goal. Its banks draw 16.8 mW, a shut flop still
+draws about 0.4 uW and a gate about 2 to 5 uW, so E1 saves about 6.5 to
+9.5 mW, and both measures are needed. Together they are estimated at 51 to
+56 mW at 8.70 ns and 53 to 58 mW at 8.33 ns, 445 to 485 pJ per cycle,
+against the goal of 518 pJ. The figure that counts is sign-off's power on
+the routed block. Should both fall short, the ridge filter's free-running
+stages are the fallback, about 2.7 mW.
+
+Each gated unit is proved equal to its release 2.0 RTL, register by
+register, by the equivalence check of ``make equiv-commit``, which is first
+run on one gated bank, and the routed netlist is proved equal to the RTL by
+sign-off. The locked testbench runs unchanged, and the scan shift check
+flushes every chain of the routed netlist. Insertion, skew, the clock edge
+at every clock pin, hold and the SRAM paths are judged on the routed layout
+with both measures, by sign-off and by the project's clock check at both
+periods with the fill estimate.

@@ -70,3 +70,11 @@ max = 1916666
 [[goal]]
 figure = "die_area_um2"
 max = 5138880
+
+# Energy of the low-power release on the workload, per core cycle, at either
+# period: at most 518 pJ, a tenth below the 575.7 pJ of release 2.0
+# (66.17 mW at 8.70 ns and 69.10 mW at 8.33 ns)
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 518
