@@ -135,6 +135,23 @@ define equiv_layout_job
 	$(call equiv_common,$(1))
 endef
 
+# $(call equiv_release_job,FILE,BOXES,EARLIER,CURRENT): the netlist of an
+# earlier release against the current one, register by register. A bank that
+# now sits behind a clock gate held an enable in the earlier netlist, so a
+# library clock gate stands for the enable of its flops here. The gates
+# themselves are proved against the current RTL by the rtl job of make equiv
+# and by sign-off, where both sides hold them.
+define equiv_release_job
+	{ echo "input_paths:"; \
+	  echo "  - ['$(3)', '$(2)']"; \
+	  echo "  - ['$(4)', '$(2)']"; \
+	  echo "registers: paired"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "report_json: release.json"; \
+	} > $(1)
+	$(call equiv_common,$(1))
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
