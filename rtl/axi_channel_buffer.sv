@@ -8,6 +8,7 @@ module axi_channel_buffer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_mode,
 
     // Internal side
     input  logic             push,
@@ -57,10 +58,17 @@ module axi_channel_buffer #(
     // Entries
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[tail] <= push_data;
-        end
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (push),
+        .test_en (scan_mode),
+        .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        entry[tail] <= push_data;
     end
 
     // ------------------------------------------------------------------------

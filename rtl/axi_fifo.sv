@@ -9,6 +9,7 @@ module axi_fifo #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_mode,
     input  logic             push,
     input  logic [WIDTH-1:0] push_data,
     input  logic             pop,
@@ -32,18 +33,43 @@ module axi_fifo #(
     // Pointers
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic push_clk;
+    logic pop_clk;
+
+    clock_gate u_push_gate (
+        .clk     (clk),
+        .en      (push),
+        .test_en (scan_mode),
+        .gclk    (push_clk)
+    );
+
+    clock_gate u_pop_gate (
+        .clk     (clk),
+        .en      (pop),
+        .test_en (scan_mode),
+        .gclk    (pop_clk)
+    );
+
+    always_ff @(posedge push_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= '0;
-            read_ptr  <= '0;
-            count     <= '0;
         end else begin
-            if (push) begin
-                write_ptr <= write_ptr + 1'b1;
-            end
-            if (pop) begin
-                read_ptr <= read_ptr + 1'b1;
-            end
+            write_ptr <= write_ptr + 1'b1;
+        end
+    end
+
+    always_ff @(posedge pop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_ptr <= '0;
+        end else begin
+            read_ptr <= read_ptr + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+        end else begin
             count <= count + {{INDEX{1'b0}}, push} - {{INDEX{1'b0}}, pop};
         end
     end
@@ -52,10 +78,8 @@ module axi_fifo #(
     // Entries
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[write_ptr] <= push_data;
-        end
+    always_ff @(posedge push_clk) begin
+        entry[write_ptr] <= push_data;
     end
 
 endmodule

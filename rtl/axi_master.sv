@@ -397,6 +397,7 @@ module axi_master (
     axi_write_channel u_write (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_mode      (scan_mode),
         .running        (running),
         .running_d      (running_d),
         .burst_valid    (burst_valid),
@@ -462,6 +463,7 @@ module axi_master (
     axi_read_channel u_read (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
         .running       (running),
         .running_d     (running_d),
         .req_valid     (req_valid),

@@ -56,19 +56,67 @@ module axi_read_buffer #(
     // Pointers
     // ------------------------------------------------------------------------
 
+    logic [INDEX-1:0] write_next;
+    logic [INDEX-1:0] read_next;
+
+    assign write_next = (write_ptr == INDEX'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+    assign read_next  = (read_ptr == INDEX'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_ptr <= '0;
-            read_ptr  <= '0;
-            count     <= '0;
+            count <= '0;
         end else begin
-            if (write) begin
-                write_ptr <= (write_ptr == INDEX'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-            end
-            if (take) begin
-                read_ptr <= (read_ptr == INDEX'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-            end
             count <= count + {{INDEX{1'b0}}, write} - {{INDEX{1'b0}}, take};
+        end
+    end
+
+    // Pointers under four bits keep their load test on clk
+    if (INDEX >= 4) begin : g_pointer_gates
+        logic write_clk;
+        logic read_clk;
+
+        clock_gate u_write_gate (
+            .clk     (clk),
+            .en      (write),
+            .test_en (scan_mode),
+            .gclk    (write_clk)
+        );
+
+        clock_gate u_read_gate (
+            .clk     (clk),
+            .en      (take),
+            .test_en (scan_mode),
+            .gclk    (read_clk)
+        );
+
+        always_ff @(posedge write_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_ptr <= '0;
+            end else begin
+                write_ptr <= write_next;
+            end
+        end
+
+        always_ff @(posedge read_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_ptr <= '0;
+            end else begin
+                read_ptr <= read_next;
+            end
+        end
+    end else begin : g_pointer_holds
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_ptr <= '0;
+                read_ptr  <= '0;
+            end else begin
+                if (write) begin
+                    write_ptr <= write_next;
+                end
+                if (take) begin
+                    read_ptr <= read_next;
+                end
+            end
         end
     end
 

@@ -6,6 +6,7 @@
 module axi_read_channel (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_mode,
 
     // High from the first cycle after reset, and its copy a cycle later
     input  logic             running,
@@ -63,7 +64,16 @@ module axi_read_channel (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (|(req_valid & req_ready)),
+        .test_en (scan_mode),
+        .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
         for (int s = 0; s < 6; s++) begin
             if (req_valid[s] & req_ready[s]) begin
                 slot_addr[s] <= req_addr[s];
@@ -138,6 +148,7 @@ module axi_read_channel (
     ) u_ar (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
         .push       (issue),
         .push_data  ({slot_addr[chosen], slot_len[chosen]}),
         .push_space (ar_space),
@@ -193,6 +204,7 @@ module axi_read_channel (
     ) u_route (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .push      (issue),
         .push_data (chosen),
         .pop       (beat & rlast_q & ~route_empty),

@@ -122,20 +122,10 @@ module axi_write_buffer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_ptr      <= '0;
-            start_ptr      <= '0;
             partial_len    <= 3'd0;
             partial_parity <= 1'b0;
             skipping       <= 1'b0;
         end else begin
-            if (overflow | drop_partial) begin
-                write_ptr <= start_ptr;
-            end else if (take) begin
-                write_ptr <= (write_ptr == INDEX'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-            end
-            if (complete) begin
-                start_ptr <= (write_ptr == INDEX'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-            end
             partial_len    <= drop_partial ? 3'd0 : held_len;
             partial_parity <= held_parity;
             skipping       <= held_skip & ~abort_hit;
@@ -143,18 +133,99 @@ module axi_write_buffer #(
     end
 
     // ------------------------------------------------------------------------
+    // Write pointers
+    // ------------------------------------------------------------------------
+
+    logic [INDEX-1:0] write_step;
+    logic [INDEX-1:0] write_next;
+    logic             complete_clk;
+
+    assign write_step = (write_ptr == INDEX'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+    assign write_next = (overflow | drop_partial) ? start_ptr : write_step;
+
+    // Pointers under four bits keep their load test on clk
+    if (INDEX >= 4) begin : g_write_gate
+        logic write_clk;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .en      (overflow | drop_partial | take),
+            .test_en (scan_mode),
+            .gclk    (write_clk)
+        );
+
+        always_ff @(posedge write_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_ptr <= '0;
+            end else begin
+                write_ptr <= write_next;
+            end
+        end
+    end else begin : g_write_hold
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_ptr <= '0;
+            end else if (overflow | drop_partial | take) begin
+                write_ptr <= write_next;
+            end
+        end
+    end
+
+    clock_gate u_complete_gate (
+        .clk     (clk),
+        .en      (complete),
+        .test_en (scan_mode),
+        .gclk    (complete_clk)
+    );
+
+    always_ff @(posedge complete_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_ptr <= '0;
+        end else begin
+            start_ptr <= write_step;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Occupancy
     // ------------------------------------------------------------------------
 
+    logic [INDEX-1:0] read_next;
+
+    assign read_next = (read_ptr == INDEX'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_ptr <= '0;
-            used     <= '0;
+            used <= '0;
         end else begin
-            if (beat_pop) begin
-                read_ptr <= (read_ptr == INDEX'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-            end
             used <= used + COUNT'(take) - COUNT'(beat_pop) - COUNT'(rewind_len);
+        end
+    end
+
+    if (INDEX >= 4) begin : g_read_gate
+        logic read_clk;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .en      (beat_pop),
+            .test_en (scan_mode),
+            .gclk    (read_clk)
+        );
+
+        always_ff @(posedge read_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_ptr <= '0;
+            end else begin
+                read_ptr <= read_next;
+            end
+        end
+    end else begin : g_read_hold
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_ptr <= '0;
+            end else if (beat_pop) begin
+                read_ptr <= read_next;
+            end
         end
     end
 
@@ -168,15 +239,19 @@ module axi_write_buffer #(
 
     // The slot is written with the first beat and committed with the last,
     // so the address is never held twice
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge complete_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_write <= '0;
+        end else begin
+            slot_write <= (slot_write == SLOT'(BURSTS - 1)) ? '0 : slot_write + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             slot_read  <= '0;
             slot_valid <= '0;
         end else begin
-            if (complete) begin
-                slot_write <= (slot_write == SLOT'(BURSTS - 1)) ? '0 : slot_write + 1'b1;
-            end
             if (burst_pop) begin
                 slot_read <= (slot_read == SLOT'(BURSTS - 1)) ? '0 : slot_read + 1'b1;
             end
@@ -190,14 +265,28 @@ module axi_write_buffer #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge complete_clk) begin
         for (int i = 0; i < BURSTS; i++) begin
-            if (start & (slot_write == SLOT'(i))) begin
+            if (slot_write == SLOT'(i)) begin
+                slot_len[i] <= partial_len;
+            end
+        end
+    end
+
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (start),
+        .test_en (scan_mode),
+        .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+        for (int i = 0; i < BURSTS; i++) begin
+            if (slot_write == SLOT'(i)) begin
                 slot_addr[i]   <= in_addr;
                 slot_parity[i] <= in_parity;
-            end
-            if (complete & (slot_write == SLOT'(i))) begin
-                slot_len[i] <= partial_len;
             end
         end
     end

@@ -6,6 +6,7 @@
 module axi_write_channel (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_mode,
     input  logic             running,
     input  logic             running_d,
 
@@ -131,6 +132,7 @@ module axi_write_channel (
     ) u_aw (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
         .push       (issue),
         .push_data  ({chosen_addr, chosen_len}),
         .push_space (aw_space),
@@ -165,21 +167,36 @@ module axi_write_channel (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            order_valid  <= 1'b0;
-            order_stream <= 3'd0;
-            order_len    <= 3'd0;
-            beat_count   <= 3'd0;
+            order_valid <= 1'b0;
+            beat_count  <= 3'd0;
         end else begin
             if (issue) begin
-                order_valid  <= 1'b1;
-                order_stream <= chosen;
-                order_len    <= chosen_len;
+                order_valid <= 1'b1;
             end else if (send & send_last) begin
                 order_valid <= 1'b0;
             end
             if (send) begin
                 beat_count <= send_last ? 3'd0 : beat_count + 3'd1;
             end
+        end
+    end
+
+    logic order_clk;
+
+    clock_gate u_order_gate (
+        .clk     (clk),
+        .en      (issue),
+        .test_en (scan_mode),
+        .gclk    (order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order_stream <= 3'd0;
+            order_len    <= 3'd0;
+        end else begin
+            order_stream <= chosen;
+            order_len    <= chosen_len;
         end
     end
 
@@ -198,6 +215,7 @@ module axi_write_channel (
     ) u_w (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
         .push       (send),
         .push_data  ({send_last, beat_data[order_stream]}),
         .push_space (w_space),
@@ -217,6 +235,7 @@ module axi_write_channel (
     ) u_response (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
         .running      (running),
         .running_d    (running_d),
         .issue        (issue),

@@ -8,6 +8,7 @@ module axi_write_response #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_mode,
 
     // High from the first cycle after reset, and its copy a cycle later
     input  logic       running,
@@ -70,6 +71,7 @@ module axi_write_response #(
     ) u_track (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .push      (issue),
         .push_data (issue_class),
         .pop       (response & ~track_empty),

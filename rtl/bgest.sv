@@ -79,6 +79,7 @@ module bgest (
     bgest_decimate u_decimate (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_mode      (scan_mode),
         .px_valid       (px_valid),
         .px_data        (px_data),
         .px_x           (px_x),
@@ -156,6 +157,7 @@ module bgest (
     bgest_control u_control (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_mode      (scan_mode),
         .px_first       (px_first),
         .prev_p1_acked  (prev_p1_acked),
         .in_pending     (in_pending),
@@ -213,6 +215,7 @@ module bgest (
     bgest_load u_load (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_mode      (scan_mode),
         .band_take      (band_take),
         .band_abort     (load_stop),
         .load_enable    (load_enable),
@@ -261,6 +264,7 @@ module bgest (
     bgest_sequence u_sequence (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
         .start        (match_start),
         .abort        (match_abort),
         .row_base     (match_row[0]),
@@ -402,6 +406,7 @@ module bgest (
     bgest_minimum u_minimum (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
         .start       (match_start),
         .zero_row    (zero_row),
         .abort       (band_abort),

@@ -6,6 +6,7 @@
 module bgest_control (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        px_first,
     input  logic        prev_p1_acked,
@@ -67,6 +68,7 @@ module bgest_control (
     logic       band_is_out;
     logic       band_current;
     logic       band_acked;
+    logic       band_clk;
 
     // ------------------------------------------------------------------------
     // Frame hand-over
@@ -107,7 +109,14 @@ module bgest_control (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_band_gate (
+        .clk     (clk),
+        .en      (band_take),
+        .test_en (scan_mode),
+        .gclk    (band_clk)
+    );
+
+    always_ff @(posedge band_clk or negedge rst_n) begin
         if (!rst_n) begin
             band_history   <= 1'b0;
             band_base      <= 9'd0;
@@ -115,7 +124,7 @@ module bgest_control (
             band_parity    <= 1'b0;
             band_width     <= 6'd0;
             band_height    <= 9'd0;
-        end else if (band_take) begin
+        end else begin
             band_history   <= out_history;
             band_base      <= out_base;
             band_prev_base <= out_prev_base;
@@ -183,23 +192,53 @@ module bgest_control (
     // are ready at once, no vector beat is lost.
     logic [8:0] row_gap;
     logic       gap_done;
+    logic       row_gap_clk;
 
     assign gap_done = (row_gap == 9'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_row_gap_gate (
+        .clk     (clk),
+        .en      (row_written || !gap_done),
+        .test_en (scan_mode),
+        .gclk    (row_gap_clk)
+    );
+
+    always_ff @(posedge row_gap_clk or negedge rst_n) begin
         if (!rst_n) begin
             row_gap <= 9'd0;
         end else if (row_written) begin
             row_gap <= 9'd511;
-        end else if (!gap_done) begin
+        end else begin
             row_gap <= row_gap - 9'd1;
+        end
+    end
+
+    logic match_row_load;
+    logic match_row_clk;
+
+    assign match_row_load = !band_abort && (band_take || ((state == RUN) && (reads_done || run_stop))
+                                            || ((state == ZERO) && row_written));
+
+    clock_gate u_match_row_gate (
+        .clk     (clk),
+        .en      (match_row_load),
+        .test_en (scan_mode),
+        .gclk    (match_row_clk)
+    );
+
+    always_ff @(posedge match_row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            match_row <= 5'd0;
+        end else if (band_take) begin
+            match_row <= 5'd0;
+        end else begin
+            match_row <= match_row + 5'd1;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= IDLE;
-            match_row   <= 5'd0;
             cur_band    <= 1'b0;
             match_start <= 1'b0;
             zero_row    <= 1'b0;
@@ -216,9 +255,8 @@ module bgest_control (
                 case (state)
                     IDLE: begin
                         if (band_take) begin
-                            state     <= WAIT;
-                            match_row <= 5'd0;
-                            cur_band  <= out_first_band;
+                            state    <= WAIT;
+                            cur_band <= out_first_band;
                         end
                     end
                     WAIT: begin
@@ -235,8 +273,7 @@ module bgest_control (
                     end
                     RUN: begin
                         if (reads_done || run_stop) begin
-                            state     <= DRAIN;
-                            match_row <= match_row + 5'd1;
+                            state <= DRAIN;
                         end
                     end
                     DRAIN: begin
@@ -253,8 +290,7 @@ module bgest_control (
                     end
                     ZERO: begin
                         if (row_written) begin
-                            cur_band  <= !cur_band;
-                            match_row <= match_row + 5'd1;
+                            cur_band <= !cur_band;
                             if (last_row) begin
                                 state      <= IDLE;
                                 bgest_done <= 1'b1;

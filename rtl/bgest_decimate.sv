@@ -6,6 +6,7 @@
 module bgest_decimate (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Pixel stream and snapshot
     input  logic        px_valid,
@@ -96,13 +97,19 @@ module bgest_decimate (
 
     logic [15:0] row_sum;
     logic [15:0] row_sum_next;
+    logic        row_sum_clk;
 
     assign row_sum_next = (px_x[1:0] == 2'd0) ? {2'b00, px_data} : row_sum + {2'b00, px_data};
 
-    always_ff @(posedge clk) begin
-        if (take_pixel) begin
-            row_sum <= row_sum_next;
-        end
+    clock_gate u_row_sum_gate (
+        .clk     (clk),
+        .en      (take_pixel),
+        .test_en (scan_mode),
+        .gclk    (row_sum_clk)
+    );
+
+    always_ff @(posedge row_sum_clk) begin
+        row_sum <= row_sum_next;
     end
 
     // ------------------------------------------------------------------------
@@ -121,6 +128,8 @@ module bgest_decimate (
     logic [17:0] group_sum;
     logic        group_end;
     logic        group_killed;
+    logic        group_clk;
+    logic        group_sum_clk;
 
     assign group_end    = take_pixel && (px_x[1:0] == 2'd3);
     assign group_killed = p1_abort && (group_tag == in_tag);
@@ -133,15 +142,32 @@ module bgest_decimate (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_group_gate (
+        .clk     (clk),
+        .en      (group_end),
+        .test_en (scan_mode),
+        .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+        group_tag    <= in_tag;
+        group_first  <= (px_x[9:2] == 8'd0) && (px_y == 10'd0);
+        group_phase  <= px_y[1:0];
+        group_column <= px_x[9:2];
+        group_row    <= px_y[9:2];
+    end
+
+    clock_gate u_group_sum_gate (
+        .clk     (clk),
+        .en      (group_end || step[2]),
+        .test_en (scan_mode),
+        .gclk    (group_sum_clk)
+    );
+
+    always_ff @(posedge group_sum_clk) begin
         if (group_end) begin
-            group_tag    <= in_tag;
-            group_first  <= (px_x[9:2] == 8'd0) && (px_y == 10'd0);
-            group_phase  <= px_y[1:0];
-            group_column <= px_x[9:2];
-            group_row    <= px_y[9:2];
-            group_sum    <= {2'b00, row_sum_next};
-        end else if (step[2]) begin
+            group_sum <= {2'b00, row_sum_next};
+        end else begin
             group_sum <= ((group_phase == 2'd0) ? 18'd0 : colsum_rdata) + group_sum;
         end
     end
@@ -158,6 +184,8 @@ module bgest_decimate (
     logic group_live;
     logic band_toggle;
     logic row_done;
+    logic frame_clk;
+    logic rows_done_clk;
 
     assign group_live  = step[3] && !group_killed;
     assign frame_begin = group_live && group_first;
@@ -165,31 +193,13 @@ module bgest_decimate (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid      <= 1'b0;
-            out_rows_done  <= 5'd0;
-            out_first_band <= 1'b0;
-            out_history    <= 1'b0;
-            out_base       <= 9'd0;
-            out_prev_base  <= 9'd0;
-            out_parity     <= 1'b0;
-            out_width      <= 6'd0;
-            out_height     <= 9'd0;
-            band_toggle    <= 1'b0;
+            out_valid   <= 1'b0;
+            band_toggle <= 1'b0;
         end else begin
             if (frame_begin) begin
-                out_valid      <= 1'b1;
-                out_rows_done  <= 5'd0;
-                out_first_band <= band_toggle;
-                out_history    <= s1_history;
-                out_base       <= s1_base;
-                out_prev_base  <= s1_prev_base;
-                out_parity     <= s1_parity;
-                out_width      <= s1_width;
-                out_height     <= s1_height;
+                out_valid <= 1'b1;
             end else if (frame_abort) begin
                 out_valid <= 1'b0;
-            end else if (row_done) begin
-                out_rows_done <= out_rows_done + 5'd1;
             end
 
             // An aborted frame gives back the bands it had filled
@@ -198,6 +208,50 @@ module bgest_decimate (
             end else if (row_done) begin
                 band_toggle <= !band_toggle;
             end
+        end
+    end
+
+    clock_gate u_frame_gate (
+        .clk     (clk),
+        .en      (frame_begin),
+        .test_en (scan_mode),
+        .gclk    (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_first_band <= 1'b0;
+            out_history    <= 1'b0;
+            out_base       <= 9'd0;
+            out_prev_base  <= 9'd0;
+            out_parity     <= 1'b0;
+            out_width      <= 6'd0;
+            out_height     <= 9'd0;
+        end else begin
+            out_first_band <= band_toggle;
+            out_history    <= s1_history;
+            out_base       <= s1_base;
+            out_prev_base  <= s1_prev_base;
+            out_parity     <= s1_parity;
+            out_width      <= s1_width;
+            out_height     <= s1_height;
+        end
+    end
+
+    clock_gate u_rows_done_gate (
+        .clk     (clk),
+        .en      (frame_begin || (!frame_abort && row_done)),
+        .test_en (scan_mode),
+        .gclk    (rows_done_clk)
+    );
+
+    always_ff @(posedge rows_done_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_rows_done <= 5'd0;
+        end else if (frame_begin) begin
+            out_rows_done <= 5'd0;
+        end else begin
+            out_rows_done <= out_rows_done + 5'd1;
         end
     end
 
@@ -212,6 +266,7 @@ module bgest_decimate (
     logic [7:0]  beat_row;
     logic        beat_live;
     logic        row_end;
+    logic        beat_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -221,13 +276,18 @@ module bgest_decimate (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (step[3] && (group_phase == 2'd3)) begin
-            beat_data <= {group_sum[17:10], beat_data[63:8]};
-            beat_tag  <= group_tag;
-            beat_word <= group_column[7:3];
-            beat_row  <= group_row;
-        end
+    clock_gate u_beat_gate (
+        .clk     (clk),
+        .en      (step[3] && (group_phase == 2'd3)),
+        .test_en (scan_mode),
+        .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+        beat_data <= {group_sum[17:10], beat_data[63:8]};
+        beat_tag  <= group_tag;
+        beat_word <= group_column[7:3];
+        beat_row  <= group_row;
     end
 
     assign beat_live = beat_valid && !(p1_abort && (beat_tag == in_tag));

@@ -6,6 +6,7 @@
 module bgest_load (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Band context
     input  logic        band_take,
@@ -46,6 +47,7 @@ module bgest_load (
     logic        segment_end;
     logic        request_allowed;
     logic        request_fire;
+    logic        request_clk;
 
     assign segment_end     = ({1'b0, request_segment} == band_width[10:8] - 3'd1);
     assign row_limit       = {match_row, 4'b0000} + 9'd27;
@@ -54,23 +56,35 @@ module bgest_load (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sb_req_valid    <= 1'b0;
+            sb_req_valid <= 1'b0;
+        end else if (band_take || band_abort) begin
+            sb_req_valid <= 1'b0;
+        end else if (request_fire) begin
+            sb_req_valid <= 1'b0;
+        end else if (request_allowed) begin
+            sb_req_valid <= 1'b1;
+        end
+    end
+
+    clock_gate u_request_gate (
+        .clk     (clk),
+        .en      (band_take || band_abort || request_fire),
+        .test_en (scan_mode),
+        .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
             request_row     <= 9'd0;
             request_segment <= 2'd0;
         end else if (band_take || band_abort) begin
-            sb_req_valid    <= 1'b0;
             request_row     <= 9'd0;
             request_segment <= 2'd0;
-        end else if (request_fire) begin
-            sb_req_valid <= 1'b0;
-            if (segment_end) begin
-                request_segment <= 2'd0;
-                request_row     <= request_row + 9'd1;
-            end else begin
-                request_segment <= request_segment + 2'd1;
-            end
-        end else if (request_allowed) begin
-            sb_req_valid <= 1'b1;
+        end else if (segment_end) begin
+            request_segment <= 2'd0;
+            request_row     <= request_row + 9'd1;
+        end else begin
+            request_segment <= request_segment + 2'd1;
         end
     end
 
@@ -90,6 +104,7 @@ module bgest_load (
     logic        beat_keep;
     logic [4:0]  arrival_word;
     logic        word_end;
+    logic        discard_clk;
 
     // A beat is written to its macro in the cycle it is taken, so it is
     // refused while the matcher reads that macro
@@ -102,14 +117,25 @@ module bgest_load (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding <= 11'd0;
-            discard     <= 11'd0;
         end else begin
             outstanding <= outstanding_next;
-            if (band_abort) begin
-                discard <= outstanding_next;
-            end else if (beat_fire && (discard != 11'd0)) begin
-                discard <= discard - 11'd1;
-            end
+        end
+    end
+
+    clock_gate u_discard_gate (
+        .clk     (clk),
+        .en      (band_abort || (beat_fire && (discard != 11'd0))),
+        .test_en (scan_mode),
+        .gclk    (discard_clk)
+    );
+
+    always_ff @(posedge discard_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discard <= 11'd0;
+        end else if (band_abort) begin
+            discard <= outstanding_next;
+        end else begin
+            discard <= discard - 11'd1;
         end
     end
 
@@ -117,20 +143,42 @@ module bgest_load (
     // Arrival
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic arrival_clk;
+    logic loaded_rows_clk;
+
+    clock_gate u_arrival_gate (
+        .clk     (clk),
+        .en      (band_take || band_abort || beat_keep),
+        .test_en (scan_mode),
+        .gclk    (arrival_clk)
+    );
+
+    always_ff @(posedge arrival_clk or negedge rst_n) begin
         if (!rst_n) begin
             arrival_word <= 5'd0;
-            loaded_rows  <= 9'd0;
         end else if (band_take || band_abort) begin
             arrival_word <= 5'd0;
-            loaded_rows  <= 9'd0;
-        end else if (beat_keep) begin
-            if (word_end) begin
-                arrival_word <= 5'd0;
-                loaded_rows  <= loaded_rows + 9'd1;
-            end else begin
-                arrival_word <= arrival_word + 5'd1;
-            end
+        end else if (word_end) begin
+            arrival_word <= 5'd0;
+        end else begin
+            arrival_word <= arrival_word + 5'd1;
+        end
+    end
+
+    clock_gate u_loaded_rows_gate (
+        .clk     (clk),
+        .en      (band_take || band_abort || (beat_keep && word_end)),
+        .test_en (scan_mode),
+        .gclk    (loaded_rows_clk)
+    );
+
+    always_ff @(posedge loaded_rows_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded_rows <= 9'd0;
+        end else if (band_take || band_abort) begin
+            loaded_rows <= 9'd0;
+        end else begin
+            loaded_rows <= loaded_rows + 9'd1;
         end
     end
 

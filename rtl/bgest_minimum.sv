@@ -6,6 +6,7 @@
 module bgest_minimum (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_mode,
 
     // Row context
     input  logic         start,
@@ -50,6 +51,12 @@ module bgest_minimum (
     logic [3:0]  best_lane;
     logic [3:0]  best_pass;
     logic        halted;
+    logic        restart;
+    logic        pass_done;
+    logic        row_index_clk;
+    logic        pass_clk;
+    logic        tile_clk;
+    logic        best_clk;
 
     assign tile_end = ({1'b0, compare_tile} == tiles - 5'd1);
 
@@ -62,37 +69,77 @@ module bgest_minimum (
                       && (!found || (lane_sum < best_sum));
 
     // Pass and tile counts
+    assign restart   = abort || start || zero_row;
+    assign pass_done = compare && (lane == 4'd8) && !halted && !stop;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            compare_pass <= 4'd0;
-            compare_tile <= 4'd0;
-            tile_done    <= 1'b0;
-            found        <= 1'b0;
-            row_index    <= 4'd0;
-        end else if (abort || start || zero_row) begin
-            row_index    <= match_row;
-            compare_pass <= 4'd0;
-            compare_tile <= 4'd0;
-            tile_done    <= 1'b0;
-            found        <= 1'b0;
+            tile_done <= 1'b0;
+            found     <= 1'b0;
+        end else if (restart) begin
+            tile_done <= 1'b0;
+            found     <= 1'b0;
         end else begin
             tile_done <= 1'b0;
-            if (compare && (lane == 4'd8) && !halted && !stop) begin
-                if (compare_pass == 4'd8) begin
-                    compare_pass <= 4'd0;
-                    tile_done    <= 1'b1;
-                end else begin
-                    compare_pass <= compare_pass + 4'd1;
-                end
-            end
-            if (tile_done) begin
-                compare_tile <= compare_tile + 4'd1;
+            if (pass_done && (compare_pass == 4'd8)) begin
+                tile_done <= 1'b1;
             end
             if (candidate) begin
                 found <= 1'b1;
             end else if (tile_done) begin
                 found <= 1'b0;
             end
+        end
+    end
+
+    clock_gate u_row_index_gate (
+        .clk     (clk),
+        .en      (restart),
+        .test_en (scan_mode),
+        .gclk    (row_index_clk)
+    );
+
+    always_ff @(posedge row_index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_index <= 4'd0;
+        end else begin
+            row_index <= match_row;
+        end
+    end
+
+    clock_gate u_pass_gate (
+        .clk     (clk),
+        .en      (restart || pass_done),
+        .test_en (scan_mode),
+        .gclk    (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_pass <= 4'd0;
+        end else if (restart) begin
+            compare_pass <= 4'd0;
+        end else if (compare_pass == 4'd8) begin
+            compare_pass <= 4'd0;
+        end else begin
+            compare_pass <= compare_pass + 4'd1;
+        end
+    end
+
+    clock_gate u_tile_gate (
+        .clk     (clk),
+        .en      (restart || tile_done),
+        .test_en (scan_mode),
+        .gclk    (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_tile <= 4'd0;
+        end else if (restart) begin
+            compare_tile <= 4'd0;
+        end else begin
+            compare_tile <= compare_tile + 4'd1;
         end
     end
 
@@ -107,12 +154,17 @@ module bgest_minimum (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (candidate) begin
-            best_sum  <= lane_sum;
-            best_lane <= lane;
-            best_pass <= compare_pass;
-        end
+    clock_gate u_best_gate (
+        .clk     (clk),
+        .en      (candidate),
+        .test_en (scan_mode),
+        .gclk    (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+        best_sum  <= lane_sum;
+        best_lane <= lane;
+        best_pass <= compare_pass;
     end
 
     // ------------------------------------------------------------------------
@@ -133,6 +185,8 @@ module bgest_minimum (
     logic [3:0]  even_dx;
     logic [3:0]  even_dy;
     logic        pair_done;
+    logic        even_vector_clk;
+    logic        vector_pair_clk;
 
     assign best_dx   = best_lane - 4'd4;
     assign best_dy   = best_pass - 4'd4;
@@ -188,14 +242,29 @@ module bgest_minimum (
 
     // Vectors in full-resolution pixels; a late search band zeroes the pairs
     // that end after it
-    always_ff @(posedge clk) begin
-        if (tile_done && !compare_tile[0]) begin
-            even_vector <= {best_dy, best_dx};
-        end
+    clock_gate u_even_vector_gate (
+        .clk     (clk),
+        .en      (tile_done && !compare_tile[0]),
+        .test_en (scan_mode),
+        .gclk    (even_vector_clk)
+    );
+
+    always_ff @(posedge even_vector_clk) begin
+        even_vector <= {best_dy, best_dx};
+    end
+
+    clock_gate u_vector_pair_gate (
+        .clk     (clk),
+        .en      (pair_done || filling),
+        .test_en (scan_mode),
+        .gclk    (vector_pair_clk)
+    );
+
+    always_ff @(posedge vector_pair_clk) begin
         if (pair_done && !late) begin
             vector_pair <= {{2{best_dy[3]}}, best_dy, 2'b00, {2{best_dx[3]}}, best_dx, 2'b00,
                             {2{even_dy[3]}}, even_dy, 2'b00, {2{even_dx[3]}}, even_dx, 2'b00};
-        end else if (pair_done || filling) begin
+        end else begin
             vector_pair <= 32'd0;
         end
     end

@@ -6,6 +6,7 @@
 module bgest_sequence (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_mode,
 
     input  logic       start,
     input  logic       abort,
@@ -54,53 +55,69 @@ module bgest_sequence (
     logic       has_next;
     logic [3:0] next_row;
     logic       last_pass;
+    logic       reads_end;
+    logic       counter_clk;
 
     assign has_next  = preroll || (row != 4'd15);
     assign next_row  = preroll ? row : row + 4'd1;
     assign last_pass = (pass == 4'd8) && ({1'b0, tile} == tiles - 5'd1);
+    assign reads_end = (column == 4'd15) && !preroll && (row == 4'd15) && last_pass;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active     <= 1'b0;
-            preroll    <= 1'b0;
-            tile       <= 4'd0;
-            pass       <= 4'd0;
-            row        <= 4'd0;
-            column     <= 4'd0;
-            band_half  <= 1'b0;
             reads_done <= 1'b0;
         end else begin
             reads_done <= 1'b0;
             if (abort) begin
                 active <= 1'b0;
             end else if (start) begin
-                active    <= 1'b1;
-                preroll   <= 1'b1;
-                tile      <= 4'd0;
-                pass      <= 4'd0;
-                row       <= 4'd0;
-                column    <= 4'd8;
-                band_half <= row_base;
-            end else if (active) begin
-                column <= column + 4'd1;
-                if (column == 4'd15) begin
-                    if (preroll) begin
-                        preroll <= 1'b0;
-                    end else if (row != 4'd15) begin
-                        row <= row + 4'd1;
-                    end else if (last_pass) begin
-                        active     <= 1'b0;
-                        reads_done <= 1'b1;
+                active <= 1'b1;
+            end else if (active && reads_end) begin
+                active     <= 1'b0;
+                reads_done <= 1'b1;
+            end
+        end
+    end
+
+    clock_gate u_counter_gate (
+        .clk     (clk),
+        .en      (!abort && (start || active)),
+        .test_en (scan_mode),
+        .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            preroll   <= 1'b0;
+            tile      <= 4'd0;
+            pass      <= 4'd0;
+            row       <= 4'd0;
+            column    <= 4'd0;
+            band_half <= 1'b0;
+        end else if (start) begin
+            preroll   <= 1'b1;
+            tile      <= 4'd0;
+            pass      <= 4'd0;
+            row       <= 4'd0;
+            column    <= 4'd8;
+            band_half <= row_base;
+        end else begin
+            column <= column + 4'd1;
+            if (column == 4'd15) begin
+                if (preroll) begin
+                    preroll <= 1'b0;
+                end else if (row != 4'd15) begin
+                    row <= row + 4'd1;
+                end else if (!last_pass) begin
+                    preroll <= 1'b1;
+                    column  <= 4'd8;
+                    row     <= 4'd0;
+                    if (pass == 4'd8) begin
+                        pass <= 4'd0;
+                        tile <= tile + 4'd1;
                     end else begin
-                        preroll <= 1'b1;
-                        column  <= 4'd8;
-                        row     <= 4'd0;
-                        if (pass == 4'd8) begin
-                            pass <= 4'd0;
-                            tile <= tile + 4'd1;
-                        end else begin
-                            pass <= pass + 4'd1;
-                        end
+                        pass <= pass + 4'd1;
                     end
                 end
             end
@@ -120,19 +137,19 @@ module bgest_sequence (
     //           current band, word w       data at 15 loads the next row
     logic [4:0] slot_here;
     logic [4:0] slot_next;
+    logic       read_load;
+    logic       read_clk;
 
     assign slot_here = {band_half, 4'b0000} + {1'b0, row} + {1'b0, pass} - 5'd4;
     assign slot_next = {band_half, 4'b0000} + {1'b0, next_row} + {1'b0, pass} - 5'd4;
 
+    assign read_load = active && !abort
+                    && ((column == 4'd0) || (column == 4'd5) || (column == 4'd8) || (column == 4'd13));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prev_read <= 2'b00;
-            prev_slot <= 5'd0;
-            even_word <= 4'd0;
-            odd_word  <= 4'd0;
             cur_read  <= 1'b0;
-            cur_row   <= 4'd0;
-            cur_word  <= 5'd0;
             load_odd  <= 1'b0;
             load_even <= 1'b0;
             load_cur  <= 1'b0;
@@ -148,36 +165,25 @@ module bgest_sequence (
                 case (column)
                     4'd0: begin
                         prev_read <= {!preroll, 1'b0};
-                        prev_slot <= slot_here;
-                        odd_word  <= tile;
                     end
                     4'd2: begin
                         load_odd <= !preroll;
                     end
                     4'd5: begin
                         cur_read <= !preroll;
-                        cur_row  <= row;
-                        cur_word <= {tile, 1'b1};
                     end
                     4'd7: begin
                         load_cur <= !preroll;
                     end
                     4'd8: begin
                         prev_read <= {1'b0, !preroll};
-                        prev_slot <= slot_here;
-                        even_word <= tile + 4'd1;
                     end
                     4'd10: begin
                         load_even <= !preroll;
                     end
                     4'd13: begin
                         prev_read <= {has_next, has_next};
-                        prev_slot <= slot_next;
-                        even_word <= tile;
-                        odd_word  <= tile - 4'd1;
                         cur_read  <= has_next;
-                        cur_row   <= next_row;
-                        cur_word  <= {tile, 1'b0};
                     end
                     4'd15: begin
                         load_row <= has_next;
@@ -186,6 +192,46 @@ module bgest_sequence (
                     end
                 endcase
             end
+        end
+    end
+
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .en      (read_load),
+        .test_en (scan_mode),
+        .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_slot <= 5'd0;
+            even_word <= 4'd0;
+            odd_word  <= 4'd0;
+            cur_row   <= 4'd0;
+            cur_word  <= 5'd0;
+        end else begin
+            case (column)
+                4'd0: begin
+                    prev_slot <= slot_here;
+                    odd_word  <= tile;
+                end
+                4'd5: begin
+                    cur_row  <= row;
+                    cur_word <= {tile, 1'b1};
+                end
+                4'd8: begin
+                    prev_slot <= slot_here;
+                    even_word <= tile + 4'd1;
+                end
+                // column 13
+                default: begin
+                    prev_slot <= slot_next;
+                    even_word <= tile;
+                    odd_word  <= tile - 4'd1;
+                    cur_row   <= next_row;
+                    cur_word  <= {tile, 1'b0};
+                end
+            endcase
         end
     end
 
@@ -199,6 +245,7 @@ module bgest_sequence (
     logic first_pixel;
     logic last_pixel;
     logic last_delayed;
+    logic compare_lane_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -208,7 +255,6 @@ module bgest_sequence (
             last_delayed <= 1'b0;
             sum_shift    <= 1'b0;
             compare      <= 1'b0;
-            compare_lane <= 4'd0;
         end else if (abort) begin
             first_pixel  <= 1'b0;
             last_pixel   <= 1'b0;
@@ -223,12 +269,27 @@ module bgest_sequence (
             last_delayed <= last_pixel;
             sum_shift    <= last_delayed || (compare && (compare_lane < 4'd7));
             if (last_delayed) begin
-                compare      <= 1'b1;
-                compare_lane <= 4'd0;
+                compare <= 1'b1;
             end else if (compare) begin
-                compare      <= (compare_lane != 4'd8);
-                compare_lane <= compare_lane + 4'd1;
+                compare <= (compare_lane != 4'd8);
             end
+        end
+    end
+
+    clock_gate u_compare_lane_gate (
+        .clk     (clk),
+        .en      (!abort && (last_delayed || compare)),
+        .test_en (scan_mode),
+        .gclk    (compare_lane_clk)
+    );
+
+    always_ff @(posedge compare_lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_lane <= 4'd0;
+        end else if (last_delayed) begin
+            compare_lane <= 4'd0;
+        end else begin
+            compare_lane <= compare_lane + 4'd1;
         end
     end
 

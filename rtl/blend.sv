@@ -170,6 +170,7 @@ module blend (
     ) u_raw_req (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .start     (start),
         .base      (s2_base),
         .x_last    (x_last),
@@ -186,6 +187,7 @@ module blend (
     ) u_ves_req (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .start     (start),
         .base      (s2_base),
         .x_last    (x_last),
@@ -218,6 +220,7 @@ module blend (
     blend_dref_req u_dref_req (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
         .start      (start),
         .history    (s2_history),
         .prev_base  (s2_prev_base),

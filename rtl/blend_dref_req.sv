@@ -6,6 +6,7 @@
 module blend_dref_req (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic        start,
     input  logic        history,
     input  logic [8:0]  prev_base,
@@ -56,7 +57,16 @@ module blend_dref_req (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic walk_clk;
+
+    clock_gate u_walk_gate (
+        .clk     (clk),
+        .en      (start || (pending && record_ok) || (!pending && ((active && !row_ok) || fire))),
+        .test_en (scan_mode),
+        .gclk    (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
             active  <= 1'b0;
@@ -69,26 +79,22 @@ module blend_dref_req (
             active  <= 1'b0;
             row_ok  <= 1'b0;
         end else if (pending) begin
-            if (record_ok) begin
-                pending <= 1'b0;
-                active  <= 1'b1;
-                line    <= win_y;
-                beat    <= first_beat;
-            end
+            pending <= 1'b0;
+            active  <= 1'b1;
+            line    <= win_y;
+            beat    <= first_beat;
         end else if (active && !row_ok) begin
             row    <= row_clamped;
             row_ok <= 1'b1;
-        end else if (fire) begin
-            if (line_end) begin
-                beat   <= first_beat;
-                line   <= line + 10'd1;
-                row_ok <= 1'b0;
-                if (line == win_y_last) begin
-                    active <= 1'b0;
-                end
-            end else begin
-                beat <= beat + 8'd8;
+        end else if (line_end) begin
+            beat   <= first_beat;
+            line   <= line + 10'd1;
+            row_ok <= 1'b0;
+            if (line == win_y_last) begin
+                active <= 1'b0;
             end
+        end else begin
+            beat <= beat + 8'd8;
         end
     end
 

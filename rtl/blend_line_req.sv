@@ -9,6 +9,7 @@ module blend_line_req #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic        start,
     input  logic [8:0]  base,
     input  logic [9:0]  x_last,
@@ -29,7 +30,16 @@ module blend_line_req #(
     // Eight beats a request, so a group of eight beats is one burst
     assign group_last = x_last[9 -: GROUP_BITS];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic walk_clk;
+
+    clock_gate u_walk_gate (
+        .clk     (clk),
+        .en      (start || (req_valid && req_ready)),
+        .test_en (scan_mode),
+        .gclk    (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             line   <= '0;
@@ -38,16 +48,14 @@ module blend_line_req #(
             active <= 1'b1;
             line   <= '0;
             group  <= '0;
-        end else if (req_valid && req_ready) begin
-            if (group == group_last) begin
-                group <= '0;
-                line  <= line + 10'd1;
-                if (line == y_last) begin
-                    active <= 1'b0;
-                end
-            end else begin
-                group <= group + 1'b1;
+        end else if (group == group_last) begin
+            group <= '0;
+            line  <= line + 10'd1;
+            if (line == y_last) begin
+                active <= 1'b0;
             end
+        end else begin
+            group <= group + 1'b1;
         end
     end
 

@@ -88,8 +88,6 @@ module blend_pack (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            beat      <= '0;
-            line      <= '0;
             p2_done   <= 1'b0;
         end else begin
             p2_done <= frame_end;
@@ -98,17 +96,30 @@ module blend_pack (
             end else if (out_ready) begin
                 out_valid <= 1'b0;
             end
-            if (start) begin
-                beat <= '0;
-                line <= '0;
-            end else if (take) begin
-                if (beat == x_last[9:2]) begin
-                    beat <= '0;
-                    line <= line + 10'd1;
-                end else begin
-                    beat <= beat + 8'd1;
-                end
-            end
+        end
+    end
+
+    logic position_clk;
+
+    clock_gate u_position_gate (
+        .clk     (clk),
+        .en      (start || take),
+        .test_en (scan_mode),
+        .gclk    (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat <= '0;
+            line <= '0;
+        end else if (start) begin
+            beat <= '0;
+            line <= '0;
+        end else if (beat == x_last[9:2]) begin
+            beat <= '0;
+            line <= line + 10'd1;
+        end else begin
+            beat <= beat + 8'd1;
         end
     end
 

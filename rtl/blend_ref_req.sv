@@ -39,7 +39,16 @@ module blend_ref_req (
     assign request_row = line[9:6];
     assign load      = active && (rows_loaded > {1'b0, line[9:6]}) && (!req_valid || req_ready);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic walk_clk;
+
+    clock_gate u_walk_gate (
+        .clk     (clk),
+        .en      (start || load),
+        .test_en (scan_mode),
+        .gclk    (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             line   <= '0;
@@ -50,7 +59,7 @@ module blend_ref_req (
             line   <= '0;
             tile   <= '0;
             second <= 1'b0;
-        end else if (load) begin
+        end else begin
             second <= !second;
             if (second) begin
                 if (tile == tile_last) begin

@@ -72,7 +72,16 @@ module blend_vectors (
     assign req_addr  = record_sent ? ({base, VECTOR_OFFSET} | (29'(req_row[3:0]) << 3))
                                    : {base, RECORD_OFFSET};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk     (clk),
+        .en      (start || (req_valid && req_ready)),
+        .test_en (scan_mode),
+        .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             req_active  <= 1'b0;
             record_sent <= 1'b0;
@@ -81,14 +90,12 @@ module blend_vectors (
             req_active  <= history;
             record_sent <= 1'b0;
             req_row     <= '0;
-        end else if (req_valid && req_ready) begin
-            if (!record_sent) begin
-                record_sent <= 1'b1;
-            end else begin
-                req_row <= req_row + 5'd1;
-                if (req_row[3:0] == row_last) begin
-                    req_active <= 1'b0;
-                end
+        end else if (!record_sent) begin
+            record_sent <= 1'b1;
+        end else begin
+            req_row <= req_row + 5'd1;
+            if (req_row[3:0] == row_last) begin
+                req_active <= 1'b0;
             end
         end
     end
@@ -109,7 +116,16 @@ module blend_vectors (
     assign vector_load = rd_valid && record_taken;
     assign rows_loaded = rx_row;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic receive_clk;
+
+    clock_gate u_receive_gate (
+        .clk     (clk),
+        .en      (start || record_load || vector_load),
+        .test_en (scan_mode),
+        .gclk    (receive_clk)
+    );
+
+    always_ff @(posedge receive_clk or negedge rst_n) begin
         if (!rst_n) begin
             record_taken <= 1'b0;
             rx_row       <= '0;
@@ -120,7 +136,7 @@ module blend_vectors (
             rx_beat      <= '0;
         end else if (record_load) begin
             record_taken <= 1'b1;
-        end else if (vector_load) begin
+        end else begin
             rx_beat <= rx_beat + 3'd1;
             if (rx_beat == 3'd7) begin
                 rx_row <= rx_row + 5'd1;
@@ -163,13 +179,29 @@ module blend_vectors (
 
     assign final_beat = x_last[9:7];
 
-    always_ff @(posedge clk) begin
-        if (vector_load && (rx_beat == 3'd0)) begin
-            edge_first_mx[rx_row[0]] <= rd_data[5:2];
-        end
-        if (vector_load && (rx_beat == final_beat)) begin
-            edge_final_mx[rx_row[0]] <= rd_data[37:34];
-        end
+    logic edge_first_clk;
+    logic edge_final_clk;
+
+    clock_gate u_edge_first_gate (
+        .clk     (clk),
+        .en      (vector_load && (rx_beat == 3'd0)),
+        .test_en (scan_mode),
+        .gclk    (edge_first_clk)
+    );
+
+    clock_gate u_edge_final_gate (
+        .clk     (clk),
+        .en      (vector_load && (rx_beat == final_beat)),
+        .test_en (scan_mode),
+        .gclk    (edge_final_clk)
+    );
+
+    always_ff @(posedge edge_first_clk) begin
+        edge_first_mx[rx_row[0]] <= rd_data[5:2];
+    end
+
+    always_ff @(posedge edge_final_clk) begin
+        edge_final_mx[rx_row[0]] <= rd_data[37:34];
     end
 
     // ------------------------------------------------------------------------

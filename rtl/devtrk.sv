@@ -74,6 +74,7 @@ module devtrk #(
     devtrk_frame u_frame (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
         .px_first      (px_first),
         .p1_abort      (p1_abort),
         .s1_base       (s1_base),
@@ -104,6 +105,7 @@ module devtrk #(
     devtrk_position u_position (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .px_first  (px_first),
         .p1_abort  (p1_abort),
         .s1_history (s1_history),
@@ -140,6 +142,7 @@ module devtrk #(
     devtrk_capture u_capture (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
         .arm        (px_first),
         .cancel     (p1_abort),
         .origin_x   (origin_x),
@@ -188,6 +191,7 @@ module devtrk #(
     ) u_sequencer (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_mode      (scan_mode),
         .run            (matching),
         .cand_x         (cand_x),
         .cand_y         (cand_y),
@@ -465,6 +469,7 @@ module devtrk #(
     ) u_minimum (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
         .run        (matching),
         .scan_go    (scan_go),
         .scan_final (scan_final),

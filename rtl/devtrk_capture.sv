@@ -6,6 +6,7 @@
 module devtrk_capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        arm,
     input  logic        cancel,
@@ -79,10 +80,17 @@ module devtrk_capture (
 
     // The word is complete after the sixteenth shift, in the cycle in which
     // the registered request reaches the memory.
-    always_ff @(posedge clk) begin
-        if (hit) begin
-            write_data <= {pixel, write_data[63:4]};
-        end
+    logic write_data_clk;
+
+    clock_gate u_write_data_gate (
+        .clk     (clk),
+        .en      (hit),
+        .test_en (scan_mode),
+        .gclk    (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
+        write_data <= {pixel, write_data[63:4]};
     end
 
     // ------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 module devtrk_frame (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        px_first,
     input  logic        p1_abort,
@@ -44,6 +45,8 @@ module devtrk_frame (
     logic       busy;
     logic [7:0] ddx;
     logic [7:0] ddy;
+    logic       snapshot_clk;
+    logic       record_clk;
 
     // ------------------------------------------------------------------------
     // Frame state
@@ -51,9 +54,6 @@ module devtrk_frame (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            base       <= 9'd0;
-            parity     <= 1'b0;
-            history    <= 1'b0;
             capturing  <= 1'b0;
             matching   <= 1'b0;
             recording  <= 1'b0;
@@ -61,9 +61,6 @@ module devtrk_frame (
             match_done <= 1'b0;
             busy       <= 1'b0;
         end else if (px_first) begin
-            base       <= s1_base;
-            parity     <= s1_parity;
-            history    <= s1_history;
             capturing  <= 1'b1;
             matching   <= 1'b0;
             recording  <= 1'b0;
@@ -98,17 +95,43 @@ module devtrk_frame (
         end
     end
 
+    clock_gate u_snapshot_gate (
+        .clk     (clk),
+        .en      (px_first),
+        .test_en (scan_mode),
+        .gclk    (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base    <= 9'd0;
+            parity  <= 1'b0;
+            history <= 1'b0;
+        end else begin
+            base    <= s1_base;
+            parity  <= s1_parity;
+            history <= s1_history;
+        end
+    end
+
     assign record_update = recording && history;
 
     // ------------------------------------------------------------------------
     // Device record
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_record_gate (
+        .clk     (clk),
+        .en      (recording),
+        .test_en (scan_mode),
+        .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             ddx <= 8'd0;
             ddy <= 8'd0;
-        end else if (recording) begin
+        end else begin
             ddx <= history ? 8'd24 - {2'b00, best_kx} : 8'd0;
             ddy <= history ? 8'd24 - {2'b00, best_ky} : 8'd0;
         end

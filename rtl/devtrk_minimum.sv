@@ -8,6 +8,7 @@ module devtrk_minimum #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic        run,
 
     input  logic        scan_go,
@@ -40,6 +41,9 @@ module devtrk_minimum #(
     logic       head_valid;
     logic       better;
     logic       last_head;
+    logic       scan_clk;
+    logic       ky_clk;
+    logic       best_clk;
 
     // Groups hold consecutive candidates and their lanes arrive in index
     // order, so the index simply counts on from one group to the next.
@@ -56,37 +60,67 @@ module devtrk_minimum #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            remaining   <= 6'd0;
             final_group <= 1'b0;
-            kx          <= 6'd0;
-            ky          <= 6'd0;
             best_valid  <= 1'b0;
             done        <= 1'b0;
         end else if (!run) begin
-            remaining  <= 6'd0;
-            kx         <= 6'd0;
-            ky         <= 6'd0;
             best_valid <= 1'b0;
             done       <= 1'b0;
         end else begin
             done <= scanning && last_head && head_final;
             if (scan_go) begin
-                remaining   <= 6'(LANES - 1);
                 final_group <= scan_final;
-            end else if (remaining != 6'd0) begin
-                remaining <= remaining - 6'd1;
             end
             if (scanning) begin
-                if (kx == 6'd48) begin
-                    kx <= 6'd0;
-                    ky <= ky + 6'd1;
-                end else begin
-                    kx <= kx + 6'd1;
-                end
                 if (better) begin
                     best_valid <= 1'b1;
                 end
             end
+        end
+    end
+
+    clock_gate u_scan_gate (
+        .clk     (clk),
+        .en      (!run || scanning),
+        .test_en (scan_mode),
+        .gclk    (scan_clk)
+    );
+
+    always_ff @(posedge scan_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= 6'd0;
+            kx        <= 6'd0;
+        end else if (!run) begin
+            remaining <= 6'd0;
+            kx        <= 6'd0;
+        end else begin
+            if (scan_go) begin
+                remaining <= 6'(LANES - 1);
+            end else begin
+                remaining <= remaining - 6'd1;
+            end
+            if (kx == 6'd48) begin
+                kx <= 6'd0;
+            end else begin
+                kx <= kx + 6'd1;
+            end
+        end
+    end
+
+    clock_gate u_ky_gate (
+        .clk     (clk),
+        .en      (!run || (scanning && (kx == 6'd48))),
+        .test_en (scan_mode),
+        .gclk    (ky_clk)
+    );
+
+    always_ff @(posedge ky_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ky <= 6'd0;
+        end else if (!run) begin
+            ky <= 6'd0;
+        end else begin
+            ky <= ky + 6'd1;
         end
     end
 
@@ -95,12 +129,19 @@ module devtrk_minimum #(
     // ------------------------------------------------------------------------
 
     // Strictly smaller sums replace the best, so the lowest index wins a tie
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_best_gate (
+        .clk     (clk),
+        .en      (run && scanning && better),
+        .test_en (scan_mode),
+        .gclk    (best_clk)
+    );
+
+    always_ff @(posedge best_clk or negedge rst_n) begin
         if (!rst_n) begin
             best_sad <= 14'd0;
             best_kx  <= 6'd0;
             best_ky  <= 6'd0;
-        end else if (run && scanning && better) begin
+        end else begin
             best_sad <= head_sad;
             best_kx  <= kx;
             best_ky  <= ky;

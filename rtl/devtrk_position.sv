@@ -6,6 +6,7 @@
 module devtrk_position (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        px_first,
     input  logic        p1_abort,
@@ -109,51 +110,102 @@ module devtrk_position (
     // frame starts from the restored position.
     logic [9:0] base_x;
     logic [9:0] base_y;
+    logic       snapshot_clk;
+    logic       prev_origin_clk;
+    logic       position_clk;
+    logic       origin_clk;
 
     assign base_x = p1_abort ? saved_x : pos_x;
     assign base_y = p1_abort ? saved_y : pos_y;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            width_units   <= 3'd0;
-            height_units  <= 5'd0;
-            pos_x         <= 10'd0;
-            pos_y         <= 10'd0;
-            saved_x       <= 10'd0;
-            saved_y       <= 10'd0;
-            origin_x      <= 10'd0;
-            origin_y      <= 10'd0;
-            prev_origin_x <= 10'd0;
-            prev_origin_y <= 10'd0;
-            setup_origin  <= 1'b0;
-        end else if (px_first) begin
-            width_units  <= width_in;
-            height_units <= height_in;
-            setup_origin <= 1'b1;
-            saved_x      <= base_x;
-            saved_y      <= base_y;
-            pos_x        <= s1_history ? base_x : clamp_x;
-            pos_y        <= s1_history ? base_y : clamp_y;
-            if (!p1_abort) begin
-                prev_origin_x <= origin_x;
-                prev_origin_y <= origin_y;
-            end
-        end else if (p1_abort) begin
-            pos_x        <= saved_x;
-            pos_y        <= saved_y;
-            origin_x     <= prev_origin_x;
-            origin_y     <= prev_origin_y;
             setup_origin <= 1'b0;
+        end else if (px_first) begin
+            setup_origin <= 1'b1;
         end else begin
             setup_origin <= 1'b0;
-            if (update) begin
-                pos_x <= match_x;
-                pos_y <= match_y;
-            end
-            if (setup_origin) begin
-                origin_x <= clamp_x;
-                origin_y <= clamp_y;
-            end
+        end
+    end
+
+    clock_gate u_snapshot_gate (
+        .clk     (clk),
+        .en      (px_first),
+        .test_en (scan_mode),
+        .gclk    (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            width_units  <= 3'd0;
+            height_units <= 5'd0;
+            saved_x      <= 10'd0;
+            saved_y      <= 10'd0;
+        end else begin
+            width_units  <= width_in;
+            height_units <= height_in;
+            saved_x      <= base_x;
+            saved_y      <= base_y;
+        end
+    end
+
+    clock_gate u_prev_origin_gate (
+        .clk     (clk),
+        .en      (px_first && !p1_abort),
+        .test_en (scan_mode),
+        .gclk    (prev_origin_clk)
+    );
+
+    always_ff @(posedge prev_origin_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_origin_x <= 10'd0;
+            prev_origin_y <= 10'd0;
+        end else begin
+            prev_origin_x <= origin_x;
+            prev_origin_y <= origin_y;
+        end
+    end
+
+    clock_gate u_position_gate (
+        .clk     (clk),
+        .en      (px_first || p1_abort || update),
+        .test_en (scan_mode),
+        .gclk    (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pos_x <= 10'd0;
+            pos_y <= 10'd0;
+        end else if (px_first) begin
+            pos_x <= s1_history ? base_x : clamp_x;
+            pos_y <= s1_history ? base_y : clamp_y;
+        end else if (p1_abort) begin
+            pos_x <= saved_x;
+            pos_y <= saved_y;
+        end else begin
+            pos_x <= match_x;
+            pos_y <= match_y;
+        end
+    end
+
+    clock_gate u_origin_gate (
+        .clk     (clk),
+        .en      (!px_first && (p1_abort || setup_origin)),
+        .test_en (scan_mode),
+        .gclk    (origin_clk)
+    );
+
+    always_ff @(posedge origin_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            origin_x <= 10'd0;
+            origin_y <= 10'd0;
+        end else if (p1_abort) begin
+            origin_x <= prev_origin_x;
+            origin_y <= prev_origin_y;
+        end else begin
+            origin_x <= clamp_x;
+            origin_y <= clamp_y;
         end
     end
 

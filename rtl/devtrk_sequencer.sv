@@ -8,6 +8,7 @@ module devtrk_sequencer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_mode,
     input  logic             run,
 
     input  logic [6:0]       cand_x,
@@ -66,6 +67,7 @@ module devtrk_sequencer #(
     logic       block_end;
     logic       load_live;
     logic [6:0] next_kx_sum;
+    logic       count_clk;
 
     assign block_end   = (cycle == 5'd31);
     assign load_live   = (load_group < 9'(GROUPS));
@@ -74,7 +76,23 @@ module devtrk_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cycle      <= 5'd0;
+            cycle <= 5'd0;
+        end else if (!run) begin
+            cycle <= 5'd0;
+        end else begin
+            cycle <= cycle + 5'd1;
+        end
+    end
+
+    clock_gate u_count_gate (
+        .clk     (clk),
+        .en      (!run || block_end),
+        .test_en (scan_mode),
+        .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
             load_row   <= 5'd0;
             load_kx    <= 6'd0;
             load_ky    <= 6'd0;
@@ -83,7 +101,6 @@ module devtrk_sequencer #(
             comp_valid <= 1'b0;
             comp_final <= 1'b0;
         end else if (!run) begin
-            cycle      <= 5'd0;
             load_row   <= 5'd0;
             load_kx    <= 6'd0;
             load_ky    <= 6'd0;
@@ -91,20 +108,17 @@ module devtrk_sequencer #(
             comp_valid <= 1'b0;
             comp_final <= 1'b0;
         end else begin
-            cycle <= cycle + 5'd1;
-            if (block_end) begin
-                comp_row   <= load_row;
-                comp_valid <= load_live;
-                comp_final <= (load_group == 9'(GROUPS - 1));
-                load_row   <= load_row + 5'd1;
-                if (load_row == 5'd31) begin
-                    load_group <= load_group + 9'd1;
-                    if (next_kx_sum >= 7'd49) begin
-                        load_kx <= 6'(next_kx_sum - 7'd49);
-                        load_ky <= load_ky + 6'd1;
-                    end else begin
-                        load_kx <= next_kx_sum[5:0];
-                    end
+            comp_row   <= load_row;
+            comp_valid <= load_live;
+            comp_final <= (load_group == 9'(GROUPS - 1));
+            load_row   <= load_row + 5'd1;
+            if (load_row == 5'd31) begin
+                load_group <= load_group + 9'd1;
+                if (next_kx_sum >= 7'd49) begin
+                    load_kx <= 6'(next_kx_sum - 7'd49);
+                    load_ky <= load_ky + 6'd1;
+                end else begin
+                    load_kx <= next_kx_sum[5:0];
                 end
             end
         end
@@ -134,8 +148,17 @@ module devtrk_sequencer #(
     logic       tmpl_line_odd;
     logic [5:0] tmpl_comp_line;
     logic       tmpl_comp_odd;
+    logic       next_clk;
+    logic       current_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_next_gate (
+        .clk     (clk),
+        .en      (cycle == 5'd0),
+        .test_en (scan_mode),
+        .gclk    (next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
         if (!rst_n) begin
             even_next_line <= 6'd0;
             odd_next_line  <= 6'd0;
@@ -144,6 +167,26 @@ module devtrk_sequencer #(
             load_first_odd <= 1'b0;
             tmpl_line      <= 6'd0;
             tmpl_line_odd  <= 1'b0;
+        end else begin
+            even_next_line <= first_row[6:1] + {5'd0, first_row[0]};
+            odd_next_line  <= first_row[6:1];
+            even_next_col  <= first_row[0] ? wrap_col : first_col;
+            odd_next_col   <= first_row[0] ? first_col : wrap_col;
+            load_first_odd <= first_row[0];
+            tmpl_line      <= tmpl_row_full[6:1];
+            tmpl_line_odd  <= tmpl_row_full[0];
+        end
+    end
+
+    clock_gate u_current_gate (
+        .clk     (clk),
+        .en      (block_end),
+        .test_en (scan_mode),
+        .gclk    (current_clk)
+    );
+
+    always_ff @(posedge current_clk or negedge rst_n) begin
+        if (!rst_n) begin
             even_cur_line  <= 6'd0;
             even_cur_col   <= 7'd0;
             odd_cur_line   <= 6'd0;
@@ -151,23 +194,12 @@ module devtrk_sequencer #(
             tmpl_comp_line <= 6'd0;
             tmpl_comp_odd  <= 1'b0;
         end else begin
-            if (cycle == 5'd0) begin
-                even_next_line <= first_row[6:1] + {5'd0, first_row[0]};
-                odd_next_line  <= first_row[6:1];
-                even_next_col  <= first_row[0] ? wrap_col : first_col;
-                odd_next_col   <= first_row[0] ? first_col : wrap_col;
-                load_first_odd <= first_row[0];
-                tmpl_line      <= tmpl_row_full[6:1];
-                tmpl_line_odd  <= tmpl_row_full[0];
-            end
-            if (block_end) begin
-                even_cur_line  <= even_next_line;
-                even_cur_col   <= even_next_col;
-                odd_cur_line   <= odd_next_line;
-                odd_cur_col    <= odd_next_col;
-                tmpl_comp_line <= tmpl_line;
-                tmpl_comp_odd  <= tmpl_line_odd;
-            end
+            even_cur_line  <= even_next_line;
+            even_cur_col   <= even_next_col;
+            odd_cur_line   <= odd_next_line;
+            odd_cur_col    <= odd_next_col;
+            tmpl_comp_line <= tmpl_line;
+            tmpl_comp_odd  <= tmpl_line_odd;
         end
     end
 
@@ -245,11 +277,11 @@ module devtrk_sequencer #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge current_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_first_row <= '0;
             first_row_odd  <= 1'b0;
-        end else if (run && block_end) begin
+        end else if (run) begin
             lane_first_row <= next_first_row;
             first_row_odd  <= load_first_odd;
         end

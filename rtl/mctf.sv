@@ -258,6 +258,7 @@ module mctf #(
         .reg_rst_n      (reg_rst_n),
         .clk            (clk_core),
         .rst_n          (core_rst_n),
+        .scan_mode      (scan_mode),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
@@ -312,6 +313,7 @@ module mctf #(
     pix_in u_pix_in (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .scan_mode   (scan_mode),
         .pix_tvalid  (pix_tvalid),
         .pix_tdata   (pix_tdata),
         .pix_tuser   (pix_tuser),
@@ -343,6 +345,7 @@ module mctf #(
     ridge u_ridge (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .scan_mode    (scan_mode),
         .px_valid     (px_valid),
         .px_data      (px_data),
         .px_x         (px_x),

@@ -6,6 +6,7 @@
 module pix_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Detector stream
     input  logic        pix_tvalid,
@@ -108,24 +109,52 @@ module pix_in (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= SKIP;
-            col   <= 10'd0;
-            row   <= 10'd0;
         end else if (p1_start) begin
             state <= FRAME;
-            col   <= 10'd1;
-            row   <= 10'd0;
         end else if (start_seen || line_error) begin
             state <= SKIP;
-        end else if (take_pixel) begin
-            if (col_end) begin
-                col <= 10'd0;
-                row <= row + 10'd1;
-                if (row_end) begin
-                    state <= DONE;
-                end
-            end else begin
-                col <= col + 10'd1;
-            end
+        end else if (take_pixel && col_end && row_end) begin
+            state <= DONE;
+        end
+    end
+
+    // Counters
+    logic col_clk;
+    logic row_clk;
+
+    clock_gate u_col_gate (
+        .clk     (clk),
+        .en      (p1_start || take_pixel),
+        .test_en (scan_mode),
+        .gclk    (col_clk)
+    );
+
+    always_ff @(posedge col_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            col <= 10'd0;
+        end else if (p1_start) begin
+            col <= 10'd1;
+        end else if (col_end) begin
+            col <= 10'd0;
+        end else begin
+            col <= col + 10'd1;
+        end
+    end
+
+    clock_gate u_row_gate (
+        .clk     (clk),
+        .en      (p1_start || (take_pixel && col_end)),
+        .test_en (scan_mode),
+        .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row <= 10'd0;
+        end else if (p1_start) begin
+            row <= 10'd0;
+        end else begin
+            row <= row + 10'd1;
         end
     end
 
@@ -157,13 +186,20 @@ module pix_in (
 
     logic [47:0] pack;
     logic        beat_full;
+    logic        pack_clk;
+    logic        beat_clk;
 
     assign beat_full = px_valid && (px_x[1:0] == 2'd3);
 
-    always_ff @(posedge clk) begin
-        if (px_valid) begin
-            pack <= {2'b00, px_data, pack[47:16]};
-        end
+    clock_gate u_pack_gate (
+        .clk     (clk),
+        .en      (px_valid),
+        .test_en (scan_mode),
+        .gclk    (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+        pack <= {2'b00, px_data, pack[47:16]};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -176,13 +212,18 @@ module pix_in (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (beat_full) begin
-            raw_data   <= {2'b00, px_data, pack};
-            raw_addr   <= {s1_base, 2'b00, px_y, px_x[9:2]};
-            raw_last   <= (px_x[4:2] == 3'd7);
-            raw_parity <= s1_parity;
-        end
+    clock_gate u_beat_gate (
+        .clk     (clk),
+        .en      (beat_full),
+        .test_en (scan_mode),
+        .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+        raw_data   <= {2'b00, px_data, pack};
+        raw_addr   <= {s1_base, 2'b00, px_y, px_x[9:2]};
+        raw_last   <= (px_x[4:2] == 3'd7);
+        raw_parity <= s1_parity;
     end
 
 endmodule

@@ -8,6 +8,7 @@ module regs (
     input  logic        reg_rst_n,
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Register port
     input  logic        reg_req,
@@ -135,6 +136,7 @@ module regs (
     regs_file u_file (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_mode       (scan_mode),
         .access          (access),
         .held_write      (held_write),
         .held_addr       (held_addr),
@@ -179,6 +181,7 @@ module regs (
     regs_frame u_frame (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_mode       (scan_mode),
         .enable          (enable),
         .hist_clear      (hist_clear),
         .cm_width        (cm_width),

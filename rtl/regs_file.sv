@@ -6,6 +6,7 @@
 module regs_file (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Access from the register port
     input  logic        access,
@@ -94,8 +95,16 @@ module regs_file (
     logic [7:0]  pd_dev_thresh;
     logic [7:0]  pd_ves_gain;
     logic        pd_kbank;
+    logic        access_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_access_gate (
+        .clk     (clk),
+        .en      (access),
+        .test_en (scan_mode),
+        .gclk    (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable        <= 1'b0;
             pd_width      <= 11'd0;
@@ -157,7 +166,7 @@ module regs_file (
     assign disable_write = write && (held_addr == A_CTRL) && !held_wdata[0] && enable;
     assign hist_clear    = (commit && layout_change) || disable_write;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             cm_width      <= 11'd0;
             cm_height     <= 11'd0;
@@ -195,7 +204,7 @@ module regs_file (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (write && ktable_hit) begin
             kt_bank  <= !cm_kbank;
             kt_index <= held_addr[7:2];
@@ -229,17 +238,36 @@ module regs_file (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic frames_done_clk;
+    logic frames_dropped_clk;
+
+    clock_gate u_frames_done_gate (
+        .clk     (clk),
+        .en      (ev_frame_done),
+        .test_en (scan_mode),
+        .gclk    (frames_done_clk)
+    );
+
+    always_ff @(posedge frames_done_clk or negedge rst_n) begin
         if (!rst_n) begin
-            frames_done    <= 16'd0;
+            frames_done <= 16'd0;
+        end else begin
+            frames_done <= frames_done + 16'd1;
+        end
+    end
+
+    clock_gate u_frames_dropped_gate (
+        .clk     (clk),
+        .en      (ev_overrun),
+        .test_en (scan_mode),
+        .gclk    (frames_dropped_clk)
+    );
+
+    always_ff @(posedge frames_dropped_clk or negedge rst_n) begin
+        if (!rst_n) begin
             frames_dropped <= 16'd0;
         end else begin
-            if (ev_frame_done) begin
-                frames_done <= frames_done + 16'd1;
-            end
-            if (ev_overrun) begin
-                frames_dropped <= frames_dropped + 16'd1;
-            end
+            frames_dropped <= frames_dropped + 16'd1;
         end
     end
 
@@ -253,7 +281,7 @@ module regs_file (
     assign irq_enable_next = (write && (held_addr == A_IRQ_ENABLE)) ? held_wdata[6:0]
                                                                     : irq_enable;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             irq_enable <= 7'h01;
         end else begin

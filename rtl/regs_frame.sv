@@ -6,6 +6,7 @@
 module regs_frame (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Control and committed configuration
     input  logic        enable,
@@ -158,9 +159,18 @@ module regs_frame (
     logic [1:0][7:0]   snap_ves_gain;
     logic [1:0]        snap_kbank;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int slot = 0; slot < 2; slot++) begin
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        logic snap_clk;
+
+        clock_gate u_snap_gate (
+            .clk     (clk),
+            .en      (p1_start && (new_parity == 1'(slot))),
+            .test_en (scan_mode),
+            .gclk    (snap_clk)
+        );
+
+        always_ff @(posedge snap_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 snap_width[slot]      <= 11'd0;
                 snap_height[slot]     <= 11'd0;
                 snap_base[slot]       <= 9'd0;
@@ -172,19 +182,19 @@ module regs_frame (
                 snap_dev_thresh[slot] <= 8'd0;
                 snap_ves_gain[slot]   <= 8'd0;
                 snap_kbank[slot]      <= 1'b0;
+            end else begin
+                snap_width[slot]      <= cm_width;
+                snap_height[slot]     <= cm_height;
+                snap_base[slot]       <= new_parity ? cm_base1 : cm_base0;
+                snap_prev_base[slot]  <= new_parity ? cm_base0 : cm_base1;
+                snap_history[slot]    <= hist_new;
+                snap_ves_shift[slot]  <= cm_ves_shift;
+                snap_tip_x[slot]      <= cm_tip_x;
+                snap_tip_y[slot]      <= cm_tip_y;
+                snap_dev_thresh[slot] <= cm_dev_thresh;
+                snap_ves_gain[slot]   <= cm_ves_gain;
+                snap_kbank[slot]      <= cm_kbank;
             end
-        end else if (p1_start) begin
-            snap_width[new_parity]      <= cm_width;
-            snap_height[new_parity]     <= cm_height;
-            snap_base[new_parity]       <= new_parity ? cm_base1 : cm_base0;
-            snap_prev_base[new_parity]  <= new_parity ? cm_base0 : cm_base1;
-            snap_history[new_parity]    <= hist_new;
-            snap_ves_shift[new_parity]  <= cm_ves_shift;
-            snap_tip_x[new_parity]      <= cm_tip_x;
-            snap_tip_y[new_parity]      <= cm_tip_y;
-            snap_dev_thresh[new_parity] <= cm_dev_thresh;
-            snap_ves_gain[new_parity]   <= cm_ves_gain;
-            snap_kbank[new_parity]      <= cm_kbank;
         end
     end
 

@@ -6,6 +6,7 @@
 module ridge (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        px_valid,
     input  logic [13:0] px_data,
@@ -68,6 +69,7 @@ module ridge (
     ridge_linebuf u_linebuf (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
         .px_valid     (px_valid),
         .px_data      (px_data),
         .px_x         (px_x),
@@ -212,6 +214,7 @@ module ridge (
     ridge_horiz u_horiz (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .kill      (kill),
         .kill_tag  (kill_tag),
         .v_present (v_present),
@@ -288,6 +291,7 @@ module ridge (
     ridge_pack u_pack (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
         .kill         (kill),
         .kill_tag     (kill_tag),
         .frame_last_x  (frame_last_x),

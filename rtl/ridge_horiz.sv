@@ -6,6 +6,7 @@
 module ridge_horiz (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_mode,
     input  logic                kill,
     input  logic                kill_tag,
 
@@ -38,27 +39,33 @@ module ridge_horiz (
     logic [6:3]              window_first;
     logic [6:3][5:0]         window_edge;
     logic                    window_new;
+    logic                    window_clk;
 
-    always_ff @(posedge clk) begin
-        if (v_present) begin
-            for (int i = 0; i < 6; i++) begin
-                window_g[i]  <= window_g[i + 1];
-                window_d2[i] <= window_d2[i + 1];
-                window_d1[i] <= window_d1[i + 1];
-            end
-            window_g[6]  <= v_g;
-            window_d2[6] <= v_d2_high;
-            window_d1[6] <= v_d1;
+    clock_gate u_window_gate (
+        .clk     (clk),
+        .en      (v_present),
+        .test_en (scan_mode),
+        .gclk    (window_clk)
+    );
 
-            for (int i = 3; i < 6; i++) begin
-                window_tag[i]   <= window_tag[i + 1];
-                window_first[i] <= window_first[i + 1];
-                window_edge[i]  <= window_edge[i + 1];
-            end
-            window_tag[6]   <= v_tag;
-            window_first[6] <= v_first;
-            window_edge[6]  <= v_edge;
+    always_ff @(posedge window_clk) begin
+        for (int i = 0; i < 6; i++) begin
+            window_g[i]  <= window_g[i + 1];
+            window_d2[i] <= window_d2[i + 1];
+            window_d1[i] <= window_d1[i + 1];
         end
+        window_g[6]  <= v_g;
+        window_d2[6] <= v_d2_high;
+        window_d1[6] <= v_d1;
+
+        for (int i = 3; i < 6; i++) begin
+            window_tag[i]   <= window_tag[i + 1];
+            window_first[i] <= window_first[i + 1];
+            window_edge[i]  <= window_edge[i + 1];
+        end
+        window_tag[6]   <= v_tag;
+        window_first[6] <= v_first;
+        window_edge[6]  <= v_edge;
     end
 
     logic [6:3] window_valid_next;

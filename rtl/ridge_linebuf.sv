@@ -6,6 +6,7 @@
 module ridge_linebuf (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_mode,
 
     input  logic            px_valid,
     input  logic [13:0]     px_data,
@@ -111,14 +112,23 @@ module ridge_linebuf (
     // Snapshots by frame tag
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic snapshot_clk;
+
+    clock_gate u_snapshot_gate (
+        .clk     (clk),
+        .en      (first_seen),
+        .test_en (scan_mode),
+        .gclk    (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_last_x <= '0;
             frame_last_y <= '0;
             frame_base   <= '0;
             frame_parity <= '0;
             frame_shift  <= '0;
-        end else if (first_seen) begin
+        end else begin
             frame_last_x[in_tag] <= 10'(s1_width - 11'd1);
             frame_last_y[in_tag] <= 10'(s1_height - 11'd1);
             frame_base[in_tag]   <= s1_base;
@@ -139,45 +149,52 @@ module ridge_linebuf (
     logic [1:0] flush_tail;
     logic [9:0] flush_last_x;
     logic [2:0] flush_ring_next;
+    logic       flush_clk;
 
     assign flush_last_x    = frame_last_x[flush_tag];
     assign flush_ring_next = (flush_ring == 3'd5) ? 3'd0 : flush_ring + 3'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_flush_gate (
+        .clk     (clk),
+        .en      (take_last || flush_active),
+        .test_en (scan_mode),
+        .gclk    (flush_clk)
+    );
+
+    always_ff @(posedge flush_clk or negedge rst_n) begin
         if (!rst_n) begin
             flush_active <= 1'b0;
             flush_row    <= 2'd0;
             flush_x      <= 10'd0;
             flush_ring   <= 3'd0;
             flush_tag    <= 1'b0;
-            flush_tail   <= 2'd0;
+        end else if (take_last) begin
+            flush_active <= 1'b1;
+            flush_row    <= 2'd0;
+            flush_x      <= 10'd0;
+            flush_ring   <= write_row_next;
+            flush_tag    <= in_tag;
+        end else if (flush_x == flush_last_x) begin
+            flush_x    <= 10'd0;
+            flush_ring <= flush_ring_next;
+            if (flush_row == 2'd2) begin
+                flush_active <= 1'b0;
+            end else begin
+                flush_row <= flush_row + 2'd1;
+            end
         end else begin
-            if (take_last) begin
-                flush_active <= 1'b1;
-                flush_row    <= 2'd0;
-                flush_x      <= 10'd0;
-                flush_ring   <= write_row_next;
-                flush_tag    <= in_tag;
-            end else if (flush_active) begin
-                if (flush_x == flush_last_x) begin
-                    flush_x    <= 10'd0;
-                    flush_ring <= flush_ring_next;
-                    if (flush_row == 2'd2) begin
-                        flush_active <= 1'b0;
-                    end else begin
-                        flush_row <= flush_row + 2'd1;
-                    end
-                end else begin
-                    flush_x <= flush_x + 10'd1;
-                end
-            end
+            flush_x <= flush_x + 10'd1;
+        end
+    end
 
-            // Three empty columns push the last centre out of the window
-            if (flush_active && flush_row == 2'd2 && flush_x == flush_last_x) begin
-                flush_tail <= 2'd3;
-            end else if (flush_tail != 2'd0) begin
-                flush_tail <= flush_tail - 2'd1;
-            end
+    // Three empty columns push the last centre out of the window
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_tail <= 2'd0;
+        end else if (flush_active && flush_row == 2'd2 && flush_x == flush_last_x) begin
+            flush_tail <= 2'd3;
+        end else if (flush_tail != 2'd0) begin
+            flush_tail <= flush_tail - 2'd1;
         end
     end
 
@@ -198,6 +215,7 @@ module ridge_linebuf (
     logic [2:0] req_bottom;
     logic [5:0] req_edge;
     logic       req_read;
+    logic       resume_clk;
 
     // Rows 3 and up give a column; a narrower frame that catches up with the
     // flush loses those columns, because the flush cannot wait
@@ -231,19 +249,27 @@ module ridge_linebuf (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             col_started <= 1'b0;
-            resume_x    <= 10'd0;
-            resume_y    <= 10'd0;
-        end else begin
-            if (take_first) begin
-                col_started <= 1'b0;
-            end else if (normal_pass) begin
-                col_started <= 1'b1;
-            end
+        end else if (take_first) begin
+            col_started <= 1'b0;
+        end else if (normal_pass) begin
+            col_started <= 1'b1;
+        end
+    end
 
-            if (req_first) begin
-                resume_x <= px_x;
-                resume_y <= px_y - 10'd3;
-            end
+    clock_gate u_resume_gate (
+        .clk     (clk),
+        .en      (req_first),
+        .test_en (scan_mode),
+        .gclk    (resume_clk)
+    );
+
+    always_ff @(posedge resume_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            resume_x <= 10'd0;
+            resume_y <= 10'd0;
+        end else begin
+            resume_x <= px_x;
+            resume_y <= px_y - 10'd3;
         end
     end
 
@@ -260,15 +286,22 @@ module ridge_linebuf (
     logic [27:0] pending_word;
     logic [27:0] next_word;
     logic [27:0] lb_word;
+    logic        pair_clk;
+    logic        pending_clk;
 
     assign write_req  = take && px_x[0];
     assign write_word = {px_data, pair_low};
     assign next_word  = pending_valid ? pending_word : write_word;
 
-    always_ff @(posedge clk) begin
-        if (take && !px_x[0]) begin
-            pair_low <= px_data;
-        end
+    clock_gate u_pair_gate (
+        .clk     (clk),
+        .en      (take && !px_x[0]),
+        .test_en (scan_mode),
+        .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+        pair_low <= px_data;
     end
 
     // A flush read wins the cycle; the write it meets goes out one cycle
@@ -297,13 +330,20 @@ module ridge_linebuf (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_req && req_read) begin
-            pending_row  <= write_row;
-            pending_addr <= px_x[9:1];
-            pending_word <= write_word;
-        end
+    clock_gate u_pending_gate (
+        .clk     (clk),
+        .en      (write_req && req_read),
+        .test_en (scan_mode),
+        .gclk    (pending_clk)
+    );
 
+    always_ff @(posedge pending_clk) begin
+        pending_row  <= write_row;
+        pending_addr <= px_x[9:1];
+        pending_word <= write_word;
+    end
+
+    always_ff @(posedge clk) begin
         if (req_read) begin
             lb_addr <= req_x[9:1];
         end else if (pending_valid) begin

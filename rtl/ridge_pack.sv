@@ -6,6 +6,7 @@
 module ridge_pack (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_mode,
     input  logic            kill,
     input  logic            kill_tag,
 
@@ -86,6 +87,7 @@ module ridge_pack (
     logic [9:0] next_x;
     logic [9:0] next_y;
     logic       frame_end;
+    logic       beat_done;
     logic [8:0] beat_base;
 
     assign take     = byte_valid && !(kill && byte_tag == kill_tag);
@@ -109,38 +111,62 @@ module ridge_pack (
     end
 
     assign frame_end = (next_x == last_x) && (next_y == last_y);
+    assign beat_done = take && (next_x[2:0] == 3'd7);
 
     // ------------------------------------------------------------------------
     // Output streams
     // ------------------------------------------------------------------------
 
+    logic pixel_clk;
+    logic beat_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            vs_valid   <= 1'b0;
-            vs_data    <= 8'd0;
-            vs_x       <= 10'd0;
-            vs_y       <= 10'd0;
-            vs_first   <= 1'b0;
-            vs_last    <= 1'b0;
-            ves_valid  <= 1'b0;
-            ves_last   <= 1'b0;
-            ves_parity <= 1'b0;
+            vs_valid  <= 1'b0;
+            vs_first  <= 1'b0;
+            vs_last   <= 1'b0;
+            ves_valid <= 1'b0;
         end else begin
             vs_valid  <= take;
             vs_first  <= take && byte_first;
             vs_last   <= take && frame_end;
-            ves_valid <= take && (next_x[2:0] == 3'd7);
+            ves_valid <= beat_done;
+        end
+    end
 
-            if (take) begin
-                vs_data <= byte_value;
-                vs_x    <= next_x;
-                vs_y    <= next_y;
-            end
+    clock_gate u_pixel_gate (
+        .clk     (clk),
+        .en      (take),
+        .test_en (scan_mode),
+        .gclk    (pixel_clk)
+    );
 
-            if (take && next_x[2:0] == 3'd7) begin
-                ves_last   <= (next_x[5:3] == 3'd7);
-                ves_parity <= frame_parity[byte_tag];
-            end
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vs_data <= 8'd0;
+            vs_x    <= 10'd0;
+            vs_y    <= 10'd0;
+        end else begin
+            vs_data <= byte_value;
+            vs_x    <= next_x;
+            vs_y    <= next_y;
+        end
+    end
+
+    clock_gate u_beat_gate (
+        .clk     (clk),
+        .en      (beat_done),
+        .test_en (scan_mode),
+        .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ves_last   <= 1'b0;
+            ves_parity <= 1'b0;
+        end else begin
+            ves_last   <= (next_x[5:3] == 3'd7);
+            ves_parity <= frame_parity[byte_tag];
         end
     end
 
@@ -154,16 +180,16 @@ module ridge_pack (
     // Byte 8k of a beat sits in bits 7:0; each byte lane has its own load
     // enable, since a part-select at a variable offset is read differently by
     // some tools
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pixel_clk) begin
         for (int lane = 0; lane < 8; lane++) begin
-            if (take && next_x[2:0] == 3'(lane)) begin
+            if (next_x[2:0] == 3'(lane)) begin
                 ves_data[8 * lane +: 8] <= byte_value;
             end
         end
+    end
 
-        if (take && next_x[2:0] == 3'd7) begin
-            beat_base <= frame_base[byte_tag];
-        end
+    always_ff @(posedge beat_clk) begin
+        beat_base <= frame_base[byte_tag];
     end
 
 endmodule
