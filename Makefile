@@ -5,7 +5,7 @@
 
 TOP       := mctf
 BUILD     := build
-THREADS   ?= 6
+THREADS   ?= 8
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -212,10 +212,13 @@ export CTS_BUFFERS        := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 export CTS_ROOT_BUFFER    := sg13g2_buf_16
 export CTS_CLUSTER_SIZE   := 8
 export CTS_MAX_SKEW       := 0.3
-export CTS_MAX_SLEW       := 0.25
-export CTS_MAX_SINK_SLEW  := 0.12
+export CTS_MAX_SLEW       := 0.30
+export CTS_MAX_SINK_SLEW  := 0.25
 export CLOCK_TRUNK_LEVELS := 4
-export SRAM_CLOCK_LEAD    := 0.4
+# The tree overshoots the lead it is asked for by about 0.1 ns, so 0.25 gives
+# the planned lead of 0.4 +- 0.15 ns behind the gates of release 2.1, where
+# 0.4 gave 0.45 to 0.51 ns and 0.78 ns of skew (runs/power.rst, trial P1)
+export SRAM_CLOCK_LEAD    := 0.25
 export HOLD_MARGIN        := 0.05
 export HOLD_MARGIN_SRAM   := 0.1
 
@@ -241,8 +244,11 @@ export GRT_DIR
 
 # Share of each layer's tracks that global routing leaves to detailed routing.
 # With the spare pool on the compact die one horizontal track stayed over in
-# band B at 35% on Metal3 (runs/floorplan.rst, trial G2).
-export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.1
+# band B at 35% on Metal3 (runs/floorplan.rst, trial G2). Metal5 holds nothing
+# back: it has no pin access, and the trees of release 2.1 left one horizontal
+# track over at the search-band pin edge with 10% or 5% held there
+# (runs/power.rst, trials P1 and P4).
+export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.0
 export GRT_ITERATIONS  := 50
 export ANTENNA_DIODE   := sg13g2_antennanp
 export ANTENNA_MARGIN  := 30
@@ -519,6 +525,16 @@ ir-estimate: $(PLACE_DIR)/$(TOP).odb
 	IR_CONFIG=signoff/mctf.toml $(call run_pnr,scripts/check_ir.tcl,$(IR_DIR)/ir.log,$(IR_DIR)/run.json,)
 	cat $(IR_DIR)/ir.rpt
 
+# Workload power of a placed layout, from the activity of a sign-off run of
+# the same netlist; the tree and repair buffers of the layout are propagated
+ESTIMATE_DEF      ?= $(CTS_DIR)/$(TOP).def
+ESTIMATE_ACTIVITY ?= $(BUILD)/signoff/mctf/activity/activity.tcl
+
+power-estimate: $(CTS_DIR)/$(TOP).odb
+	test -s $(ESTIMATE_ACTIVITY) || { echo "no activity in $(ESTIMATE_ACTIVITY)"; exit 1; }
+	ESTIMATE_DEF=$(ESTIMATE_DEF) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/power_estimate.tcl
+
 early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/mctf.toml --early $(PLACE_DIR)/$(TOP).def
 
@@ -542,7 +558,7 @@ equiv: $(PLACE_DIR)/$(TOP).odb
 # to the current one, whose registers take the earlier names where only the
 # array form changed; make equiv proves the current RTL equal to the current
 # netlist.
-REF_COMMIT    ?= e72692e
+REF_COMMIT    ?= 507dede
 REF_EQUIV_DIR := $(BUILD)/equiv_commit
 ref_files      = $$(python3 -c 'import json; print(" ".join("$(1)/" + f for f in json.load(open("$(1)/design.json"))["files"]))')
 
@@ -557,7 +573,7 @@ equiv-commit: $(SYNTH_NETLIST)
 	python3 scripts/pair_registers.py --reference $(REF_EQUIV_DIR)/build/synth/registers.tsv \
 	  --registers $(SYNTH_DIR)/registers.tsv --netlist $(SYNTH_NETLIST) --out $(REF_EQUIV_DIR)/in/current.v
 	$(call equiv_rtl_job,$(REF_EQUIV_DIR)/rtl.yaml,in/reference.v,in/earlier.v,in/stages)
-	$(call equiv_layout_job,$(REF_EQUIV_DIR)/netlists.yaml,in/reference.v.boxes,in/earlier.v,in/current.v)
+	$(call equiv_release_job,$(REF_EQUIV_DIR)/netlists.yaml,in/reference.v.boxes,in/earlier.v,in/current.v)
 	$(call run_equiv,$(REF_EQUIV_DIR),netlists.yaml,netlists.log)
 	$(call run_equiv,$(REF_EQUIV_DIR),rtl.yaml,rtl.log)
 

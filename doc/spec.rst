@@ -1065,7 +1065,9 @@ within 3.0 ns of insertion. All 15 SRAM clock pins are sinks of the same
 tree. Of the 0.7 ns of skew, the SRAM lead takes 0.4 ns by design: before
 the tree is built, the SRAM clock pins get a latency 0.4 ns shorter than
 the flops', which the tree builder balances to. The flops' own spread must
-then stay within 0.3 ns. The project's clock check measures insertion and
+then stay within 0.3 ns. Behind the clock gates of release 2.1 the tree
+overshoots that lead by about 0.1 ns, so the latency asked is 0.25 ns
+shorter, and the lead comes to 0.32 to 0.40 ns (section 13.2). The project's clock check measures insertion and
 skew on the routed layout at the slow corner at both periods, and sign-off
 checks the tree again.
 
@@ -1161,7 +1163,7 @@ Two measures are taken. The table gives each with its estimated saving at
    ====  ========================================  ===============  ==========================================
    E1    clock gates on register banks that load   8 to 11 mW       about 150 gates, enable paths lose the
          under an enable                                            delay behind the gate (0.2 to 0.4 ns)
-   E2    tree aimed at a 0.20 ns sink edge and     about 4.5 mW     edge about 110 ps at the typical corner
+   E2    tree aimed at a 0.25 ns sink edge and     about 4.5 mW     edge about 125 ps at the typical corner
          0.30 ns above it at the slow corner                        (limit 150 ps)
    ====  ========================================  ===============  ==========================================
 
@@ -1209,13 +1211,19 @@ possible. Hold into a gate is repaired and judged at the fast corner like
 any other hold path.
 
 E2 relaxes the tree's edge aims at the slow corner from 0.12 ns at the
-sinks and 0.25 ns above them to 0.20 ns and 0.30 ns, with the same buffers
-and leaves of at most 8 sinks. On the placed layout of release 2.0 this
-built 4,059 buffers in place of 4,350, with smaller ones at the leaves, and
-the placed estimate of the tree's power fell from 20.1 mW to 15.6 mW
-(trial TT2). The largest edge at a register was 162 ps at the slow corner,
-about 110 ps at the typical corner by the ratio seen in S38, and the tree's
-latency at the placed stage fell from 2.61 ns to 2.00 ns.
+sinks and 0.25 ns above them, with the same buffers and leaves of at most 8
+sinks. On the placed layout of release 2.0, aims of 0.20 ns and 0.30 ns
+built 4,059 buffers in place of 4,350, and the placed estimate of the
+tree's power fell from 20.1 mW to 15.6 mW (trial TT2). With E1's gates the
+old aims built a tree of up to 3.04 ns before routing, and 0.20 ns at the
+sinks left 0.78 ns of skew after routing, with the flops spread over
+0.50 ns and the SRAM clock pins 0.45 to 0.51 ns ahead of them (trial P1).
+The tree of release 2.1 therefore aims at 0.25 ns at the sinks and 0.30 ns
+above them, and the SRAM clock pins are asked for a lead of 0.25 ns, which
+the tree turns into 0.32 to 0.40 ns, inside the planned 0.4 ns with its
+tolerance of 0.15 ns. After routing this gave 3,927 buffers, 2.726 ns of
+insertion and 0.593 ns of skew at the slow corner, with the flops spread
+over 0.397 ns (trial P8). *Energy of release 2.1* records every trial.
 
 Three other measures were weighed and not taken. The line buffers and the
 column sums, 7.3 mW of the macros' 8.0 mW, are accessed within 0.2% of the

@@ -37,7 +37,11 @@ set_clock_latency -$::env(SRAM_CLOCK_LEAD) [get_pins $sram_clock_pins]
 # registers at CTS_MAX_SINK_SLEW. Aimed at the libraries' slew throughout, the
 # tree was 15 to 20 cells deep and reached 2.80 ns; with the upper levels
 # at 0.25 ns it is 10 to 14 deep and reaches 2.27 ns, with edges as sharp at
-# the registers (runs/clock_tree.rst, section 5)
+# the registers (runs/clock_tree.rst, section 5). Behind the clock gates of
+# release 2.1 those aims reached 3.04 ns before routing; 0.30 ns above the
+# registers and 0.25 ns at them cut the tree's depth and a quarter of its
+# power, for edges of about 125 ps at the typical corner against the limit of
+# 150 ps (runs/power.rst)
 clock_tree_synthesis \
     -buf_list             $::env(CTS_BUFFERS) \
     -root_buf             $::env(CTS_ROOT_BUFFER) \

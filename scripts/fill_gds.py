@@ -57,15 +57,17 @@ CELL_OUTLINE  = (189, 4)
 # divides the tile, so that no fill shape crosses a tile edge. Metal2 takes
 # slots of the least fill space: on the compact die the macros cover a third
 # of the area, and with 1.2 um slots Metal2 stayed at 33% against its 35%
-# minimum.
+# minimum. Metal3 and Metal5 take 1.0 um slots, since 1.2 um left them at
+# 35.7%, under a point above their minimum; more fill there would couple more
+# into the clock tree, which the fill estimate holds under 3.0 ns.
 #
 # name          clearance  piece  slot  min width  min space  (um)
 FILL = {
     "Metal1":    (0.42,      4.0,   1.2,  1.0,       0.42),
     "Metal2":    (0.42,      4.78,  0.42, 1.0,       0.42),
-    "Metal3":    (0.42,      4.0,   1.2,  1.0,       0.42),
+    "Metal3":    (0.42,      4.2,   1.0,  1.0,       0.42),
     "Metal4":    (0.42,      4.0,   1.2,  1.0,       0.42),
-    "Metal5":    (0.42,      4.0,   1.2,  1.0,       0.42),
+    "Metal5":    (0.42,      4.2,   1.0,  1.0,       0.42),
     "TopMetal1": (3.00,      10.0,  3.0,  5.0,       3.00),
 }
 TILE = 208.0
