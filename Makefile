@@ -370,8 +370,9 @@ gds: $(GDS)
 # and the views read the filled GDS (runs/fill.rst)
 FILLED_GDS := $(FINISH_DIR)/$(TOP)_fill.gds
 
-$(FILLED_GDS): $(GDS) scripts/fill_gds.py
-	$(PYTHON_EXE) scripts/fill_gds.py --gds $(GDS) --out $@ --threads 3 > $(FINISH_DIR)/fill.log 2>&1
+$(FILLED_GDS): $(GDS) $(FINISH_DIR)/$(TOP).def scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $(GDS) --clock-def $(FINISH_DIR)/$(TOP).def --out $@ --threads 3 \
+	  > $(FINISH_DIR)/fill.log 2>&1
 
 fill: $(FILLED_GDS)
 

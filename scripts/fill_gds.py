@@ -112,6 +112,13 @@ macro_keepout = None
 macro_outline = None
 activ_from_base = False
 
+# Fill stands further off the clock wires, whose coupling to it adds to the
+# tree's insertion delay: CLOCK_SPACE beyond a wire of up to twice the
+# layer's width
+CLOCK_HALF_WIDTH = 0.25
+CLOCK_SPACE = 0.8
+clock_keepout = {}
+
 
 def um(value):
     return int(round(value / layout.dbu))
@@ -266,6 +273,8 @@ def keepout(name, box):
         blocked += macro_keepout
 
     blocked += shapes_in((DRAWN[name][0], NOFILL_DATATYPE), reach)
+    if name in clock_keepout:
+        blocked += clock_keepout[name] & db.Region(reach)
     return blocked
 
 
@@ -415,6 +424,61 @@ def load(path):
     return None
 
 
+def clock_wires(path):
+    """Regions about the routed wires of the clock nets of a DEF, by layer."""
+    regions = {}
+    scale = None
+    reach = um(CLOCK_HALF_WIDTH + CLOCK_SPACE)
+    in_nets = clock = False
+    layer = None
+    last = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                scale = 1.0 / float(words[3].rstrip(";"))
+            elif words[0] == "NETS":
+                in_nets = True
+            elif words[0] == "END" and words[1:2] == ["NETS"]:
+                break
+            if not in_nets:
+                continue
+            if words[0] == "-":
+                clock = "USE" in words and words[words.index("USE") + 1] == "CLOCK"
+                layer = last = None
+            if not clock:
+                continue
+            index = 0
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    layer = words[index + 1] if words[index + 1] in FILL else None
+                    last = None
+                    index += 2
+                    continue
+                if word in ("RECT", "VIRTUAL"):
+                    index = words.index(")", index) + 1
+                    continue
+                if word == "(" and layer is not None:
+                    x, y = words[index + 1], words[index + 2]
+                    point = (float(x) if x != "*" else last[0], float(y) if y != "*" else last[1])
+                    if last is not None:
+                        box = db.Box(um(min(last[0], point[0]) * scale), um(min(last[1], point[1]) * scale),
+                                     um(max(last[0], point[0]) * scale), um(max(last[1], point[1]) * scale))
+                        regions.setdefault(layer, db.Region()).insert(box.enlarged(reach, reach))
+                    last = point
+                    index = words.index(")", index) + 1
+                    continue
+                index += 1
+    if scale is None:
+        raise ValueError(f"{path} gives no DEF units")
+    for region in regions.values():
+        region.merge()
+    return regions
+
+
 def main():
     parser = argparse.ArgumentParser(description="Add metal and Activ fill to the top cell of a routed GDS.")
     parser.add_argument("--gds", required=True)
@@ -422,6 +486,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--base", help="filled GDS of the base layout, whose Activ fill is kept as it is, "
                                        "so that a metal ECO draws metal fill only")
+    parser.add_argument("--clock-def", help="routed DEF whose clock nets keep the fill further off")
     args = parser.parse_args()
 
     if not Path(args.gds).is_file():
@@ -435,6 +500,23 @@ def main():
         return 1
     print(f"fill_gds: read {args.gds}: top cell {top.name}, {die.width() * layout.dbu:.2f} x "
           f"{die.height() * layout.dbu:.2f} um")
+
+    # Clock wires keep the fill off by more than the rule's space
+    global clock_keepout
+    if args.clock_def:
+        if not Path(args.clock_def).is_file():
+            print(f"fill_gds: FAIL: {args.clock_def} does not exist")
+            return 1
+        try:
+            clock_keepout = clock_wires(args.clock_def)
+        except ValueError as error:
+            print(f"fill_gds: FAIL: {error}")
+            return 1
+        if not clock_keepout:
+            print(f"fill_gds: FAIL: {args.clock_def} has no routed clock net on a filled layer")
+            return 1
+        print("fill_gds: clock keep-out on " + ", ".join(f"{name} {region.count()} shapes"
+                                                        for name, region in sorted(clock_keepout.items())))
 
     # A metal ECO keeps the base's Activ fill shape for shape
     global activ_from_base
