@@ -370,7 +370,7 @@ gds: $(GDS)
 # and the views read the filled GDS (runs/fill.rst)
 FILLED_GDS := $(FINISH_DIR)/$(TOP)_fill.gds
 
-$(FILLED_GDS): $(GDS) $(FINISH_DIR)/$(TOP).def scripts/fill_gds.py
+$(FILLED_GDS): $(GDS) $(FINISH_DIR)/$(TOP).odb scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/fill_gds.py --gds $(GDS) --clock-def $(FINISH_DIR)/$(TOP).def --out $@ --threads 3 \
 	  > $(FINISH_DIR)/fill.log 2>&1
 
