@@ -217,7 +217,7 @@ export CTS_MAX_SINK_SLEW  := 0.25
 export CLOCK_TRUNK_LEVELS := 4
 # The tree overshoots the lead it is asked for by about 0.1 ns, so 0.25 gives
 # the planned lead of 0.4 +- 0.15 ns behind the gates of release 2.1, where
-# 0.4 gave 0.45 to 0.51 ns and 0.78 ns of skew (runs/power.rst, trial P1)
+# 0.4 gave 0.45 to 0.51 ns and 0.78 ns of skew (runs/release21.rst, trial K1)
 export SRAM_CLOCK_LEAD    := 0.25
 export HOLD_MARGIN        := 0.05
 export HOLD_MARGIN_SRAM   := 0.1
@@ -247,7 +247,7 @@ export GRT_DIR
 # band B at 35% on Metal3 (runs/floorplan.rst, trial G2). Metal5 holds nothing
 # back: it has no pin access, and the trees of release 2.1 left one horizontal
 # track over at the search-band pin edge with 10% or 5% held there
-# (runs/power.rst, trials P1 and P4).
+# (runs/release21.rst, trials K1 and K4).
 export GRT_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.0
 export GRT_ITERATIONS  := 50
 export ANTENNA_DIODE   := sg13g2_antennanp

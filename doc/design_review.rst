@@ -249,7 +249,7 @@ The power plan of release 2.1 (specification, section 13) was reviewed
 before any RTL change by a reviewer who had only the statement of work and
 the specification, and who computed each case with the figures of release
 2.0. The table gives the 17 findings with their fix and the test or run that
-covers them.
+covers them, with the results of release 2.1.
 
 .. list-table:: Findings on the power plan
    :header-rows: 1
@@ -259,82 +259,82 @@ covers them.
      - high
      - Skew was 0.610 ns in run R2 and 0.578 ns in release 2.0 against 0.7 ns, and the plan added about 150 gated branches of different loads and slower edges without a trial of both measures together.
      - Both measures are judged together on one routed layout, with the fill estimate (specification 13.3).
-     - Project's clock check and sign-off's clock checks on the routed layout of release 2.1 at both periods (not run yet).
+     - Project's clock check in run C5 (insertion 2.726 ns, skew 0.593 ns at both periods: passed), fill estimate T6 (skew at most 0.614 ns: passed) and sign-off's clock checks in S42 and S43 (passed).
    * - DR-39
      - medium
      - A gate on the far branch of band A adds 0.2 to 0.4 ns to an insertion of 2.68 ns (2.93 ns with fill), which E1 alone would take over 3.0 ns.
      - The dependency is stated. E2 lowers the tree's latency, and insertion is measured with gates and fill (specification 13.2).
-     - Clock check and fill estimate on the routed layout of release 2.1 (not run yet).
+     - Run C5 (2.726 ns) and fill estimate T6 (2.73 to 3.00 ns: passed, 1 ps inside the limit). Trial K7 with the aims of release 2.0 reached 3.04 ns before routing.
    * - DR-40
      - high
      - The 110 ps edge of E2 was a placed slow-corner figure at registers only, scaled by a ratio. Routing and fill could take it to about 133 ps, and SRAM pins and gated sinks were not in it.
      - The limit is judged at the typical corner over every clock pin on the routed layout, where sign-off measures it (specification 13.2).
-     - Sign-off's clock slew figure on the routed layout of release 2.1 (not run yet).
+     - Sign-off's clock slew figure in S42 and S43 (124 ps at the typical corner against 150 ps: passed).
    * - DR-41
      - medium
      - The SRAMs' clock-to-output time and input hold grow with a slower clock edge, and the read path has about 1.1 ns of wire at 8.33 ns.
      - The read and hold paths are judged at the slow and fast corners on the routed layout.
-     - Setup at 8.33 ns and hold at both corners in sign-off (not run yet).
+     - Setup at 8.33 ns (+0.794 ns) and hold (+0.037 ns) in S43 and S42 (passed).
    * - DR-42
      - medium
      - E2's saving was the tree's power alone. Slower edges raise the flops' own clock power, and E1 already stops some of the leaf buffers E2 shrinks.
      - The saving is measured as the whole block's power with both measures (specification 13.3).
-     - Power of the routed layout of release 2.1 on the workload (not run yet).
+     - Power of layout R7 in S42 and S43: 46.16 mW and 48.20 mW, 401.6 pJ (passed).
    * - DR-43
      - medium
      - E1's estimate left out a shut flop's residual power and the gates' own power, so E1 alone could end at 519 pJ, over the goal.
      - Both measures are needed and stated so, and the estimate is corrected (specification 13.3).
-     - Power of the routed layout of release 2.1 (not run yet).
+     - Power of layout R7 in S42 and S43: 401.6 pJ against 518 pJ (passed).
    * - DR-44
      - low
      - A four-bit bank whose enable is high 70% of the time saves about what its gate costs.
      - Accepted as a small loss. The gated banks' duties are not all known before the layout's power run.
-     - Power of the routed layout of release 2.1 (not run yet).
+     - Power of layout R7 in S42 and S43: 401.6 pJ against 518 pJ (passed).
    * - DR-45
      - high
      - Several banks load under more than one condition (first candidate or lower sum, clear and increment, a frame without history, halves on different addresses), and a gate on one of them would miss updates.
      - A gate's enable is the OR of every condition that assigns its bank, or the bank shares a gate on the OR and keeps each register's own condition (specification 13.2).
-     - Equivalence of each changed unit with its release 2.0 RTL (``make equiv-commit``) and the locked testbench (not run yet).
+     - ``make equiv-commit`` against release 2.0 (passed, 50 s) and the locked testbench in run B6 (16 of 16 items: passed).
    * - DR-46
      - high
      - The register-exact proof had not been shown to work against release 2.0's enable flops.
      - The proof is run first on one gated bank, then on the whole block.
-     - ``make equiv-commit`` against release 2.0 (not run yet).
+     - ``make equiv-commit`` on the first gated bank of each unit, then on the whole block, with ``clock_gates: as_enables`` (passed); seeded errors fail it.
    * - DR-47
      - medium
      - An enable taken from an input port (``m_axi_*``, ``pix_*``) would end the port's budget at the gate, earlier than the flops.
      - Banks whose enable comes combinationally from a port stay ungated (specification 13.2).
-     - Port budgets in sign-off at both periods (not run yet).
+     - Port budgets in S42 and S43 (passed, port skew 0.159 ns).
    * - DR-48
      - medium
      - Hold into a gate is not safe by construction, since a gate can be clocked after the flop that launches its enable.
      - The claim is withdrawn. Hold is repaired and judged at the fast corner with the fill estimate.
-     - Hold at the fast corner in sign-off and the fill estimate (not run yet).
+     - Hold at the fast corner in S42 (+0.037 ns) and fill estimate T6 (+0.023 ns or more: passed).
    * - DR-49
      - medium
      - A bank of more than 8 bits has buffers behind its gate, so its enable loses 0.4 to 0.7 ns, and an enable computed across the die could miss 8.33 ns.
      - Enables come from registers of the bank's own unit where possible, and every enable path is timed at 8.33 ns.
-     - Setup at 8.33 ns in sign-off (not run yet).
+     - Setup at 8.33 ns in S43 (+0.794 ns: passed).
    * - DR-50
      - medium
      - sg13g2_slgcp_1 has one drive strength, and its edge behind E2's aims could exceed 150 ps.
      - The tree builder buffers behind each gate to the fanout limit of 8, and the edge is judged at every clock pin.
-     - Sign-off's slew, fanout and clock checks (not run yet).
+     - Sign-off's electrical and clock checks in S42 and S43 (passed).
    * - DR-51
      - low
      - With ``scan_mode`` as the test enable the gates are open in capture as well as shift, so the text's "as without gates" was wrong for capture.
      - The text is corrected. The gates keep ``scan_mode``, as the gates of release 2.0 do (specification 13.2).
-     - Scan shift check through every chain (not run yet).
+     - Scan shift check through all 8 chains in run C5 (passed).
    * - DR-52
      - medium
      - A gate enable mutated to constant 1 survives where the testbench does not see the extra loads, and a bank that kept its hold in the process as well would give a truly equivalent mutant.
      - The hold leaves the process wherever the gate's enable is exactly its test, and surviving mutants are listed.
-     - Sign-off's mutant and coverage run (not run yet).
+     - Run B6: mutants 86.7% and 90.0%, coverage 3 of 3 (passed); 6 survivors, none on a gate (*Power recovery of release 2.1*, section 1).
    * - DR-53
      - low
      - The pending configuration's enable decodes the held address of the register-clock domain, so a crossing would end at a gate enable.
      - The pending bank is gated on the core-domain write strobe alone, and the address decode stays inside the process (specification 13.2).
-     - Sign-off's crossing check (not run yet).
+     - Sign-off's crossing check in S42 and S43 (passed).
    * - DR-54
      - low
      - The measures not taken were dismissed without figures. Gating the ridge's free-running stages could save about 2.7 mW, and the macros' idle share was not given.

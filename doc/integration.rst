@@ -18,6 +18,9 @@ its power grid. TopMetal2 is free for the chip over the whole block, and the
 chip draws nothing on TopMetal1 or below inside the outline. Coordinates in
 these notes are in um from the lower left corner of the block in orientation
 R0. The block's LEF view is the reference for every shape named here.
+Release 2.1, the low-power release, keeps the outline, supply straps, pin
+edges, layers and directions of release 2.0, but its pins stand at new
+positions along their edges (section 6).
 
 The chip must meet the requirements below. The port budgets, drivers and
 loads that the block is timed with are given in the interface document
@@ -48,6 +51,25 @@ listed below.
 The strap positions follow the floorplan. A new floorplan moves them, and
 the block's LEF view and its pin table (section 6) then give the new
 positions.
+
+The block draws the power below on the workload at the typical corner
+(1.20 V, 25 C), from sign-off's power analysis of release 2.1 (runs S42 and
+S43, layout R7). The current is the power over the nominal supply, and the
+same current returns on VSS. The static drop is sign-off's, from the feed
+points of section 3.1.
+
+.. table:: Supply current of release 2.1 (workload, typical corner)
+
+   ========  ============  ==========  ===================  ===================
+   revision  power         current     worst drop, VDD      worst drop, VSS
+   ========  ============  ==========  ===================  ===================
+   115 MHz   46.16 mW      38.5 mA     0.060% (0.724 mV)           0.063% (0.759 mV)
+   120 MHz   48.20 mW      40.2 mA     0.063% (0.756 mV)           0.066% (0.793 mV)
+   ========  ============  ==========  ===================  ===================
+
+Release 2.0 drew 66.17 mW and 69.10 mW (55.1 mA and 57.6 mA) on the same
+workload. These figures rest on activity without cell delays, so they are
+estimates that leave out glitch power.
 
 3 Chip power mesh
 =================
@@ -81,31 +103,31 @@ sign-off configuration lists them.
 The limit of 3% static drop on each rail applies from the feed points into
 the block. The drop in the chip's rails, the TopVia2 cuts and the package up
 to the feed points is the chip's own budget. The block's drop on the
-workload at the typical corner (61.9 mW) is listed below for the planned
-pitch and for sparser meshes. In a mesh of pitch P the VDD rails lie at
-P/2 + kP and the VSS rails at P + kP, with the same width and TopVia2
-arrays.
+workload at the typical corner (46.16 mW, release 2.1 at 8.70 ns) is listed
+below for the planned pitch and for sparser meshes. In a mesh of pitch P the
+VDD rails lie at P/2 + kP and the VSS rails at P + kP, with the same width
+and TopVia2 arrays.
 
-.. table:: Worst static drop by rail pitch (*Static IR drop against the chip's rail pitch*)
+.. table:: Worst static drop by rail pitch, release 2.1 (*Static IR drop against the chip's rail pitch*, run I3)
 
-   ==========  ==============  ==============  ==============================
-   pitch       VDD             VSS             source
-   ==========  ==============  ==============  ==============================
-   150 um      0.082%          0.077%          sign-off, run S1
-   300 um      0.083%          0.082%          run I1
-   450 um      0.094%          0.086%          run I1
-   600 um      0.097%          0.123%          run I1
-   900 um      0.104%          0.192%          run I1
-   ==========  ==============  ==============  ==============================
+   ==========  ==============  ==============
+   pitch       VDD             VSS
+   ==========  ==============  ==============
+   150 um      0.060%          0.063%
+   300 um      0.062%          0.066%
+   450 um      0.065%          0.078%
+   600 um      0.066%          0.102%
+   900 um      0.085%          0.159%
+   ==========  ==============  ==============
 
-These figures are those of release 1.0's layout on the larger die and were
-not measured again on release 2.0, whose own drop at the 150 um pitch is
-given by its sign-off runs (S38 and S39). The chip may therefore thin its
-mesh over the block to 300 um with almost no change in the block's drop on
-release 1.0, and a mesh up to 900 um kept that drop more than 15 times
-under its limit. The figures are static and at the typical corner,
-so they are estimates for any other corner or activity. A mesh at another
-offset, or with narrower rails, needs the analysis run again.
+Run I3 is ``make ir-pitch`` on layout R7 with the instance power of run
+S40. The chip may therefore thin its mesh over the block to 300 um with
+almost no change in the block's drop, and a mesh of 900 um keeps it more
+than 18 times under its limit. The figures are static and at the typical
+corner, so they are estimates for any other corner or activity. A mesh at
+another offset, or with narrower rails, needs the analysis run again.
+Release 1.0's figures on the larger die (run I1) stand in *Static IR drop
+against the chip's rail pitch*, and release 2.0 was not measured.
 
 3.3 TopMetal2 over the block
 ----------------------------
@@ -130,7 +152,7 @@ for ``clk_core`` is built to an insertion delay of at most 3.0 ns and a skew
 of at most 0.7 ns at the slow corner, over every register and the 15 SRAM
 clock pins (*mctf: motion-compensated recursive noise filter*, section 8.3).
 The SRAM clock pins are clocked about 0.4 ns ahead of the registers on
-purpose, for the hold of their inputs.
+purpose, for the hold of their inputs (0.32 to 0.40 ns in release 2.1).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The detector link receiver, which drives the pixel stream, and the
@@ -139,9 +161,9 @@ from the same ``clk_core`` source, and each balances its own tree so that its
 port flops are clocked at the block's mean ``clk_core`` arrival. The
 register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
-routed block of release 2.0 (layout R6, as its stand-alone constraints give
-them, run V3) are listed below, with those of release 1.1 (the ECO layout
-of run E1, run V2). Each register's arrival is taken midway between its
+routed block of release 2.1 (layout R7, as its stand-alone constraints give
+them, run V4) are listed below, with those of release 2.0 (layout R6, run
+V3) and release 1.1 (the ECO layout of run E1, run V2). Each register's arrival is taken midway between its
 early and late arrival with the 5% derates, and SRAMs and clock gates are
 left out.
 
@@ -150,16 +172,21 @@ left out.
    ============  ========  ======  =======  ======
    clock         release   slow    typical  fast
    ============  ========  ======  =======  ======
+   ``clk_core``  2.1       2.561   1.642    1.117
+   ``clk_reg``   2.1       0.402   0.258    0.178
    ``clk_core``  2.0       2.635   1.727    1.208
    ``clk_reg``   2.0       0.399   0.258    0.181
    ``clk_core``  1.1       2.393   1.538    1.056
    ``clk_reg``   1.1       0.408   0.263    0.184
    ============  ========  ======  =======  ======
 
-The project's clock check on layout R6 gives an insertion delay of
-2.679 ns and a skew of 0.578 ns for ``clk_core`` at the slow corner (flow
-extraction, without fill, run C4), against 2.509 ns and 0.652 ns on release
-1.1; the 132 spare flops are sinks of the tree. The floating fill adds to
+The project's clock check on layout R7 gives an insertion delay of
+2.726 ns and a skew of 0.593 ns for ``clk_core`` at the slow corner (flow
+extraction, without fill, run C5), against 2.679 ns and 0.578 ns on release
+2.0 and 2.509 ns and 0.652 ns on release 1.1; the 132 spare flops are sinks
+of the tree. In release 2.1, 429 clock gates stand in the tree, each
+clocked before the flops behind it, and the ``clk_core`` pin moved to
+x = 2,599.2 um (section 6). The floating fill adds to
 the insertion as estimated in section 7. The chip should balance against
 the mean arrivals above with that allowance. The Liberty views give the
 least and greatest tree delay of each clock as its clock tree paths, and
@@ -234,10 +261,10 @@ pin centers are listed below.
    ==========================================  ======  ======  ===============================
    ports                                       edge    layer   range of centers
    ==========================================  ======  ======  ===============================
-   ``pix_*`` (link receiver), 19 pins          west    Metal3  y = 202.86 to 438.90 (band A)
-   ``m_axi_*`` (frame store controller),       east    Metal3  y = 127.26 to 1,636.74
+   ``pix_*`` (link receiver), 19 pins          west    Metal3  y = 202.86 to 435.54 (band A)
+   ``m_axi_*`` (frame store controller),       east    Metal3  y = 103.74 to 1,605.66
    224 pins
-   ``reg_*``, ``irq_*``, ``scan_*``,           north   Metal2  x = 1,816.80 to 2,671.20
+   ``reg_*``, ``irq_*``, ``scan_*``,           north   Metal2  x = 1,816.80 to 2,608.80
    ``clk_*``, ``rst_*``, 102 pins
    ==========================================  ======  ======  ===============================
 
@@ -271,28 +298,50 @@ coordinates. The notes of release 1.1 still gave the ranges of an
 earlier layout (AXI pins at y = 287.70 to 1,682.10 um), which the rebuild
 of commit 7045ac4 does not reproduce.
 
+Release 2.1 keeps every pin's edge, layer and direction and the outline of
+release 2.0, but the pin placer orders the pins again for the new netlist,
+so 339 of the 345 signal pins move along their edges (``make lef-pins``
+against the LEF of run V3 lists them, and the supply straps are unchanged).
+Along the west edge the pixel pins shift by -31.1 to +40.3 um, along the
+east edge the AXI pins by -1,169.3 to +789.6 um, and along the north edge
+the other pins by -290.9 to +782.4 um. ``clk_core`` moves from
+x = 1,816.8 um to 2,599.2 um. A chip that moves from release 2.0 to 2.1 must
+take every pin position from the new pin table.
+
+.. table:: Pin ranges of releases 2.0 and 2.1
+
+   ===========  ======  =========================  =========================
+   pins         edge    release 2.0                release 2.1
+   ===========  ======  =========================  =========================
+   ``pix_*``    west    y = 202.86 to 438.90       y = 202.86 to 435.54
+   ``m_axi_*``  east    y = 127.26 to 1,636.74     y = 103.74 to 1,605.66
+   north pins   north   x = 1,816.80 to 2,671.20   x = 1,816.80 to 2,608.80
+   ===========  ======  =========================  =========================
+
 7 Fill and density
 ==================
 
 The delivered GDS holds the block's own fill (``make fill``): Activ bars in
 the strips beside the rows and macros and inside the SRAM halos, and metal
-fill on Metal1 to Metal5 and TopMetal1. On layout R6 Activ stands at 40.1%
-against the kit's minimum of 35%, Metal1 to Metal5 at 35.4% to 42.6% and
-TopMetal1 at 40.2%, and every metal meets its global and window limits.
-Metal3 (35.4%) and Metal5 (35.6%) lie closest to their minimum. Sign-off
-reads this GDS with the kit's main rules, and ``make density`` runs the
-kit's density rules on it. TopMetal2 carries no shape of the block, and the
-chip's rails over it cover about 13%, so the chip's own TopMetal2 fill must
-bring the layer over the block to its minimum of 25%. That rule (TM2.c) is
-the only density rule that the block leaves to the chip.
+fill on Metal1 to Metal5 and TopMetal1. In release 2.1 the metal fill keeps
+0.8 um beyond the rule's space from every clock wire, and Metal3 and Metal5
+take finer slots. On layout R7 Activ stands at 39.9% against the kit's
+minimum of 35%, Metal1 to Metal5 at 36.9% to 41.5%, with Metal3 at 36.9%
+and Metal5 at 37.1%, and TopMetal1 at 40.2%, and every metal meets its
+global and window limits. Sign-off reads this GDS with the kit's main rules,
+and ``make density`` runs the kit's density rules on it. TopMetal2 carries
+no shape of the block, and the chip's rails over it cover about 13%, so the
+chip's own TopMetal2 fill must bring the layer over the block to its minimum
+of 25%. That rule (TM2.c) is the only density rule that the block leaves to
+the chip.
 
 The fill is floating and is not in the block's extraction or in its views.
-Its estimated effect on layout R6 (``make fill-timing``, run T3, *Metal and
-Activ fill of the routed block*, section 5) is a loss of at most 0.018 ns
-in the worst setup slack and up to 0.032 ns in the worst hold slack, which
-stays at +0.021 ns or more, and a clock insertion of up to 2.929 ns with
-the fill grounded against the 3.0 ns limit, with skew at most 0.578 ns.
-These are estimates.
+Its estimated effect on layout R7 (``make fill-timing``, run T6, *Power recovery of
+release 2.1*, section 3) is a loss of at most 0.062 ns in the worst setup
+slack and 0.025 ns in the worst hold slack, which stays at +0.023 ns or
+more, and a clock insertion of up to 2.999 ns against the 3.0 ns limit, with
+the routed DEF extracted again and the fill grounded, and skew at most
+0.614 ns. These are estimates.
 
 8 Views
 =======
@@ -302,9 +351,9 @@ These are estimates.
 
 ``make views`` writes the views of the 115 MHz revision into
 ``build/views``, and ``make views-faster`` those of the 120 MHz revision into
-``build/faster/views``. Neither is committed. In release 2.0 both come from
-the routed layout R6 (views of run V3). Its pins keep the names, directions,
-edges and layers of release 1.1 and move to the new outline (section 6).
+``build/faster/views``. Neither is committed. In release 2.1 both come from
+the routed layout R7 (views of run V4). Its pins keep the names, directions,
+edges and layers of release 2.0 and move along their edges (section 6).
 The files of each revision are listed below.
 
 .. table:: Views of a revision
@@ -330,14 +379,17 @@ The files of each revision are listed below.
 
 The parasitics are extracted from the routed wires with the platform's
 rules, and their capacitance is scaled by 1.12 at the slow corner and by
-0.88 at the fast corner, as sign-off scales it. On the layout of run R2 they
-hold 884.0, 789.3 and 694.6 pF of wire capacitance at the slow, typical and
-fast corners, ground and coupling together, the same as sign-off's
-extraction of run S1.
+0.88 at the fast corner, as sign-off scales it. On layout R7 the views of
+run V4 hold 944.9, 843.7 and 742.4 pF of wire capacitance at the slow,
+typical and fast corners, ground and coupling together, the same to the
+tenth of a picofarad as sign-off's extraction in runs S40 and S42 (884.0, 789.3 and
+694.6 pF on the layout of run R2 against run S1).
 
 Each Liberty view is written from its own corner's parasitics in a session
 that holds only that corner, because with several corners loaded the fast
-view takes the slow clock-to-output and hides hold misses at the chip. The
+view takes the slow clock-to-output and hides hold misses at the chip. In
+run V4 the clock-to-output of ``irq_frame_done`` at the smallest load is
+3.150, 1.989 and 1.333 ns in the slow, typical and fast views. The
 port drivers of the block's constraints are left out of the views, so that
 the chip's own drivers are not counted twice. The bounds on the paths
 between ``clk_reg`` and ``clk_core`` stay inside the block and are not in the

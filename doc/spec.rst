@@ -1217,13 +1217,13 @@ built 4,059 buffers in place of 4,350, and the placed estimate of the
 tree's power fell from 20.1 mW to 15.6 mW (trial TT2). With E1's gates the
 old aims built a tree of up to 3.04 ns before routing, and 0.20 ns at the
 sinks left 0.78 ns of skew after routing, with the flops spread over
-0.50 ns and the SRAM clock pins 0.45 to 0.51 ns ahead of them (trial P1).
+0.50 ns and the SRAM clock pins 0.45 to 0.51 ns ahead of them (trial K1).
 The tree of release 2.1 therefore aims at 0.25 ns at the sinks and 0.30 ns
 above them, and the SRAM clock pins are asked for a lead of 0.25 ns, which
 the tree turns into 0.32 to 0.40 ns, inside the planned 0.4 ns with its
 tolerance of 0.15 ns. After routing this gave 3,927 buffers, 2.726 ns of
 insertion and 0.593 ns of skew at the slow corner, with the flops spread
-over 0.397 ns (trial P8). *Energy of release 2.1* records every trial.
+over 0.397 ns (trial K8). *Power recovery of release 2.1* records every trial.
 
 Three other measures were weighed and not taken. The line buffers and the
 column sums, 7.3 mW of the macros' 8.0 mW, are accessed within 0.2% of the
@@ -1256,3 +1256,15 @@ flushes every chain of the routed netlist. Insertion, skew, the clock edge
 at every clock pin, hold and the SRAM paths are judged on the routed layout
 with both measures, by sign-off and by the project's clock check at both
 periods with the fill estimate.
+
+13.4 Result
+-----------
+
+Layout R7 of release 2.1 draws 46.16 mW at 8.70 ns and 48.20 mW at
+8.33 ns, 401.6 pJ per cycle, 30% below release 2.0 and 22% below the goal
+(runs S42 and S43). The gates took the flops on an ungated clock from 6,130
+to 3,043 and their energy from 254.8 pJ to 127.3 pJ, and the tree's energy
+fell from 166.4 pJ to 96.1 pJ. The saving exceeds the estimate of section
+13.3, because the gated banks' enables were low in more cycles than assumed
+and the buffers behind the gates stop with them. *Power recovery of release 2.1*
+gives the trials and the cost and gain against release 2.0.

@@ -141,3 +141,30 @@ leaves the block at 0.073%.
 
 The runs took about 2.5 minutes a pitch in OpenROAD on one thread, and 5 s
 in the router.
+
+5 Release 2.1
+=============
+
+Run I3 repeats the analysis on layout R7 of release 2.1, the compact die
+with clock gates, with the instance power of its recording run S40 (the
+workload at 8.70 ns, 46.16 mW). Only the feed points change from one pitch
+to the next, and at 150 um they are the 900 feed points of the sign-off
+configuration of the compact die. The table gives the worst drop of each
+rail.
+
+.. table:: Worst static drop of layout R7 by rail pitch (run I3)
+
+   =====  =============  ===========  ==========  ===========  ==========
+   pitch  feed points    VDD (mV)     VDD         VSS (mV)     VSS
+   =====  =============  ===========  ==========  ===========  ==========
+   150    468 + 432      0.724        0.060%      0.759        0.063%
+   300    216 + 216      0.740        0.062%      0.792        0.066%
+   450    144 + 144      0.776        0.065%      0.938        0.078%
+   600    108 + 108      0.797        0.066%      1.225        0.102%
+   900    72 + 72        1.021        0.085%      1.909        0.159%
+   =====  =============  ===========  ==========  ===========  ==========
+
+The drop is a sixth to a quarter below that of release 1.0 at each pitch,
+since the block draws 46 mW in place of 62 mW, although the compact die holds 36
+strap pairs where the larger one held 39. VSS still rises faster than VDD
+as the mesh thins, and at 900 um it stays 19 times under the limit of 3%.

@@ -20,8 +20,10 @@ and builds a shallower clock tree. R5, the base of release 1.1, adds the
 spare pool and the routing repair, with release 1.0's RTL, and E1 is the
 metal ECO of release 1.1 on it. R6 is the layout of release 2.0 on the
 compact die, from the RTL of release 1.1, and X1 the base of release 1.1
-rebuilt for the comparison with it. Cells are the placed cells
-without fill, as sign-off counts them.
+rebuilt for the comparison with it. R7 is the layout of release 2.1, the
+same die with clock gates on the banks that hold and a tree aimed at slower
+edges; its trials K1 to K9 and TT0 to TT2 are in *Power recovery of release 2.1*.
+Cells are the placed cells without fill, as sign-off counts them.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -756,3 +758,129 @@ without fill, as sign-off counts them.
      - --
      - 0
      - SIGNOFF PASS, 30 checks; 69.10 mW, IR 0.098%; no ECO round
+   * - TT0
+     - tree trial on the placement of release 2.0: sinks 0.16 ns, above 0.25 ns (estimates)
+     - 81,842
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - 3,334 buffers; placed tree power 15.8 mW against 20.1 mW; ``release21.rst``
+   * - TT2
+     - tree trial as TT0 with sinks 0.20 ns, above 0.30 ns (estimates)
+     - 81,842
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - 4,059 buffers; placed tree power 15.6 mW; latency 1.51 to 2.00 ns before routing
+   * - B6
+     - bench, coverage and mutants on the gated RTL (``--only lock,design,bench,coverage,mutants``)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 of 16 bench items; coverage 3 of 3; mutants 86.7% and 90.0%, 6 survivors; 40 min on a loaded machine
+   * - K1
+     - gated RTL, sinks 0.20 ns, above 0.30 ns, SRAM lead 0.4 ns, Metal5 hold-back 5%
+     - 78,430
+     - +1.117
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - insertion 2.835 ns, skew 0.781 ns (fails); 46.51 mW, 404.6 pJ
+   * - K5
+     - gated RTL, sinks 0.16 ns, above 0.25 ns, SRAM lead 0.4 ns
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - insertion 2.945 ns, skew 0.698 ns; no room for the fill
+   * - K8
+     - gated RTL, sinks 0.25 ns, above 0.30 ns, SRAM lead 0.25 ns, no Metal5 hold-back
+     - 78,796
+     - +1.164
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - insertion 2.726 ns, skew 0.593 ns; becomes R7
+   * - T6
+     - ``make fill-timing`` on R7 with the fill of release 2.1 (estimates)
+     - 78,796
+     - +1.154
+     - 0
+     - +0.023
+     - --
+     - --
+     - insertion 2.73 to 3.00 ns with fill, skew at most 0.614 ns; ``release21.rst``, section 3
+   * - I3
+     - ``make ir-pitch`` on R7 with the power of S40
+     - 78,796
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0.060% and 0.063% at 150 um, 0.085% and 0.159% at 900 um; ``ir_pitch.rst``, section 5
+   * - S40
+     - recording run of ``mctf.toml`` on R7
+     - 78,796
+     - +1.164
+     - 0
+     - +0.037
+     - --
+     - --
+     - 9 checks pass; 46.16 mW, 401.6 pJ; figures recorded in ``signoff.csv``
+   * - S41
+     - recording run of ``mctf_eco120.toml`` on R7, the same checks
+     - 78,796
+     - +0.794
+     - 0
+     - +0.037
+     - --
+     - --
+     - 9 checks pass; 48.20 mW at 8.33 ns, 401.5 pJ; figures recorded
+   * - C5
+     - ``make signoff -j2`` from a clean checkout of 51c99cc (release 2.1), empty build folder and HOME
+     - 78,796
+     - +1.164
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - both release runs SIGNOFF PASS (S42, S43); own checks pass; 81 min, exit status 0
+   * - S42
+     - release run of ``mctf.toml`` on R7 in run C5
+     - 78,796
+     - +1.164
+     - 0
+     - +0.037
+     - --
+     - 0
+     - SIGNOFF PASS, 31 checks, ``lock``, ``faults`` and ``record`` among them; 46.16 mW, 401.6 pJ, IR 0.063%
+   * - S43
+     - release run of ``mctf_eco120.toml`` on R7 in run C5
+     - 78,796
+     - +0.794
+     - 0
+     - +0.037
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 48.20 mW at 8.33 ns, 401.5 pJ, IR 0.066%; no ECO round
+   * - V4
+     - ``make handoff`` on R7: views of both revisions
+     - 78,796
+     - --
+     - --
+     - --
+     - --
+     - --
+     - LEF, Liberty and SPEF per corner, stand-alone SDC, pin table; 339 of 345 signal pins moved against V3

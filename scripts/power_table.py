@@ -545,6 +545,9 @@ class Design:
                         self.clock_other.append((net, "port " + pin))
                         continue
                     cell_name = netlist.instances[instance][0]
+                    # Antenna diodes hang on clock nets as on any other
+                    if cell_name.startswith("sg13g2_antenna"):
+                        continue
                     cell = self.cells[cell_name]
                     through = (cell.clock_gate and pin == "CLK") or \
                         ((is_buffer(cell_name) or is_inverter(cell_name)) and pin == "A")
@@ -1273,13 +1276,17 @@ trunk of each clock on a row of its own.
     order, branches, energy = clock_rows(design, runs)
     ungated_units = [u for u in UNITS if u in branches and branches[u]["gates"] == 0]
     leaf_key = "trunk clk_core, leaves"
+    if ungated_units:
+        gating = f"The units {listing(ungated_units)} have no clock gate."
+    else:
+        gating = "Every unit has clock gates in its branch."
     para(f"""
 The clock tree was traced from ``clk_core`` and ``clk_reg`` through buffers
 and gates to every flop and macro clock pin. A buffer or gate whose sinks
 lie in one unit is in that unit's branch, and every other one is in the
 trunk. The trunk's leaves are the {branches[leaf_key]['buffers']} buffers
 that drive flops of two or more units themselves. The table below gives the
-branches. The units {listing(ungated_units)} have no clock gate.
+branches. {gating}
 """)
     rows = []
     for key in order:
