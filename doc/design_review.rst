@@ -340,3 +340,78 @@ covers them, with the results of release 2.1.
      - The measures not taken were dismissed without figures. Gating the ridge's free-running stages could save about 2.7 mW, and the macros' idle share was not given.
      - The ridge stages are the fallback, with a proof that covers only their valid outputs. The macro accesses per frame are in *Energy of release 2.0*.
      - No test unless the fallback is taken.
+
+4 Review of the 133 MHz plan
+============================
+
+The timing plan of release 2.2 (specification, section 14, with section 8
+as it stood) was reviewed before any flow change by a reviewer who had only
+the statement of work, the requirements of the grade and the plan, and who
+computed each case from the figures in them. The table gives the 11
+findings with their fix and the run that covers them, with the results of
+release 2.2.
+
+.. list-table:: Findings on the 133 MHz plan
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-55
+     - high
+     - With 0.610 ns of skew on trial R8a, the fill's worst case has 0.04 ns left under 0.65 ns, and a tree "as R7" with a 0.27 ns fill increase lands near 2.999 ns of insertion again, past the 2.95 ns the grade requires.
+     - Fill estimate on the trials at 7.50 ns, and a shorter, tighter tree (measure T5) where it falls short; the fill keep-out was tried and gained at most 28 ps.
+     - Fill estimate at 7.50 ns on the release layout (insertion, skew); project's clock check at each period.
+   * - DR-56
+     - high
+     - Setup of +0.074 ns and hold of +0.049 ns at 7.50 ns on R8a are about the size of the fill's effect on the SRAM clock edges and on the tree.
+     - The reads gain 0.11 ns (measure T2) and hold is repaired with 0.1 ns of margin (T6); both are judged with the fill estimate.
+     - Fill estimate at 7.50 ns (setup at the slow corner, hold at the fast corner); sign-off's timing at 7.50 ns.
+   * - DR-57
+     - medium
+     - The read need is 7.36 to 7.41 ns less the lead over the SRAM's own output register, which is -0.09 to +0.20 ns, so the macros bound the block near 7.4 ns, not 7.0 ns; the skew caps only an earlier SRAM clock, not a later clock on its output registers.
+     - Section 14.1 is corrected. A later clock on the output registers is weighed and not taken (their scan and logic paths would need repair), since T2 doubles the reads' margin.
+     - Sign-off's timing at 7.50 ns, read class.
+   * - DR-58
+     - medium
+     - Each read passes a 0.11 ns buffer that nothing in the plan explains.
+     - Placement repair, aimed at 7.20 ns, had buffered every SRAM output; those nets are now left untouched by repair (T2).
+     - Sign-off's timing at 7.50 ns, read class; hold at the fast corner.
+   * - DR-59
+     - medium
+     - A later clock on the SRAM output registers would put hold at risk on their scan inputs.
+     - That measure is not taken; hold, scan shift included, is judged at the fast corner.
+     - Sign-off's hold at the fast corner in functional and shift mode; scan shift check.
+   * - DR-60
+     - medium
+     - Repair aims at 7.20 ns, which no read can meet, and may spend cells on them.
+     - The SRAM output nets are untouched by repair (T2); the register paths keep the 0.3 ns margin.
+     - Placement stage report of SRAM outputs left untouched; sign-off's timing at 7.50 ns.
+   * - DR-61
+     - medium
+     - The energy estimate's method was not stated; unscaled it reads 417.6 pJ, 4.4 pJ under the goal, and the 8.70 ns grade binds.
+     - The method and both figures are stated (section 14.3); sign-off's power at each period decides.
+     - Sign-off's power at 8.70, 8.33 and 7.50 ns.
+   * - DR-62
+     - medium
+     - Keeping release 2.1's netlist, synthesized at 8.70 ns, leaves little margin and no fallback.
+     - The fallback is named: synthesis of the same RTL at 7.20 ns, proved equal to it.
+     - Sign-off's timing at 7.50 ns on the release layout.
+   * - DR-63
+     - low
+     - Section 8 gives budgets, a clock-to-output and a lead that section 14 contradicts at 7.50 ns.
+     - Section 14 gives the budgets at 7.50 ns and the Liberty figures; section 8 stands for 8.70 ns.
+     - Specification, section 14.
+   * - DR-64
+     - low
+     - The floorplan compares the pins with the same table that placed them, so a frame or unit error in the table would pass every trial.
+     - The table is read from a LEF whose origin is 0 0 and whose size is the die; ``make lef-pins`` compares the views of release 2.2 with release 2.1's LEF.
+     - ``make lef-pins`` on the views of release 2.2 against release 2.1's LEF.
+   * - DR-65
+     - low
+     - The repair of the spare tie net had a fix but no stated cause.
+     - The cause is stated (section 14.2, T4): a Metal2 strap of three tied pins met the trunk on a pin via, and the extractor read two trees.
+     - The repair stage with the fix on the routed database of K6 (partial after repair: none, exit 0); K6 and K7 are not run again to the end.

@@ -1268,3 +1268,202 @@ fell from 166.4 pJ to 96.1 pJ. The saving exceeds the estimate of section
 13.3, because the gated banks' enables were low in more cycles than assumed
 and the buffers behind the gates stop with them. *Power recovery of release 2.1*
 gives the trials and the cost and gain against release 2.0.
+
+14 133 MHz grade
+================
+
+Release 2.2 is one layout signed off in three grades: 7.50 ns (133 MHz),
+8.33 ns (120 MHz) and 8.70 ns (115 MHz). The die, macros, ports, function
+and every signal pin are those of release 2.1, and the energy on the
+workload stays at most 422 pJ per core cycle at each period. Port delays
+stay fixed in ns, and every other target of section 8 holds at each period.
+
+The budgets of section 8.1 shrink with the period. The table gives them at
+7.50 ns; port budgets count from the mean clock arrival at the registers.
+
+.. table:: Budgets at 7.50 ns
+
+   ===============================  ==========================================
+   path                             budget inside the block
+   ===============================  ==========================================
+   AXI input to register            7.50 - 4.2 - 0.25 = 3.05 ns
+   register to AXI output           7.50 - 4.2 - 0.25 = 3.05 ns
+   pixel input to register          7.50 - 3.3 - 0.25 = 3.95 ns
+   register to interrupt            7.50 - 3.1 - 0.25 = 4.15 ns
+   crossing and reset bounds        7.50 ns (8.33 and 8.70 ns in their grades)
+   ===============================  ==========================================
+
+14.1 Where the time goes at 7.50 ns
+-----------------------------------
+
+Layout R7 of release 2.1 was timed at 7.50 ns at the slow corner by a
+sign-off timing run on its routed DEF (run Y1). Setup misses by 0.036 ns on
+2 of 40,032 endpoints, and 955 endpoints lie within 0.8 ns of failing. The
+table sorts them by class. Cell delay includes each start's clock-to-output
+time, and skew is the capture clock's arrival less the launch clock's.
+
+.. table:: Endpoints of R7 within 0.8 ns at 7.50 ns (run Y1, means per class)
+
+   ============================  ======  =======  ======  ======  =======  =======  =======
+   class                         within  failing  WNS     TNS     cell     wire     skew
+   ============================  ======  =======  ======  ======  =======  =======  =======
+   SRAM read into registers      680     0        +0.052  0       6.87 ns  0.000    +0.08
+   ridge datapath                102     1        -0.036  -0.036  6.18 ns  0.027    -0.34
+   other register paths          95      1        -0.009  -0.009  6.09 ns  0.099    -0.28
+   AXI and pixel ports           40      0        +0.635  0       1.59 ns  0.036    --
+   wires of 0.25 ns or more      14      0        +0.323  0       5.90 ns  0.297    -0.31
+   SRAM address setup            10      0        +0.422  0       6.72 ns  0.146    -0.56
+   clock-gate enables            10      0        +0.409  0       5.43 ns  0.074    -0.92
+   SRAM enable setup             4       0        +0.379  0       5.89 ns  0.122    -0.56
+   SRAM data setup               0       --       --      --      --       --       --
+   lane accumulates              0       --       --      --      --       --       --
+   reset and crossing bounds     0       --       --      --      --       --       --
+   ============================  ======  =======  ======  ======  =======  =======  =======
+
+The two failing paths are logic of 37 and 50 stages (the ridge filter's
+horizontal difference behind a gated window register, and the write
+channel's slack comparison), which sizing can shorten. Wires are short
+everywhere: no class is bound by wire delay, and no lane accumulate comes
+within 0.8 ns.
+
+The SRAM reads are the wall. The table gives the macros' timing at the slow
+corner from the kit's Liberty, over its slew and load tables. With 5% of
+derate the 512-word macros' clock-to-output reaches 6.77 to 6.82 ns on R7.
+
+.. table:: SRAM timing at the slow corner (Liberty, ns)
+
+   ==========  ===============  ==============  ==============  ==============
+   macro       clock-to-output  address setup   data setup      enable setup
+   ==========  ===============  ==============  ==============  ==============
+   512 x 64    6.31 to 6.73     -1.27 to -0.07  -1.10 to -0.31  -0.61 to 0.97
+   512 x 32    6.27 to 6.69     -1.27 to -0.07  -0.96 to -0.22  -0.61 to 0.97
+   256 x 32    5.02 to 5.44     -1.27 to -0.07  -0.96 to -0.22  -0.61 to 0.97
+   ==========  ===============  ==============  ==============  ==============
+
+A read into its output register needs the clock-to-output time, the
+register's setup (0.32 ns) and the uncertainty (0.25 ns), less about
+0.1 ns of common-path credit: 7.25 to 7.30 ns. On R7 each read also passes
+a buffer of 0.11 ns that placement repair put on every SRAM output, so the
+reads needed 7.36 to 7.41 ns. The tree of R7 gives each SRAM clock pin a
+lead of 0.25 to 0.41 ns over the median flop, but only -0.09 to +0.20 ns
+over the SRAM's own output registers, which are early sinks themselves.
+The reads therefore kept 0.05 to 0.2 ns at 7.50 ns, and the macros bound
+the block near 7.4 ns as R7 is built. Moving the SRAM clock pins earlier
+adds the same amount to the skew, since they are the tree's earliest sinks
+(R7: 0.593 ns against 0.7 ns), takes it from the address and enable setup
+paths (+0.38 ns and more), and adds about half of it to the SRAM input hold
+at the fast corner.
+
+14.2 Measures
+-------------
+
+.. table:: Timing measures of release 2.2
+
+   ====  ==========================================  ===================================  ====================================
+   name  measure                                     gain (estimate)                      cost (estimate)
+   ====  ==========================================  ===================================  ====================================
+   T1    layout timed at 7.50 ns from the floorplan  both failing paths and the 197       about 1% more cells, energy
+         to the finished database                    register paths within 0.8 ns         +2%
+   T2    SRAM outputs left unbuffered by repair      0.11 ns on each of the 680 reads     none
+   T3    pins placed from a table of release 2.1     none (pins held for the chip)        none
+   T4    routing repair that moves a spare tie cell  repair ends on the fault of K6/K7    one net routed again
+         whose net breaks without abutting loads
+   T5    trunk buffers at the root's strength and a  0.3 ns of insertion, flops within    about 400 more tree buffers, energy
+         skew aim of 0.2 ns                          0.30 ns of each other                +1 to 2%
+   T6    hold repaired with 0.1 ns of margin         hold at the fast corner as the       a few hundred delay cells
+                                                     flow's extraction and sign-off's
+                                                     differ
+   ====  ==========================================  ===================================  ====================================
+
+T1 gives every layout stage from the floorplan on a copy of the functional
+constraints at 7.50 ns, with the clock period and the crossing and reset
+bounds at 7.50 ns. Repair keeps its margin of 0.3 ns, so it aims at
+7.20 ns. Synthesis keeps the constraints at 8.70 ns, so the synthesized
+netlist, its registers and its clock gates are those of release 2.1, and
+the RTL is unchanged. The 8.33 ns and 8.70 ns grades are the same layout
+timed against their own constraints, which the build makes from the same
+file. Should sizing not close 7.50 ns, the fallback is synthesis of the
+same RTL at 7.20 ns, proved equal to it.
+
+T2 marks each net from an SRAM data output to its read register as one
+that repair must not touch, once placement has put the register by the
+macro. Repair aims at 7.20 ns, which no read can meet, and on R7 it had
+buffered every such net. Every SRAM output drives one register or nothing;
+the placement stage stops on any other.
+
+The SRAM clock lead is asked for as in release 2.1 (0.25 ns). A later clock
+on the SRAM output registers would add to the reads without adding skew,
+but those registers launch scan chains and logic whose hold and setup would
+then need their own repair, and T2 alone gives the reads twice their
+margin.
+
+T3 places each of the 345 signal pins, ``clk_core``, the resets and the scan
+pins among them, on the layer and rectangle that the LEF of release 2.1
+gives it, from ``constraints/mctf_pins.csv``, which ``scripts/pin_places.py``
+writes from that LEF (origin at 0 0, size checked against the die). The
+floorplan reads every pin back and stops on any difference, and
+``make lef-pins`` compares the views of release 2.2 with those of release
+2.1.
+
+T4 mends a fault that stopped trials K6 and K7 of release 2.1 in routing
+repair. The tie net ``spare_26_tielo_3_net`` joins three tied inputs of one
+spare gate, and the router strapped them on Metal2 where the trunk lands on
+one of their vias. The extractor read the trunk and the strap as two trees,
+so the net stayed partly joined, and no load abutted another for the stage
+to move. The stage now moves the tie cell of such a net and routes the net
+again, and still stops on any other net without abutting loads.
+
+T5 shortens and tightens the tree, so that the fill's worst case keeps its
+margin. On trial R8d, with T1 to T4, insertion reached 2.71 ns and the
+fill's worst case (DEF extracted again, fill grounded) 3.00 ns; keeping the
+fill 1.6 um off the clock wires on Metal2 and Metal4, or off the wires of
+the metals next to them, took 10 to 28 ps of that. The tree builder had left
+buf_4 and buf_8 cells on the trunk, with edges of 0.37 ns on its longest
+wires, so every buffer on the trunk nets now takes the root's strength
+(sg13g2_buf_16), which took 0.37 ns off the insertion. The SRAM clock pins
+then led the median flop by up to 0.47 ns, while the gated words of the AXI
+buffers ended 0.1 to 0.2 ns after the other flops, for 0.66 ns of skew. A
+skew aim of 0.2 ns in place of 0.3 ns brings the flops within 0.30 ns of
+each other.
+
+T6 repairs hold with a margin of 0.1 ns in place of 0.05 ns. On trial R8c
+the flow's extraction read +0.037 ns, and sign-off's own extraction found
+ten scan paths short by up to 0.014 ns.
+
+Five other measures were weighed and not taken. A register moved in the
+RTL is not needed, since no class is bound by depth or wires that repair
+cannot reach, and each lane's accumulate stays one cycle. The SRAM output
+registers already sit at the macro pins (under 1 ps of wire). The gate
+enables keep 0.41 ns. A larger SRAM lead is bounded by the skew, as section
+14.1 shows. Fill kept further off the clock wires gained at most 28 ps of
+insertion, against density on Metal3 and Metal5 within 2.3 points of their
+minimum.
+
+14.3 Estimate and cover
+-----------------------
+
+On trial R8a, which takes T1 and T3, sign-off timed the routed DEF at
+7.50 ns with +0.074 ns of setup and +0.049 ns of hold at the fast corner,
+and the project's clock check read 2.423 ns of insertion and 0.610 ns of
+skew. The flow's own timing gave +0.881 ns at 8.33 ns and +1.251 ns at
+8.70 ns. Its fill estimate read 2.66 ns of insertion, +0.108 ns of setup at
+7.50 ns and +0.039 ns of hold in the worst case.
+
+Energy per cycle barely depends on the period, since the activity per cycle
+is the same, and leakage, a tenth of a percent of the power, grows per
+cycle with the period, so the 8.70 ns grade binds. The placed-activity
+estimate of ``make power-estimate`` (release 2.1's activity on each routed
+DEF at 8.70 ns) read 48.0 mW for R8a and 47.1 mW for R7, whose sign-off
+power is 46.16 mW. Scaled by that ratio R8a comes to about 47.0 mW, or
+409 pJ per cycle, 13 pJ under the goal; the estimate itself, unscaled, is
+417.6 pJ. Sign-off's power on the routed layout at each period is the
+figure that counts.
+
+The fill's worst case must keep at least 0.05 ns under 3.0 ns of insertion
+and under 0.7 ns of skew, with setup at 7.50 ns and hold at the fast corner
+positive. ``make fill-timing`` times every fill case at 7.50 ns.
+
+Each grade is signed off on the same layout with its own configuration,
+and the project's own checks (scan shift through every chain, four-state
+reset, floorplan, pins, utilization, layers, spare reach, density and the
+clock check) run on that layout, the clock check at each period.

@@ -71,10 +71,10 @@ max = 1916666
 figure = "die_area_um2"
 max = 5138880
 
-# Energy of the low-power release on the workload, per core cycle, at either
-# period: at most 518 pJ, a tenth below the 575.7 pJ of release 2.0
-# (66.17 mW at 8.70 ns and 69.10 mW at 8.33 ns)
+# Energy on the workload, per core cycle, at every period: at most 422 pJ,
+# within 5% of the 401.6 pJ of the low-power release 2.1 (46.16 mW at
+# 8.70 ns), so that a faster grade keeps its energy
 [[goal]]
 figure = "energy_per_cycle_pj"
 value = "power_mw * period_ns"
-max = 518
+max = 422
