@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 signoff-115 signoff-120 signoff views views-faster handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 own-checks-133 signoff-115 signoff-120 signoff-133 signoff views views-faster views-133 handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table timing-classes macro-timing clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -101,8 +101,24 @@ export WEST_CHANNEL      := 40
 export EAST_CORRIDOR     := 100
 export GCELL             := 7.2
 
-# The layout stages time scan_en and scan_mode in place of holding them low
-LAYOUT_ENV := TEST_INPUTS_FREE=1
+# The layout stages time the block at the period of its fastest grade, from a
+# copy of the constraints at that period, and time scan_en and scan_mode in
+# place of holding them low. One layout serves every grade (specification,
+# section 14).
+LAYOUT_PERIOD := 7.50
+GRADE_SDC_DIR := $(BUILD)/constraints
+LAYOUT_SDC_FUNC := $(GRADE_SDC_DIR)/mctf_func_$(LAYOUT_PERIOD).sdc
+LAYOUT_ENV := TEST_INPUTS_FREE=1 SDC_FUNC=$(LAYOUT_SDC_FUNC) SDC_BASE=$(SDC_FUNC)
+
+# Constraints of a grade: the functional constraints with both 8.70 ns values
+# (the period and the crossing bound) at the grade's period
+$(GRADE_SDC_DIR)/mctf_func_%.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed 's/8\.70/$*/g' $< > $@
+	test $$(grep -c -F '$*' $@) -eq 4
+
+# Every signal pin where the LEF of release 2.1 puts it (scripts/pin_places.py)
+export PIN_TABLE := constraints/mctf_pins.csv
 
 # Routing and pin layers
 export MIN_ROUTING_LAYER := Metal2
@@ -110,8 +126,8 @@ export MAX_ROUTING_LAYER := Metal5
 export PIN_LAYER_HOR     := Metal3
 export PIN_LAYER_VER     := Metal2
 
-$(FLOORPLAN_DIR)/key: FORCE | $(SYNTH_NETLIST)
-	$(call stage_key,$(SYNTH_NETLIST) $(SDC_FUNC) flow/libraries.tcl flow/floorplan.tcl tools/tools.mk tools/stage.tcl,\
+$(FLOORPLAN_DIR)/key: FORCE | $(SYNTH_NETLIST) $(LAYOUT_SDC_FUNC)
+	$(call stage_key,$(SYNTH_NETLIST) $(SDC_FUNC) $(PIN_TABLE) flow/libraries.tcl flow/floorplan.tcl tools/tools.mk tools/stage.tcl,\
 	  $(PLACE_SITE) $(DIE_AREA) $(CORE_AREA) $(MACRO_CHANNEL) $(BAND_SHARES) $(WEST_CHANNEL) $(EAST_CORRIDOR) $(GCELL) \
 	  $(MACRO_HALO) $(MACRO_PIN_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(LAYOUT_ENV))
 
@@ -211,15 +227,23 @@ export CTS_DIR
 export CTS_BUFFERS        := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER    := sg13g2_buf_16
 export CTS_CLUSTER_SIZE   := 8
-export CTS_MAX_SKEW       := 0.3
+# The tree builder's skew aim. At 0.3 ns the gated words of the AXI buffers
+# ended 0.1 to 0.2 ns after the other flops, and with the SRAM clock pins
+# 0.4 ns ahead of the median the skew reached 0.66 ns; 0.2 ns brought the
+# flops within 0.30 ns of each other (runs/release22.rst, trials R8f and R8i)
+export CTS_MAX_SKEW       := 0.2
 export CTS_MAX_SLEW       := 0.30
 export CTS_MAX_SINK_SLEW  := 0.25
 export CLOCK_TRUNK_LEVELS := 4
-# The tree overshoots the lead it is asked for by about 0.1 ns, so 0.25 gives
-# the planned lead of 0.4 +- 0.15 ns behind the gates of release 2.1, where
-# 0.4 gave 0.45 to 0.51 ns and 0.78 ns of skew (runs/release21.rst, trial K1)
+# The tree overshoots the lead it is asked for by 0.1 to 0.2 ns, so 0.25 gives
+# the planned lead of 0.4 +- 0.15 ns (0.36 to 0.44 ns on trial R8i of
+# runs/release22.rst), where 0.4 gave 0.45 to 0.51 ns and 0.78 ns of skew
+# (runs/release21.rst, trial K1)
 export SRAM_CLOCK_LEAD    := 0.25
-export HOLD_MARGIN        := 0.05
+# Hold is repaired 0.1 ns beyond the fast corner's need: with 0.05 ns the
+# flow's extraction left scan paths that sign-off's own missed by 0.014 ns
+# (runs/release22.rst, trial R8c)
+export HOLD_MARGIN        := 0.1
 export HOLD_MARGIN_SRAM   := 0.1
 
 $(CTS_DIR)/key: FORCE | $(SCAN_DIR)/$(TOP).odb
@@ -299,7 +323,8 @@ drt: $(DRT_DIR)/$(TOP).odb
 # router may reach them by Metal1 stubs from vias on the cell edges, and that
 # extraction then left the loads unjoined (run S20). The stage finds such
 # nets on the routed DEF with the same extractor, moves the east cell of each
-# abutting pair six sites, routes its nets again, and checks again.
+# abutting pair six sites, routes its nets again, and checks again. A spare
+# tie net with no abutting loads moves its tie cell instead.
 REPAIR_DIR := $(BUILD)/repair
 export REPAIR_DIR
 
@@ -309,7 +334,8 @@ partial_nets = PARTIAL_DEF=$(1) PARTIAL_SPEF=$(2) PARTIAL_OUT=$(3) \
 $(REPAIR_DIR)/key: FORCE | $(DRT_DIR)/$(TOP).odb
 	$(call stage_key,$(DRT_DIR)/$(TOP).odb $(DRT_DIR)/$(TOP).def $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl \
 	  flow/repair.tcl scripts/partial_nets.tcl tools/tools.mk tools/stage.tcl,\
-	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FILL_CELLS) $(MAX_ROUTING_LAYER) $(LAYOUT_ENV))
+	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FILL_CELLS) $(MAX_ROUTING_LAYER) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) \
+	  $(LAYOUT_ENV))
 
 $(REPAIR_DIR)/$(TOP).odb: $(REPAIR_DIR)/key
 	$(call partial_nets,$(DRT_DIR)/$(TOP).def,$(REPAIR_DIR)/routed.spef,$(REPAIR_DIR)/partial.txt,$(REPAIR_DIR)/partial.log)
@@ -406,7 +432,7 @@ FILL_TIMING_CASES := flow_nofill flow_floating flow_grounded def_nofill def_floa
 fill_scale = python3 scripts/fill_spef.py --without $(FILL_TIMING_DIR)/def_nofill.spef \
              --with $(FILL_TIMING_DIR)/def_grounded.spef
 
-fill-timing: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+fill-timing: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS) $(LAYOUT_SDC_FUNC)
 	rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
 
 # Routed DEF extracted without fill and with the fill joined to VSS
@@ -426,12 +452,12 @@ fill-timing: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
 # Both corners and the clock check on every SPEF. A missed clock limit is
 # noted and fails the rule only after the table, so that every row shows.
 	for case in $(FILL_TIMING_CASES); do \
-	  FILL_NETLIST=$(FINISH_DIR)/$(TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$$case.spef \
+	  SDC_FUNC=$(LAYOUT_SDC_FUNC) FILL_NETLIST=$(FINISH_DIR)/$(TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$$case.spef \
 	    FILL_TIMING_REPORT=$(FILL_TIMING_DIR)/$$case.rpt \
 	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/fill_timing.tcl \
 	    > $(FILL_TIMING_DIR)/$$case.log 2>&1 || { tail -n 5 $(FILL_TIMING_DIR)/$$case.log; exit 1; }; \
 	  python3 scripts/check_clock.py --def $(FINISH_DIR)/$(TOP).def --spef $(FILL_TIMING_DIR)/$$case.spef \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(SDC_FUNC) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(LAYOUT_SDC_FUNC) \
 	    --layer-rc $(LAYER_RC) --threads $(THREADS) > $(FILL_TIMING_DIR)/$$case.clock 2>&1 \
 	    || echo "$$case: clock check failed, see $$case.clock" >> $(FILL_TIMING_DIR)/misses; \
 	done
@@ -474,6 +500,24 @@ unit-report: $(FINISH_DIR)/$(TOP).odb
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(FINISH_DIR)/$(TOP).def $(UNIT_ARGS) \
 	  --spef $(FINISH_DIR)/$(TOP).spef $(if $(UNIT_ACTIVITY),--activity $(UNIT_ACTIVITY)) \
 	  --report $(FINISH_DIR)/units.rpt
+
+# Setup endpoints within a bound of failing, sorted into classes of path, on
+# the database and slow-corner parasitics of a sign-off run, and the SRAM
+# macros' timing from Liberty (runs/release22.rst, section 1)
+CLASS_RUN   ?= $(BUILD)/signoff/mctf_133
+CLASS_SDC   ?= $(LAYOUT_SDC_FUNC)
+CLASS_BOUND ?= 0.8
+CLASS_TABLE := $(BUILD)/timing_classes.tsv
+
+timing-classes: $(CLASS_SDC)
+	TC_DB=$(CLASS_RUN)/layout/final.odb TC_SPEF=$(CLASS_RUN)/parasitics/slow_1p08V_125C.spef \
+	  TC_SDC=$(CLASS_SDC) TC_BOUND=$(CLASS_BOUND) TC_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" TC_OUT=$(CLASS_TABLE) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/timing_classes.tcl \
+	  > $(BUILD)/timing_classes.log 2>&1 || { tail -n 5 $(BUILD)/timing_classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(CLASS_TABLE) --bound $(CLASS_BOUND)
+
+macro-timing:
+	python3 scripts/macro_timing.py $(MACRO_LIBS_SLOW)
 
 # Energy by group, unit, clock branch and macro, from the power reports and
 # activity of the two revisions' sign-off runs of one build
@@ -619,8 +663,8 @@ $(ECO_DIR)/key: FORCE | $(FASTER_SIGNOFF)/report.json
 	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FASTER_PERIOD) $(SETUP_MARGIN) $(FILL_CELLS) $(LAYOUT_ENV))
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/key
-	SDC_FUNC=$(FASTER_DIR)/mctf_func.sdc ECO_START=$(FINISH_DIR) ECO_PARASITICS=$(FASTER_SIGNOFF)/parasitics \
-	  $(LAYOUT_ENV) $(call run_pnr,eco/round1.tcl,$(ECO_DIR)/round1.log,$(ECO_DIR)/run.json,$(ECO_CHECKS))
+	$(LAYOUT_ENV) SDC_FUNC=$(FASTER_DIR)/mctf_func.sdc ECO_START=$(FINISH_DIR) ECO_PARASITICS=$(FASTER_SIGNOFF)/parasitics \
+	  $(call run_pnr,eco/round1.tcl,$(ECO_DIR)/round1.log,$(ECO_DIR)/run.json,$(ECO_CHECKS))
 	cat $(ECO_DIR)/round1.rpt
 
 # Extraction of the revision for the project's clock check
@@ -728,7 +772,12 @@ views-faster: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
 	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(FINISH_DIR) \
 	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(FILLED_GDS)
 
-handoff: views views-faster
+# The 133 MHz grade's views come from the same layout at 7.50 ns
+views-133: $(LAYOUT_SDC_FUNC) $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+	$(MAKE) views VIEWS_DIR=$(BUILD)/views_133 VIEW_LAYOUT=$(FINISH_DIR) \
+	  VIEW_SDC=$(LAYOUT_SDC_FUNC) VIEW_GDS=$(FILLED_GDS)
+
+handoff: views views-faster views-133
 
 # The LEF pins of the views against those of an earlier release's views,
 # antenna figures aside
@@ -758,11 +807,13 @@ ir-pitch: $(FINISH_DIR)/$(TOP).odb
 # Release run
 # ----------------------------------------------------------------------------
 
-# Release 2.0 from a clean checkout: the block to its filled GDS, the
-# project's own checks on the routed layout at each revision, and a release
-# run of sign-off on each configuration, which allows no open
-# item. Only SIGNOFF PASS counts. SIGNOFF_FLAGS= gives plain whole runs, which
-# add the deck's extra rules; two of those side by side need more than 48 GB.
+# A release from a clean checkout: the block to its filled GDS, the
+# project's own checks on the routed layout at each grade, and a release run
+# of sign-off on each grade's configuration, which allows no open item. Only
+# SIGNOFF PASS counts. Release runs read the deck without its extra rules, and
+# three side by side fit in 48 GB (make signoff -j3 SIGNOFF_JOBS=5). SIGNOFF_FLAGS= gives
+# plain whole runs, which add the extra rules; two of those side by side need
+# more than 48 GB.
 SIGNOFF_FLAGS ?= --release
 
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS'
@@ -778,6 +829,9 @@ own-checks-115: check-floorplan xprop $(FILLED_GDS)
 own-checks-120: own-checks-115 $(FASTER_DIR)/mctf_func.sdc $(FILLED_GDS)
 	$(MAKE) check-clock LAYOUT_DIR=$(FINISH_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
 
+own-checks-133: own-checks-115 $(LAYOUT_SDC_FUNC) $(FILLED_GDS)
+	$(MAKE) check-clock LAYOUT_DIR=$(FINISH_DIR) LAYOUT_SDC=$(LAYOUT_SDC_FUNC)
+
 signoff-115: own-checks-115 $(SYNTH_NETLIST) $(FILLED_GDS)
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf \
@@ -790,7 +844,13 @@ signoff-120: own-checks-120 $(SYNTH_NETLIST) $(FILLED_GDS)
 	  | tee $(BUILD)/signoff/mctf_eco120.log
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_eco120.log)
 
-signoff: signoff-115 signoff-120
+signoff-133: own-checks-133 $(SYNTH_NETLIST) $(FILLED_GDS) $(LAYOUT_SDC_FUNC)
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/mctf_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mctf_133 \
+	  | tee $(BUILD)/signoff/mctf_133.log
+	$(call signoff_verdict,$(BUILD)/signoff/mctf_133.log)
+
+signoff: signoff-115 signoff-120 signoff-133
 
 # ----------------------------------------------------------------------------
 # Function

@@ -92,6 +92,23 @@ foreach net $trunk_nets {
 set_net_routing -layers Metal4-Metal5 [get_nets [lmap net $trunk_nets {$net getName}]]
 puts "Trunk: [llength $trunk_nets] nets on the trunk rule"
 
+# The tree builder sizes the trunk for its slew aims alone, and left buf_4
+# and buf_8 cells driving the long trunk wires with edges of 0.37 ns, 0.4 to
+# 0.5 ns of insertion more than needed. Every buffer on or below a trunk net
+# takes the root's strength, which shortens every branch alike.
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set upsized 0
+foreach net $trunk_nets {
+    foreach inst [clock_loads $net] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && $master ne $::env(CTS_ROOT_BUFFER)} {
+            $inst swapMaster $root_master
+            incr upsized
+        }
+    }
+}
+puts "Trunk: $upsized buffers set to $::env(CTS_ROOT_BUFFER)"
+
 # ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ write_def $stage_dir/$top.def
 write_verilog $stage_dir/$top.v
 
 # ----------------------------------------------------------------------------
-# Routed timing at 8.70 ns
+# Routed timing at the layout period
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -39,27 +39,29 @@ source flow/reports.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 
 # ----------------------------------------------------------------------------
-# Routed timing at 8.33 ns
+# Routed timing of the slower grades
 # ----------------------------------------------------------------------------
 
-# The faster revision's clock on the same wires, from a copy of the
-# constraints at its period
-set faster [open $stage_dir/faster.sdc w]
-set source [open $::env(SDC_FUNC)]
-puts $faster [string map [list 8.70 $::env(FASTER_PERIOD)] [read $source]]
-close $source
-close $faster
-read_sdc $stage_dir/faster.sdc
-set_propagated_clock [all_clocks]
+# Each grade's clock on the same wires, from a copy of the base constraints
+# at its period
+foreach {grade period} [list faster $::env(FASTER_PERIOD) base 8.70] {
+    set sdc [open $stage_dir/$grade.sdc w]
+    set source [open $::env(SDC_BASE)]
+    puts $sdc [string map [list 8.70 $period] [read $source]]
+    close $source
+    close $sdc
+    read_sdc $stage_dir/$grade.sdc
+    set_propagated_clock [all_clocks]
 
-set report [open $stage_dir/timing_faster.rpt w]
-foreach corner {slow fast} {
-    puts $report [format "%-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f  at %s ns" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $::env(FASTER_PERIOD)]
+    set report [open $stage_dir/timing_$grade.rpt w]
+    foreach corner {slow fast} {
+        puts $report [format "%-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f  at %s ns" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $period]
+    }
+    close $report
+    report_checks -path_delay max -group_path_count 20 -digits 3 > $stage_dir/setup_paths_$grade.rpt
 }
-close $report
-report_checks -path_delay max -group_path_count 20 -digits 3 > $stage_dir/setup_paths_faster.rpt
 
 # Back to the base clock for the checks at the end of the run
 source flow/tree_constraints.tcl

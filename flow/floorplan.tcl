@@ -331,27 +331,48 @@ foreach pocket $pockets {
 # Pins
 # ----------------------------------------------------------------------------
 
-set west_pins  {}
-set east_pins  {}
-set north_pins {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match pix_* $name]} {
-        lappend west_pins $name
-    } elseif {[string match m_axi_* $name]} {
-        lappend east_pins $name
-    } else {
-        lappend north_pins $name
+# Every signal pin stands where the LEF of release 2.1 puts it, since the
+# chip's top level is routed to those pins: the table (PIN_TABLE) is taken
+# from that LEF by scripts/pin_places.py. Each pin is placed on its layer with
+# its own rectangle, and read back from the database against the table.
+set column_llx [expr {$row_east_edge + $halo}]
+set table_file [open $::env(PIN_TABLE)]
+set table {}
+foreach line [split [read $table_file] \n] {
+    if {$line eq {} || [string match #* $line] || [string match name,* $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 8} { error "pin table: cannot read \"$line\"" }
+    dict set table [lindex $fields 0] [lrange $fields 3 7]
+}
+close $table_file
+set bterm_names [lmap bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]
+foreach name $bterm_names {
+    if {![dict exists $table $name]} { error "pin $name is not in the pin table" }
+}
+dict for {name place} $table {
+    if {$name ni $bterm_names} { error "pin table names $name, which the block lacks" }
+    lassign $place layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -placed_status \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+set moved 0
+dict for {name place} $table {
+    lassign $place layer x1 y1 x2 y2
+    set boxes [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes]
+    set box [lindex $boxes 0]
+    set found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wanted [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]]
+    if {[llength $boxes] != 1 || $found ne $wanted} {
+        puts "pin $name: [llength $boxes] shapes, $found where the table has $wanted"
+        incr moved
     }
 }
-
-# Pixel pins at band A, AXI pins along the east column, the rest on its north edge
-lassign [dict get $bands 1] band_a_lly band_a_ury
-set column_llx [expr {$row_east_edge + $halo}]
-set_io_pin_constraint -pin_names $west_pins  -region [format "left:%.2f-%.2f" $band_a_lly $band_a_ury]
-set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $column_llx $core_urx]
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
+if {$moved} { error "$moved pins are not where the pin table puts them" }
+puts "Pins: [dict size $table] signal pins placed from the pin table"
 
 # ----------------------------------------------------------------------------
 # Constraint check and checkpoint

@@ -26,6 +26,27 @@ global_placement -timing_driven -routability_driven \
 # Repair
 # ----------------------------------------------------------------------------
 
+# Each SRAM data output drives its read register alone. Repair at 7.50 ns
+# cannot meet the read, which the macro's clock-to-output sets, and buffered
+# these nets in vain, costing each read 0.11 ns, so they are left untouched
+# through every later repair.
+set sram_outputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads == 0} continue
+        if {$loads > 1} {
+            error "SRAM output [$inst getName]/[[$iterm getMTerm] getName] drives $loads pins"
+        }
+        $net setDoNotTouch 1
+        incr sram_outputs
+    }
+}
+puts "SRAM outputs left untouched by repair: $sram_outputs"
+
 estimate_parasitics -placement
 repair_design
 

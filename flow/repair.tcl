@@ -43,9 +43,18 @@ foreach name $nets {
             }
         }
     }
-    if {[llength $moved] == $before} {
+    if {[llength $moved] > $before} {
+        continue
+    }
+
+    # A tie net can break with no loads abutting, at a junction on the via
+    # of one of several tied pins of one cell. Its tie cell is moved instead,
+    # which routes the net afresh even where legalization puts it back.
+    set tie [[$net getFirstOutput] getInst]
+    if {[[$tie getMaster] getName] ni [list $::env(SPARE_TIE_LOW) $::env(SPARE_TIE_HIGH)]} {
         error "repair: net $name has no abutting loads, so moving cells cannot mend it"
     }
+    lappend moved $tie
 }
 
 # ----------------------------------------------------------------------------

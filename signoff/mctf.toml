@@ -32,6 +32,15 @@ says    = "FAIL  macro rows"
 needs   = ["build/synth/mctf.v", "build/floorplan/mctf.odb", "build/pdn/mctf.odb",
            "build/place/mctf.odb", "build/place/mctf.def"]
 
+# The floorplan places every pin from the table of release 2.1's pins and
+# stops where the table and the block disagree
+[[fault]]
+name    = "pin_left_out_of_table"
+build   = "sed -i '/^clk_reg,/d' constraints/mctf_pins.csv"
+command = "make floorplan || { grep -h 'pin table' build/floorplan/floorplan.log; false; }"
+says    = "pin clk_reg is not in the pin table"
+needs   = ["build/synth/mctf.v", "build/constraints/mctf_func_7.50.sdc"]
+
 [[fault]]
 name    = "constraint_names_nothing"
 build   = "sed -i 's/{irq_frame_done}/{irq_frame_done irq_frame_error}/' constraints/mctf_func.sdc"
