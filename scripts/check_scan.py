@@ -21,7 +21,13 @@ BUILD = Path("build/scan_check")
 TOP = "mctf"
 
 CHAINS         = 8
-MAX_PORT_CELLS = 1      # buffers between a scan port and its end of the chain
+# Buffers between a scan port and its end of the chain. A scan input reaches
+# its chain through its delay cell alone, since repair may not buffer that
+# net. The last flop's output may also drive logic, and repair may then
+# buffer it ahead of the scan-out cell (the reset synchronizer at the end of
+# chain 0 in release 2.2).
+MAX_IN_CELLS  = 1
+MAX_OUT_CELLS = 2
 PERIOD_NS      = 40.0   # shift clock of both clocks
 Q_DELAY_NS     = 1.0    # flop clock to output in the simulation
 EXTRA_CYCLES   = 64     # shifted beyond the longest chain
@@ -123,8 +129,9 @@ def check_structure(cells, drivers):
             if flop in on_chains:
                 problems.append(f"{flop} lies on chains {on_chains[flop]} and {chain}")
             on_chains[flop] = chain
-        for end, count in (("scan_in", found["head_cells"]), ("scan_out", found["tail_cells"])):
-            if count > MAX_PORT_CELLS:
+        for end, count, most in (("scan_in", found["head_cells"], MAX_IN_CELLS),
+                                 ("scan_out", found["tail_cells"], MAX_OUT_CELLS)):
+            if count > most:
                 problems.append(f"chain {chain}: {count} cells between {end}[{chain}] and the chain")
         traced = f"{len(found['flops'])} flops back from scan_out before the cut" if found["broken"] else \
             f"{len(found['flops'])} flops"

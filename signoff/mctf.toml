@@ -9,7 +9,7 @@ include = "signoff/mctf_block.toml"
 [vars]
 func_sdc = "constraints/mctf_func.sdc"
 
-# Release 2.0: the routed and filled layout of the compact derivative
+# Release 2.2: one routed and filled layout for the three grades
 [files]
 synth = "build/synth/mctf.v"
 def   = "build/finish/mctf.def"

@@ -8,7 +8,7 @@ include = "signoff/mctf_block.toml"
 [vars]
 func_sdc = "build/faster/mctf_func.sdc"
 
-# The layout of release 2.0 at 8.33 ns
+# Release 2.2: the layout of the three grades at 8.33 ns
 [files]
 synth = "build/synth/mctf.v"
 def   = "build/finish/mctf.def"
@@ -27,6 +27,6 @@ workload = "test=workload +period_ns=8.33"
 figure = "period_ns"
 max    = 8.33
 
-# Release 2.0 meets 8.33 ns on the 115 MHz layout with no ECO round, so the
+# Release 2.2 meets 8.33 ns on the one layout with no ECO round, so the
 # revision has no frozen start and no ECO-size goal. A round would bring back
 # [frozen] on build/finish/mctf.def and the goal on eco_changed_pct.
