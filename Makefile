@@ -772,10 +772,18 @@ views-faster: $(FASTER_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
 	$(MAKE) views VIEWS_DIR=$(FASTER_DIR)/views VIEW_LAYOUT=$(FINISH_DIR) \
 	  VIEW_SDC=$(FASTER_DIR)/mctf_func.sdc VIEW_GDS=$(FILLED_GDS)
 
-# The 133 MHz grade's views come from the same layout at 7.50 ns
-views-133: $(LAYOUT_SDC_FUNC) $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
-	$(MAKE) views VIEWS_DIR=$(BUILD)/views_133 VIEW_LAYOUT=$(FINISH_DIR) \
-	  VIEW_SDC=$(LAYOUT_SDC_FUNC) VIEW_GDS=$(FILLED_GDS)
+# The 133 MHz grade's views come from the same layout at 7.50 ns. The views
+# take their constraints' file name, and the folder is named views, as the
+# run records of the view stage are.
+GRADE_133_DIR := $(BUILD)/grade_133
+
+$(GRADE_133_DIR)/mctf_func.sdc: $(LAYOUT_SDC_FUNC)
+	mkdir -p $(@D)
+	cp $< $@
+
+views-133: $(GRADE_133_DIR)/mctf_func.sdc $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+	$(MAKE) views VIEWS_DIR=$(GRADE_133_DIR)/views VIEW_LAYOUT=$(FINISH_DIR) \
+	  VIEW_SDC=$(GRADE_133_DIR)/mctf_func.sdc VIEW_GDS=$(FILLED_GDS)
 
 handoff: views views-faster views-133
 
