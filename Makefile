@@ -837,7 +837,9 @@ own-checks-115: check-floorplan xprop $(FILLED_GDS)
 own-checks-120: own-checks-115 $(FASTER_DIR)/mctf_func.sdc $(FILLED_GDS)
 	$(MAKE) check-clock LAYOUT_DIR=$(FINISH_DIR) LAYOUT_SDC=$(FASTER_DIR)/mctf_func.sdc
 
-own-checks-133: own-checks-115 $(LAYOUT_SDC_FUNC) $(FILLED_GDS)
+# After the 120 MHz grade's check, so that no two recursive makes check the
+# stage keys at once
+own-checks-133: own-checks-120 $(LAYOUT_SDC_FUNC) $(FILLED_GDS)
 	$(MAKE) check-clock LAYOUT_DIR=$(FINISH_DIR) LAYOUT_SDC=$(LAYOUT_SDC_FUNC)
 
 signoff-115: own-checks-115 $(SYNTH_NETLIST) $(FILLED_GDS)

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pin_places.py
-# Pin places of the block from the LEF abstract of an earlier release, for
-# the floorplan to put every signal pin where that release has it
+# Pin table for the floorplan from an earlier release's LEF
 # ============================================================================
-#
-# The table is committed (constraints/mctf_pins.csv) with this script, so that
-# a clean checkout builds without the earlier release's views:
+
+# The table is committed with this script, so that a clean checkout builds
+# without the earlier release's views:
 #   python3 scripts/pin_places.py --lef LEF --top mctf --release 2.1 \
 #       --out constraints/mctf_pins.csv
 

@@ -1,12 +1,6 @@
 # ============================================================================
 # timing_classes.tcl
-# Every setup endpoint of a routed layout within a bound of failing, with the
-# parts of its worst path: cell delay, wire delay and the clock skew between
-# launch and capture. scripts/timing_classes.py sorts them into classes.
-#
-# Environment: TC_DB (database), TC_SPEF (slow-corner parasitics), TC_SDC
-# (functional constraints), TC_LIBS (slow Liberty files), TC_BOUND (ns),
-# TC_OUT (TSV written)
+# Setup endpoints near failing, with the parts of each path
 # ============================================================================
 
 foreach lib $::env(TC_LIBS) { read_liberty $lib }
