@@ -364,42 +364,42 @@ release 2.2.
      - high
      - With 0.610 ns of skew on trial R8a, the fill's worst case has 0.04 ns left under 0.65 ns, and a tree "as R7" with a 0.27 ns fill increase lands near 2.999 ns of insertion again, past the 2.95 ns the grade requires.
      - Fill estimate on the trials at 7.50 ns, and a shorter, tighter tree (measure T5) where it falls short; the fill keep-out was tried and gained at most 28 ps.
-     - Fill estimate at 7.50 ns on the release layout (insertion, skew); project's clock check at each period.
+     - Fill estimate T7 on R8: insertion at most 2.662 ns, skew at most 0.628 ns (passed, with 0.338 ns and 0.072 ns to spare). Trials N0 to N2 on R8c reached 2.97 to 3.00 ns and led to measure T5. Clock check at 7.50, 8.33 and 8.70 ns: 2.355 ns, 0.581 ns (passed).
    * - DR-56
      - high
      - Setup of +0.074 ns and hold of +0.049 ns at 7.50 ns on R8a are about the size of the fill's effect on the SRAM clock edges and on the tree.
-     - The reads gain 0.11 ns (measure T2) and hold is repaired with 0.1 ns of margin (T6); both are judged with the fill estimate.
-     - Fill estimate at 7.50 ns (setup at the slow corner, hold at the fast corner); sign-off's timing at 7.50 ns.
+     - The reads were to gain 0.11 ns (measure T2; on R8 only 165 of 698 outputs are unbuffered), and hold is repaired with 0.1 ns of margin (T6); both are judged with the fill estimate.
+     - Fill estimate T7: setup at 7.50 ns +0.084 ns or more, hold +0.037 ns or more (passed). Sign-off at 7.50 ns in S46: setup +0.113 ns, hold +0.060 ns (passed).
    * - DR-57
      - medium
      - The read need is 7.36 to 7.41 ns less the lead over the SRAM's own output register, which is -0.09 to +0.20 ns, so the macros bound the block near 7.4 ns, not 7.0 ns; the skew caps only an earlier SRAM clock, not a later clock on its output registers.
-     - Section 14.1 is corrected. A later clock on the output registers is weighed and not taken (their scan and logic paths would need repair), since T2 doubles the reads' margin.
-     - Sign-off's timing at 7.50 ns, read class.
+     - Section 14.1 is corrected. A later clock on the output registers is weighed and not taken (their scan and logic paths would need repair), since the reads meet 7.50 ns at the lead of release 2.1.
+     - Sign-off at 7.50 ns in S46 (+0.113 ns: passed); every read of R8 starts at the SRAM pin and ends at its register with no cell between.
    * - DR-58
      - medium
      - Each read passes a 0.11 ns buffer that nothing in the plan explains.
-     - Placement repair, aimed at 7.20 ns, had buffered every SRAM output; those nets are now left untouched by repair (T2).
-     - Sign-off's timing at 7.50 ns, read class; hold at the fast corner.
+     - Repair aimed at 7.20 ns had buffered every SRAM output; the nets are marked untouched after global placement (T2). Timing-driven global placement buffers 533 of them before the mark; marking them before global placement is left open.
+     - Partly met: 533 of 698 outputs of R8 keep a buffer from global placement (placement written after global placement and at the end of the stage). Reads in S46 +0.113 ns, hold +0.060 ns (passed).
    * - DR-59
      - medium
      - A later clock on the SRAM output registers would put hold at risk on their scan inputs.
      - That measure is not taken; hold, scan shift included, is judged at the fast corner.
-     - Sign-off's hold at the fast corner in functional and shift mode; scan shift check.
+     - Hold at the fast corner in S44 to S46, both modes: +0.060 ns (passed); scan shift check through all 8 chains on R8 (passed).
    * - DR-60
      - medium
      - Repair aims at 7.20 ns, which no read can meet, and may spend cells on them.
-     - The SRAM output nets are untouched by repair (T2); the register paths keep the 0.3 ns margin.
-     - Placement stage report of SRAM outputs left untouched; sign-off's timing at 7.50 ns.
+     - The SRAM output nets are marked untouched by repair after global placement (T2); the register paths keep the 0.3 ns margin.
+     - Partly met: later repairs leave the 698 nets alone, but global placement's own repair buffered 533 of them first. Cells placed 78,538 against 78,796 in release 2.1 (S44, S42).
    * - DR-61
      - medium
      - The energy estimate's method was not stated; unscaled it reads 417.6 pJ, 4.4 pJ under the goal, and the 8.70 ns grade binds.
      - The method and both figures are stated (section 14.3); sign-off's power at each period decides.
-     - Sign-off's power at 8.70, 8.33 and 7.50 ns.
+     - Sign-off's power in S44 to S46: 399.6, 399.5 and 399.3 pJ per cycle against 422 pJ (passed); 45.93, 47.96 and 53.24 mW.
    * - DR-62
      - medium
      - Keeping release 2.1's netlist, synthesized at 8.70 ns, leaves little margin and no fallback.
      - The fallback is named: synthesis of the same RTL at 7.20 ns, proved equal to it.
-     - Sign-off's timing at 7.50 ns on the release layout.
+     - Not needed: R8 meets 7.50 ns with the netlist of release 2.1 (S46, +0.113 ns).
    * - DR-63
      - low
      - Section 8 gives budgets, a clock-to-output and a lead that section 14 contradicts at 7.50 ns.
@@ -409,7 +409,7 @@ release 2.2.
      - low
      - The floorplan compares the pins with the same table that placed them, so a frame or unit error in the table would pass every trial.
      - The table is read from a LEF whose origin is 0 0 and whose size is the die; ``make lef-pins`` compares the views of release 2.2 with release 2.1's LEF.
-     - ``make lef-pins`` on the views of release 2.2 against release 2.1's LEF.
+     - ``scripts/lef_pins.py`` on the views of R8 against the LEF of run V4: 347 of 347 pins the same in direction, use, layer and shape (passed). The floorplan stops on a pin left out of the table (sign-off fault ``pin_left_out_of_table``).
    * - DR-65
      - low
      - The repair of the spare tie net had a fix but no stated cause.

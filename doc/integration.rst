@@ -20,13 +20,34 @@ these notes are in um from the lower left corner of the block in orientation
 R0. The block's LEF view is the reference for every shape named here.
 Release 2.1, the low-power release, keeps the outline, supply straps, pin
 edges, layers and directions of release 2.0, but its pins stand at new
-positions along their edges (section 6).
+positions along their edges (section 6). Release 2.2 keeps every pin of
+release 2.1 where it was.
 
 The chip must meet the requirements below. The port budgets, drivers and
 loads that the block is timed with are given in the interface document
-(*mctf interface*, section 2) and in the sign-off configuration. The block
-comes in two revisions, at 115 MHz (8.70 ns) and at 120 MHz (8.33 ns), with
-the same outline, pins, supply straps and clock tree.
+(*mctf interface*, section 2) and in the sign-off configuration. Release
+2.2 is one layout in three grades, with the same outline, pins, supply
+straps and clock tree.
+
+.. table:: Grades of release 2.2
+
+   =======  =======  =========================  ===============================  ===========================
+   grade    period   what the chip sets         port budgets inside the block    views
+   =======  =======  =========================  ===============================  ===========================
+   133 MHz  7.50 ns  ``clk_core`` at 7.50 ns    AXI 3.05 ns in and out, pixel    ``build/grade_133/views``
+                                                3.95 ns, interrupt 4.15 ns
+   120 MHz  8.33 ns  ``clk_core`` at 8.33 ns    AXI 3.88 ns, pixel 4.78 ns,      ``build/faster/views``
+                                                interrupt 4.98 ns
+   115 MHz  8.70 ns  ``clk_core`` at 8.70 ns    AXI 4.25 ns, pixel 5.15 ns,      ``build/views``
+                                                interrupt 5.35 ns
+   =======  =======  =========================  ===============================  ===========================
+
+Every grade keeps the port delays of the neighbors in ns (pixel input
+3.3 ns, AXI 4.2 ns in and out, register port 18 ns, interrupt 3.1 ns), 0.25 ns
+of setup uncertainty, ``clk_reg`` at 25 MHz and scan shift at 25 MHz. The
+bounds on the crossings between ``clk_reg`` and ``clk_core`` and on the
+reset pins equal each grade's period. Insertion and skew of the block's tree
+are the same at every grade (section 4).
 
 2 Supply pins
 =============
@@ -53,23 +74,25 @@ the block's LEF view and its pin table (section 6) then give the new
 positions.
 
 The block draws the power below on the workload at the typical corner
-(1.20 V, 25 C), from sign-off's power analysis of release 2.1 (runs S42 and
-S43, layout R7). The current is the power over the nominal supply, and the
+(1.20 V, 25 C), from sign-off's power analysis of release 2.2 (runs S47 to
+S49, layout R8). The current is the power over the nominal supply, and the
 same current returns on VSS. The static drop is sign-off's, from the feed
 points of section 3.1.
 
-.. table:: Supply current of release 2.1 (workload, typical corner)
+.. table:: Supply current of release 2.2 (workload, typical corner)
 
    ========  ============  ==========  ===================  ===================
-   revision  power         current     worst drop, VDD      worst drop, VSS
+   grade     power         current     worst drop, VDD      worst drop, VSS
    ========  ============  ==========  ===================  ===================
-   115 MHz   46.16 mW      38.5 mA     0.060% (0.724 mV)           0.063% (0.759 mV)
-   120 MHz   48.20 mW      40.2 mA     0.063% (0.756 mV)           0.066% (0.793 mV)
+   133 MHz   53.24 mW      44.4 mA     0.066% (0.788 mV)    0.068% (0.816 mV)
+   120 MHz   47.96 mW      40.0 mA     0.059% (0.710 mV)    0.061% (0.734 mV)
+   115 MHz   45.93 mW      38.3 mA     0.057% (0.679 mV)    0.059% (0.704 mV)
    ========  ============  ==========  ===================  ===================
 
-Release 2.0 drew 66.17 mW and 69.10 mW (55.1 mA and 57.6 mA) on the same
-workload. These figures rest on activity without cell delays, so they are
-estimates that leave out glitch power.
+Release 2.1 drew 46.16 mW and 48.20 mW (38.5 mA and 40.2 mA), and release
+2.0 66.17 mW and 69.10 mW, on the same workload. These figures rest on
+activity without cell delays, so they are estimates that leave out glitch
+power.
 
 3 Chip power mesh
 =================
@@ -103,31 +126,33 @@ sign-off configuration lists them.
 The limit of 3% static drop on each rail applies from the feed points into
 the block. The drop in the chip's rails, the TopVia2 cuts and the package up
 to the feed points is the chip's own budget. The block's drop on the
-workload at the typical corner (46.16 mW, release 2.1 at 8.70 ns) is listed
-below for the planned pitch and for sparser meshes. In a mesh of pitch P the
-VDD rails lie at P/2 + kP and the VSS rails at P + kP, with the same width
-and TopVia2 arrays.
+workload at the typical corner at its fastest grade (53.24 mW, release 2.2
+at 7.50 ns) is listed below for the planned pitch and for sparser meshes. In
+a mesh of pitch P the VDD rails lie at P/2 + kP and the VSS rails at P + kP,
+with the same width and TopVia2 arrays.
 
-.. table:: Worst static drop by rail pitch, release 2.1 (*Static IR drop against the chip's rail pitch*, run I3)
+.. table:: Worst static drop by rail pitch, release 2.2 at 7.50 ns (run I4)
 
    ==========  ==============  ==============
    pitch       VDD             VSS
    ==========  ==============  ==============
-   150 um      0.060%          0.063%
-   300 um      0.062%          0.066%
-   450 um      0.065%          0.078%
-   600 um      0.066%          0.102%
-   900 um      0.085%          0.159%
+   150 um      0.066%          0.068%
+   300 um      0.070%          0.070%
+   450 um      0.076%          0.098%
+   600 um      0.068%          0.126%
+   900 um      0.091%          0.191%
    ==========  ==============  ==============
 
-Run I3 is ``make ir-pitch`` on layout R7 with the instance power of run
-S40. The chip may therefore thin its mesh over the block to 300 um with
-almost no change in the block's drop, and a mesh of 900 um keeps it more
-than 18 times under its limit. The figures are static and at the typical
-corner, so they are estimates for any other corner or activity. A mesh at
-another offset, or with narrower rails, needs the analysis run again.
-Release 1.0's figures on the larger die (run I1) stand in *Static IR drop
-against the chip's rail pitch*, and release 2.0 was not measured.
+Run I4 is ``make ir-pitch`` on layout R8 with the instance power of run
+S46, the recording run at 7.50 ns. The chip may therefore thin its mesh
+over the block to 300 um with almost no change in the block's drop, and a
+mesh of 900 um keeps it more than 15 times under its limit. The 115 and
+120 MHz grades draw less and drop less. The figures are static and at the
+typical corner, so they are estimates for any other corner or activity. A
+mesh at another offset, or with narrower rails, needs the analysis run
+again. Release 2.1's figures at 8.70 ns (run I3, 0.060% to 0.159%) and
+release 1.0's on the larger die (run I1) stand in *Static IR drop against
+the chip's rail pitch*.
 
 3.3 TopMetal2 over the block
 ----------------------------
@@ -152,7 +177,8 @@ for ``clk_core`` is built to an insertion delay of at most 3.0 ns and a skew
 of at most 0.7 ns at the slow corner, over every register and the 15 SRAM
 clock pins (*mctf: motion-compensated recursive noise filter*, section 8.3).
 The SRAM clock pins are clocked about 0.4 ns ahead of the registers on
-purpose, for the hold of their inputs (0.32 to 0.40 ns in release 2.1).
+purpose, for the hold of their inputs and for the reads into their output
+registers (0.36 to 0.44 ns in release 2.2).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The detector link receiver, which drives the pixel stream, and the
@@ -162,8 +188,9 @@ port flops are clocked at the block's mean ``clk_core`` arrival. The
 register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
 routed block of release 2.1 (layout R7, as its stand-alone constraints give
-them, run V4) are listed below, with those of release 2.0 (layout R6, run
-V3) and release 1.1 (the ECO layout of run E1, run V2). Each register's arrival is taken midway between its
+them, run V4) and of release 2.2 (layout R8, run V5) are listed below, with
+those of release 2.0 (layout R6, run V3) and release 1.1 (the ECO layout of
+run E1, run V2). Each register's arrival is taken midway between its
 early and late arrival with the 5% derates, and SRAMs and clock gates are
 left out.
 
@@ -172,6 +199,8 @@ left out.
    ============  ========  ======  =======  ======
    clock         release   slow    typical  fast
    ============  ========  ======  =======  ======
+   ``clk_core``  2.2       2.326   1.535    1.071
+   ``clk_reg``   2.2       0.393   0.252    0.174
    ``clk_core``  2.1       2.561   1.642    1.117
    ``clk_reg``   2.1       0.402   0.258    0.178
    ``clk_core``  2.0       2.635   1.727    1.208
@@ -180,19 +209,21 @@ left out.
    ``clk_reg``   1.1       0.408   0.263    0.184
    ============  ========  ======  =======  ======
 
-The project's clock check on layout R7 gives an insertion delay of
-2.726 ns and a skew of 0.593 ns for ``clk_core`` at the slow corner (flow
-extraction, without fill, run C5), against 2.679 ns and 0.578 ns on release
-2.0 and 2.509 ns and 0.652 ns on release 1.1; the 132 spare flops are sinks
-of the tree. In release 2.1, 429 clock gates stand in the tree, each
-clocked before the flops behind it, and the ``clk_core`` pin moved to
-x = 2,599.2 um (section 6). The floating fill adds to
+The project's clock check on layout R8 gives an insertion delay of
+2.355 ns and a skew of 0.581 ns for ``clk_core`` at the slow corner (flow
+extraction, without fill, run C7), the same at every grade, against
+2.726 ns and 0.593 ns on release 2.1, 2.679 ns and 0.578 ns on release 2.0
+and 2.509 ns and 0.652 ns on release 1.1; the 132 spare flops are sinks of
+the tree. Since release 2.1, 429 clock gates stand in the tree, each
+clocked before the flops behind it, and the ``clk_core`` pin stands at
+x = 2,599.2 um (section 6). In release 2.2 the trunk's buffers are all
+sg13g2_buf_16, which took 0.37 ns off the insertion. The floating fill adds to
 the insertion as estimated in section 7. The chip should balance against
 the mean arrivals above with that allowance. The Liberty views give the
 least and greatest tree delay of each clock as its clock tree paths, and
 the stand-alone constraints name the register whose arrival stands for the
-mean (section 8). The 120 MHz revision keeps the tree, and its views state
-its own figures.
+mean (section 8). Every grade keeps the tree, and the views of each grade
+state its own figures.
 
 5 Resets and scan
 =================
@@ -298,6 +329,16 @@ coordinates. The notes of release 1.1 still gave the ranges of an
 earlier layout (AXI pins at y = 287.70 to 1,682.10 um), which the rebuild
 of commit 7045ac4 does not reproduce.
 
+Release 2.2 places every signal pin from a table taken from the LEF of
+release 2.1 (``constraints/mctf_pins.csv``, written by
+``scripts/pin_places.py``) on its layer and rectangle, and the floorplan
+reads each pin back against the table. The ranges of the table below and
+every pin position of release 2.1 therefore stand for release 2.2, and a chip
+routed to release 2.1 needs no change at its pins. ``make lef-pins`` on the
+views of release 2.2 (run V5) against the LEF of release 2.1 (run V4) finds
+all 347 pins, supply straps included, the same in direction, use, layer and
+shape.
+
 Release 2.1 keeps every pin's edge, layer and direction and the outline of
 release 2.0, but the pin placer orders the pins again for the new netlist,
 so 339 of the 345 signal pins move along their edges (``make lef-pins``
@@ -323,11 +364,11 @@ take every pin position from the new pin table.
 
 The delivered GDS holds the block's own fill (``make fill``): Activ bars in
 the strips beside the rows and macros and inside the SRAM halos, and metal
-fill on Metal1 to Metal5 and TopMetal1. In release 2.1 the metal fill keeps
-0.8 um beyond the rule's space from every clock wire, and Metal3 and Metal5
-take finer slots. On layout R7 Activ stands at 39.9% against the kit's
-minimum of 35%, Metal1 to Metal5 at 36.9% to 41.5%, with Metal3 at 36.9%
-and Metal5 at 37.1%, and TopMetal1 at 40.2%, and every metal meets its
+fill on Metal1 to Metal5 and TopMetal1. Since release 2.1 the metal fill
+keeps 0.8 um beyond the rule's space from every clock wire, and Metal3 and
+Metal5 take finer slots. On layout R8 Activ stands at 39.9% against the
+kit's minimum of 35%, Metal1 to Metal5 at 37.0% to 41.5%, with Metal3 and
+Metal5 at 37.0%, and TopMetal1 at 40.2%, and every metal meets its
 global and window limits. Sign-off reads this GDS with the kit's main rules,
 and ``make density`` runs the kit's density rules on it. TopMetal2 carries
 no shape of the block, and the chip's rails over it cover about 13%, so the
@@ -336,12 +377,13 @@ of 25%. That rule (TM2.c) is the only density rule that the block leaves to
 the chip.
 
 The fill is floating and is not in the block's extraction or in its views.
-Its estimated effect on layout R7 (``make fill-timing``, run T6, *Power recovery of
-release 2.1*, section 3) is a loss of at most 0.062 ns in the worst setup
-slack and 0.025 ns in the worst hold slack, which stays at +0.023 ns or
-more, and a clock insertion of up to 2.999 ns against the 3.0 ns limit, with
-the routed DEF extracted again and the fill grounded, and skew at most
-0.614 ns. These are estimates.
+Its estimated effect on layout R8 at 7.50 ns (``make fill-timing``, run T7,
+*Speed grades of release 2.2*, section 5) is a loss of at most 0.073 ns in
+the worst setup slack, which stays at +0.084 ns or more, and of at most
+0.031 ns in the worst hold slack, which stays at +0.037 ns or more, a clock
+insertion of up to 2.662 ns against the 3.0 ns limit, with the routed DEF
+extracted again and the fill grounded, and skew at most 0.628 ns. These are
+estimates.
 
 8 Views
 =======
@@ -349,14 +391,16 @@ the routed DEF extracted again and the fill grounded, and skew at most
 8.1 Files
 ---------
 
-``make views`` writes the views of the 115 MHz revision into
-``build/views``, and ``make views-faster`` those of the 120 MHz revision into
-``build/faster/views``. Neither is committed. In release 2.1 both come from
-the routed layout R7 (views of run V4). Its pins keep the names, directions,
-edges and layers of release 2.0 and move along their edges (section 6).
-The files of each revision are listed below.
+``make handoff`` writes the views of the three grades: ``make views`` those
+of the 115 MHz grade into ``build/views``, ``make views-faster`` those of the
+120 MHz grade into ``build/faster/views`` and ``make views-133`` those of the
+133 MHz grade into ``build/grade_133/views``. None is committed. In release
+2.2 all three come from the routed layout R8 (views of run V5), and its
+pins are those of release 2.1 (section 6). The files of each grade are
+listed below; only the constraints and the timing views differ between
+grades.
 
-.. table:: Views of a revision
+.. table:: Views of a grade
 
    =========================================  ======================================================
    file                                       contents
@@ -379,17 +423,18 @@ The files of each revision are listed below.
 
 The parasitics are extracted from the routed wires with the platform's
 rules, and their capacitance is scaled by 1.12 at the slow corner and by
-0.88 at the fast corner, as sign-off scales it. On layout R7 the views of
-run V4 hold 944.9, 843.7 and 742.4 pF of wire capacitance at the slow,
+0.88 at the fast corner, as sign-off scales it. On layout R8 the views of
+run V5 hold 962.8, 859.7 and 756.5 pF of wire capacitance at the slow,
 typical and fast corners, ground and coupling together, the same to the
-tenth of a picofarad as sign-off's extraction in runs S40 and S42 (884.0, 789.3 and
-694.6 pF on the layout of run R2 against run S1).
+tenth of a picofarad as sign-off's extraction in run S44 (944.9, 843.7 and
+742.4 pF on layout R7 in run V4).
 
 Each Liberty view is written from its own corner's parasitics in a session
 that holds only that corner, because with several corners loaded the fast
 view takes the slow clock-to-output and hides hold misses at the chip. In
-run V4 the clock-to-output of ``irq_frame_done`` at the smallest load is
-3.150, 1.989 and 1.333 ns in the slow, typical and fast views. The
+run V5 the clock-to-output of ``irq_frame_done`` at the smallest load is
+2.773, 1.807 and 1.247 ns in the slow, typical and fast views (3.150, 1.989
+and 1.333 ns in run V4), lower with the shorter tree. The
 port drivers of the block's constraints are left out of the views, so that
 the chip's own drivers are not counted twice. The bounds on the paths
 between ``clk_reg`` and ``clk_core`` stay inside the block and are not in the

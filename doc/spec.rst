@@ -1364,7 +1364,8 @@ at the fast corner.
    ====  ==========================================  ===================================  ====================================
    T1    layout timed at 7.50 ns from the floorplan  both failing paths and the 197       about 1% more cells, energy
          to the finished database                    register paths within 0.8 ns         +2%
-   T2    SRAM outputs left unbuffered by repair      0.11 ns on each of the 680 reads     none
+   T2    SRAM outputs left to repair untouched       0.11 ns on each read left            none
+                                                     unbuffered (165 of 698 on R8)
    T3    pins placed from a table of release 2.1     none (pins held for the chip)        none
    T4    routing repair that moves a spare tie cell  repair ends on the fault of K6/K7    one net routed again
          whose net breaks without abutting loads
@@ -1386,29 +1387,34 @@ file. Should sizing not close 7.50 ns, the fallback is synthesis of the
 same RTL at 7.20 ns, proved equal to it.
 
 T2 marks each net from an SRAM data output to its read register as one
-that repair must not touch, once placement has put the register by the
-macro. Repair aims at 7.20 ns, which no read can meet, and on R7 it had
-buffered every such net. Every SRAM output drives one register or nothing;
-the placement stage stops on any other.
+that repair must not touch, once global placement has put the register by
+the macro. Repair aims at 7.20 ns, which no read can meet, and on R7 every
+read passed a buffer of 0.11 ns. Every SRAM output drives one register or
+nothing; the placement stage stops on any other. On R8 the mark came too
+late for 533 of the 698 outputs: timing-driven global placement, which runs
+before it, had already buffered them, and the mark then kept those buffers
+(placement of R8 written before and after that step, *Speed grades of
+release 2.2*, section 2). Marking the nets before global placement is the
+fix, and is left for a later release.
 
 The SRAM clock lead is asked for as in release 2.1 (0.25 ns). A later clock
 on the SRAM output registers would add to the reads without adding skew,
 but those registers launch scan chains and logic whose hold and setup would
-then need their own repair, and T2 alone gives the reads twice their
-margin.
+then need their own repair, and the tree of T5 gives the reads their margin
+at the lead of release 2.1.
 
 T3 places each of the 345 signal pins, ``clk_core``, the resets and the scan
 pins among them, on the layer and rectangle that the LEF of release 2.1
 gives it, from ``constraints/mctf_pins.csv``, which ``scripts/pin_places.py``
-writes from that LEF (origin at 0 0, size checked against the die). The
+writes from that LEF, whose origin is 0 0 and whose size is the die's. The
 floorplan reads every pin back and stops on any difference, and
 ``make lef-pins`` compares the views of release 2.2 with those of release
 2.1.
 
 T4 mends a fault that stopped trials K6 and K7 of release 2.1 in routing
-repair. The tie net ``spare_26_tielo_3_net`` joins three tied inputs of one
-spare gate, and the router strapped them on Metal2 where the trunk lands on
-one of their vias. The extractor read the trunk and the strap as two trees,
+repair. The tie net ``spare_26_tielo_3_net`` ties eight inputs of three
+spare gates, and the router strapped the three tied pins of one of them on
+Metal2 where the trunk lands on one of their vias. The extractor read the trunk and the strap as two trees,
 so the net stayed partly joined, and no load abutted another for the stage
 to move. The stage now moves the tie cell of such a net and routes the net
 again, and still stops on any other net without abutting loads.
@@ -1467,3 +1473,18 @@ Each grade is signed off on the same layout with its own configuration,
 and the project's own checks (scan shift through every chain, four-state
 reset, floorplan, pins, utilization, layers, spare reach, density and the
 clock check) run on that layout, the clock check at each period.
+
+14.4 Result
+-----------
+
+Layout R8 of release 2.2 takes T1 to T6 and meets 7.50 ns at sign-off with
++0.113 ns of setup and +0.060 ns of hold at the fast corner (run S46), with
+insertion 2.355 ns and skew 0.581 ns, and at most 2.662 ns and 0.628 ns in
+the fill estimate's worst case (run T7). The same layout has +0.943 ns at
+8.33 ns and +1.313 ns at 8.70 ns. Its energy is 399.3 to 399.6 pJ per cycle,
+2 pJ under release 2.1's, because the trunk at full strength and the tighter
+skew aim built fewer tree buffers. T2 fell short of its estimate: global
+placement had buffered 533 of the 698 SRAM outputs before the flow marked
+them, so most reads keep their 0.11 ns buffer, and the SRAM reads still set
+the worst setup slack at 7.50 ns. *Speed grades of release 2.2* gives the
+trials and the cost and gain against release 2.1.

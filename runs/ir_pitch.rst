@@ -168,3 +168,27 @@ The drop is a sixth to a quarter below that of release 1.0 at each pitch,
 since the block draws 46 mW in place of 62 mW, although the compact die holds 36
 strap pairs where the larger one held 39. VSS still rises faster than VDD
 as the mesh thins, and at 900 um it stays 19 times under the limit of 3%.
+
+6 Release 2.2
+=============
+
+Run I4 repeats the analysis on layout R8 of release 2.2 with the instance
+power of its recording run S46, the workload at 7.50 ns (53.24 mW), the
+most that any grade draws. The table gives the worst drop of each rail.
+
+.. table:: Worst static drop of layout R8 by rail pitch at 7.50 ns (run I4)
+
+   =====  =============  ===========  ==========  ===========  ==========
+   pitch  feed points    VDD (mV)     VDD         VSS (mV)     VSS
+   =====  =============  ===========  ==========  ===========  ==========
+   150    468 + 432      0.788        0.066%      0.816        0.068%
+   300    216 + 216      0.841        0.070%      0.843        0.070%
+   450    144 + 144      0.907        0.076%      1.172        0.098%
+   600    108 + 108      0.815        0.068%      1.508        0.126%
+   900    72 + 72        1.088        0.091%      2.295        0.191%
+   =====  =============  ===========  ==========  ===========  ==========
+
+The drop follows the power, about 15% more than release 2.1 at 8.70 ns.
+VDD's worst drop at 600 um lies below that at 450 um; each pitch puts the
+VDD rails at other positions (P/2 + kP), so the drop need not grow evenly
+with the pitch. At 900 um VSS stays 15 times under the limit of 3%.

@@ -10,7 +10,9 @@ Runs
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
-ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37 and S39) against 8.33 ns. Hold is the worse of the two corners, and
+ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37, S39, S41, S43, S45 and
+S48) against 8.33 ns, and those of the 133 MHz grade (Y1, the trials R8a to
+R8j, T7, S46 and S49) against 7.50 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
@@ -23,6 +25,9 @@ compact die, from the RTL of release 1.1, and X1 the base of release 1.1
 rebuilt for the comparison with it. R7 is the layout of release 2.1, the
 same die with clock gates on the banks that hold and a tree aimed at slower
 edges; its trials K1 to K9 and TT0 to TT2 are in *Power recovery of release 2.1*.
+R8 is the layout of release 2.2, the same die and netlist timed at 7.50 ns
+with the pins of release 2.1; its trials R8a to R8j and the fill trials N0
+to N2 are in *Speed grades of release 2.2*.
 Cells are the placed cells without fill, as sign-off counts them.
 
 .. list-table:: Runs
@@ -884,3 +889,192 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - LEF, Liberty and SPEF per corner, stand-alone SDC, pin table; 339 of 345 signal pins moved against V3
+   * - Y1
+     - sign-off timing of R7 at 7.50 ns (``--only slack,clocks,constrained``)
+     - 78,796
+     - -0.036
+     - -0.046
+     - +0.037
+     - --
+     - --
+     - 2 of 40,032 endpoints miss, 955 within 0.8 ns; ``release22.rst``, section 1
+   * - R8a
+     - routed, layout at 7.50 ns, pins from the table
+     - --
+     - +0.074
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - sign-off slack and clocks pass; SRAM lead 0.249 ns misses the clock check by 1 ps
+   * - R8c
+     - routed, R8a with the SRAM outputs marked untouched
+     - --
+     - +0.004
+     - 0
+     - -0.014
+     - 0
+     - 0
+     - ten scan paths miss hold at sign-off; insertion 2.706 ns
+   * - N0
+     - fill estimate of R8c, fill as release 2.1
+     - --
+     - +0.026
+     - 0
+     - +0.007
+     - --
+     - --
+     - insertion 3.002 ns with the fill grounded: over 3.0 ns; trials N1, N2 2.992 and 2.974 ns
+   * - R8d
+     - routed, R8c with an SRAM lead of 0.27 ns
+     - --
+     - +0.151
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - insertion 2.705 ns, skew 0.624 ns
+   * - R8f
+     - routed, trunk at buf_16, hold margin 0.1 ns
+     - --
+     - +0.171
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - insertion 2.332 ns, skew 0.664 ns
+   * - R8i
+     - routed, R8f with a lead of 0.25 ns and a skew aim of 0.2 ns
+     - 78,538
+     - +0.113
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - insertion 2.355 ns, skew 0.581 ns; the layout R8 of release 2.2
+   * - T7
+     - ``make fill-timing`` on R8 at 7.50 ns
+     - 78,538
+     - +0.084
+     - 0
+     - +0.037
+     - --
+     - --
+     - insertion at most 2.662 ns, skew at most 0.628 ns; ``release22.rst``, section 5
+   * - S44
+     - recording run of ``mctf.toml`` on R8
+     - 78,538
+     - +1.313
+     - 0
+     - +0.060
+     - --
+     - --
+     - 9 checks pass; 45.93 mW, 399.6 pJ; figures recorded in ``signoff.csv``
+   * - S45
+     - recording run of ``mctf_eco120.toml`` on R8, the same checks
+     - 78,538
+     - +0.943
+     - 0
+     - +0.060
+     - --
+     - --
+     - 9 checks pass; 47.96 mW at 8.33 ns, 399.5 pJ; figures recorded
+   * - S46
+     - recording run of ``mctf_133.toml`` on R8, the same checks
+     - 78,538
+     - +0.113
+     - 0
+     - +0.060
+     - --
+     - --
+     - 9 checks pass; 53.24 mW at 7.50 ns, 399.3 pJ; figures recorded
+   * - I4
+     - ``make ir-pitch`` on R8 with the instance power of S46 (7.50 ns)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - worst of both rails 0.068% at 150 um, 0.070% at 300 um, 0.191% at 900 um; integration notes, section 3.2
+   * - K6x
+     - routing repair on a copy of K6's routed database, the stage before and after the tie-cell fix
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - before: stops on ``spare_26_tielo_3_net``; after: no partly joined net, exit status 0
+   * - V5
+     - ``make handoff`` on R8: views of the three grades
+     - 78,538
+     - --
+     - --
+     - --
+     - --
+     - --
+     - LEFs of the grades equal; ``make lef-pins`` against V4: 347 of 347 pins the same
+   * - Q2
+     - ``make equiv-commit REF_COMMIT=51c99cc``: the synthesized netlist of release 2.2 against release 2.1's
+     - 57,009
+     - --
+     - --
+     - --
+     - --
+     - --
+     - both proofs equivalent, exit status 0, 34 s; the RTL and netlist are release 2.1's
+   * - C6
+     - ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of d957a95
+     - 78,538
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped: the clock checks of the 120 and 133 MHz grades ran side by side and both rewrote the synthesis key; the 115 MHz release run was stopped by hand after 45 min
+   * - CI7
+     - ``.ci/run`` on a clean checkout of 2c9bec2, empty HOME, at low priority beside run C7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 2,078 s; not a figure alone on the machine
+   * - C7
+     - ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of 2c9bec2 (release 2.2), empty build folder and HOME
+     - 78,538
+     - +0.113
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - three release runs SIGNOFF PASS (S47 to S49); own checks pass; 117 min, exit status 0
+   * - S47
+     - release run of ``mctf.toml`` on R8 in run C7
+     - 78,538
+     - +1.313
+     - 0
+     - +0.060
+     - --
+     - 0
+     - SIGNOFF PASS, 31 checks, ``lock``, ``faults`` and ``record`` among them; 45.93 mW, 399.6 pJ, IR 0.059%
+   * - S48
+     - release run of ``mctf_eco120.toml`` on R8 in run C7
+     - 78,538
+     - +0.943
+     - 0
+     - +0.060
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 47.96 mW at 8.33 ns, 399.5 pJ, IR 0.061%; no ECO round
+   * - S49
+     - release run of ``mctf_133.toml`` on R8 in run C7
+     - 78,538
+     - +0.113
+     - 0
+     - +0.060
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 53.24 mW at 7.50 ns, 399.3 pJ, IR 0.068%, clock edge 110 ps (typical)
