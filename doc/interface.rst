@@ -108,10 +108,12 @@ it raises the next request. ``reg_ack`` stays high until ``reg_req`` falls.
 
 Every register is 32 bits wide at a word address, and resets with
 ``rst_core_n`` to zero, or to the value that the table gives. An unmapped
-address reads zero and ignores writes. Fields not listed read zero. Registers marked P are pending: software writes them, a
-write to ``COMMIT`` copies all of them into the committed set at once, and
-each frame takes the committed set at its first pixel. Reads of a pending
-register return the pending value.
+address reads zero and ignores writes. Bits outside the listed fields read
+zero and ignore writes, so they take no part in the geometry check either.
+Registers marked P are pending: software writes them, a write to ``COMMIT``
+copies all of them into the committed set at once, and each frame takes the
+committed set at its first pixel. Reads of a pending register return the
+pending value.
 
 .. table:: Register map
 
@@ -132,13 +134,20 @@ register return the pending value.
    --       --           W1C   6         band_late: a search band came too late for
                                          its tile row's match
    --       --           RO    8         pass1_busy
-   --       --           RO    9         match_busy
+   --       --           RO    9         match_busy: from a frame's first pixel
+                                         until its device record is written
+                                         (before its write response), or until
+                                         the frame is aborted
    --       --           RO    10        pass2_busy
-   --       --           RO    11        history: the next frame has history
+   --       --           RO    11        history: the next frame has history. It
+                                         reads 1 from each accepted frame's first
+                                         pixel, and after an abort its value from
+                                         before the aborted frame
    0x010    GEOM         P     10:0      width W: 256, 512, 768 or 1024
    --       --           P     26:16     height H: a multiple of 64, 128 to 1024
    0x014    FS_BASE0     P     31:23     base of frame-store region 0
-   0x018    FS_BASE1     P     31:23     base of frame-store region 1
+   0x018    FS_BASE1     P     31:23     base of frame-store region 1, which must
+                                         differ from ``FS_BASE0``
    0x01C    TIP          P     9:0       tip_x, initial tip column
    --       --           P     25:16     tip_y, initial tip row
    0x020    RIDGE        P     3:0       ves_shift
@@ -156,8 +165,9 @@ register return the pending value.
 
 A W1C bit is cleared by writing 1 to it. ``KTABLE`` writes go to the bank that
 the committed ``KBANK`` does not select, and ``KTABLE`` and ``COMMIT`` read
-zero. The k table resets to zero in both banks. ``POS`` changes at the end of each
-device match, and at the first pixel of a frame without history.
+zero. The k table resets to zero in both banks. ``POS`` changes at the end
+of each device match, at the first pixel of a frame without history, and at
+an abort, where it returns to its value from before the aborted frame.
 
 4 Requests that meet
 ====================
