@@ -182,11 +182,11 @@ register, buffer or resource.
    * - requests
      - outcome
    * - ``COMMIT`` in the cycle of a frame's first pixel
-     - The frame takes the committed set from before the commit.
+     - The frame takes the committed set and the history from before the commit. If the commit changes GEOM or a base, the frame after it has no history.
    * - ``COMMIT`` during a frame's pass 1 or pass 2
      - That frame keeps its snapshot. The next accepted frame takes the new set.
    * - ``COMMIT`` that changes GEOM or a base
-     - The next accepted frame has no history.
+     - The first frame that takes the new set has no history. A new base must not name a region that a frame not yet done still uses, because the block protects a region only by its parity.
    * - ``CTRL.enable`` cleared during a frame
      - The frame completes both passes, later frames are ignored, and history is cleared.
    * - A STATUS event and a W1C clear of that bit in one cycle
@@ -204,7 +204,7 @@ register, buffer or resource.
    * - A register request while ``clk_core`` is in reset
      - It is acknowledged after that reset ends.
    * - A frame start while the previous frame's device match runs, or before pass 2 of the frame two before has ended
-     - The frame is dropped, ``STATUS.overrun`` is set and ``FRAME_COUNT`` counts it.
+     - The frame is dropped, ``STATUS.overrun`` is set and ``FRAME_COUNT`` counts it. With an illegal committed geometry it sets ``STATUS.config_error`` alone, and ``FRAME_COUNT`` does not count it.
    * - The decimator's first write of tile row m+2 and a match of tile row m that has not yet read its current band (a late search band)
      - ``STATUS.band_late`` is set, the frame's tile vectors from the detection on are zero, and the frame completes both passes with its interrupt and forms the next frame's history (*mctf: motion-compensated recursive noise filter*, section 3.8).
    * - ``pix_tuser`` inside a frame
