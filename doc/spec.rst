@@ -196,11 +196,15 @@ dropped whole otherwise:
 * Pass 2 of the accepted frame before the previous one has ended, because
   the new frame's pass 1 overwrites the buffers that it reads.
 
-A frame dropped by the second or third rule sets ``STATUS.overrun``. Pixels
-of a frame that is dropped or that is not enabled are ignored and cause no
-AXI traffic. Frames are numbered by acceptance: the parity of frame n, which
-selects its frame-store region and window slot, is n modulo 2, counted over
-accepted frames that complete pass 1 (an aborted frame does not advance it).
+A frame dropped by the second or third rule sets ``STATUS.overrun`` and is
+counted in ``FRAME_COUNT``. With ``CTRL.enable`` at 1 and an illegal
+committed geometry, the frame sets ``STATUS.config_error`` alone, whether or
+not the second or third rule fails too, and is not counted. Pixels of a frame
+that is dropped or that is not enabled are ignored and cause no AXI traffic.
+Frames are numbered by acceptance: the parity of frame n, which selects its
+frame-store region and window slot, is n modulo 2, counted over accepted
+frames that take all their pixels without an abort (an aborted frame does not
+advance it).
 
 3.2 Geometry checks and abort
 -----------------------------
@@ -217,8 +221,8 @@ Pixels after the last line of a frame and before the next ``pix_tuser`` are
 ignored and set ``STATUS.frame_error``. Pixels of a frame that is not
 accepted (not enabled, dropped, or before the first frame start after a
 reset) are ignored without an error. A start that aborts the frame in
-progress is judged by section 3.1 as if the aborted frame had never been
-accepted.
+progress, and every later start, is judged by section 3.1 as if the aborted
+frame had never been accepted.
 
 3.3 Configuration snapshot
 --------------------------
@@ -234,13 +238,14 @@ holds the geometry, both frame-store bases, ``ves_shift``, ``dev_thresh``,
 3.4 History
 -----------
 
-A frame has history when the previous accepted frame completed pass 1 under
-the same geometry and bases. History is cleared by ``rst_core_n``, by a
-commit that changes the geometry or either base, and by clearing
-``CTRL.enable``. A frame without history is passed through (``out = in``),
-its tile vectors and device vector are zero, both matches are skipped, the
-search band is not loaded, the previous output is not read, and the window is
-placed from the ``TIP`` register. Its decimated frame, window
+A frame has history when the previous accepted frame took all its pixels
+without an abort, under the same geometry and bases, an aborted frame
+counting as never accepted (section 3.2). History is cleared by
+``rst_core_n``, by a commit that changes the geometry or either base, and by
+clearing ``CTRL.enable``. A frame without history is passed through
+(``out = in``), its tile vectors and device vector are zero, both matches are
+skipped, the search band is not loaded, the previous output is not read, and
+the window is placed from the ``TIP`` register. Its decimated frame, window
 and output are written as usual and form the history of the next frame.
 
 3.5 Pass 2 start and interrupt
