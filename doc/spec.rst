@@ -214,8 +214,10 @@ aborted when ``pix_tlast`` is high on a pixel other than the last of a line,
 when it is low on the last pixel of a line, or when ``pix_tuser`` is high on
 any pixel other than the first. An aborted frame sets ``STATUS.frame_error``,
 runs no pass 2, sets no ``STATUS.frame_done``, keeps the history of the last
-good frame and does not advance the parity. AXI bursts already issued complete, and read
-data returned for the aborted frame is discarded. A ``pix_tuser`` that
+good frame and does not advance the parity. The block drops only the write
+bursts of the frame that are still incomplete at the abort. Write bursts that
+it already holds whole, and read requests that it has already taken, still go
+out after the abort, and their read data is discarded. A ``pix_tuser`` that
 aborts a frame is itself the start of a new frame, subject to section 3.1.
 Pixels after the last line of a frame and before the next ``pix_tuser`` are
 ignored and set ``STATUS.frame_error``. Pixels of a frame that is not
@@ -461,8 +463,10 @@ of the line. Every line of a legal geometry is a whole number of such bursts
 (the decimated line of a frame 256 pixels wide is one), so no line ends in a
 shorter burst. The device record is the only burst of one beat. Pass 2 writes
 its output lines in the same way. A burst is issued only when all its beats
-are buffered, and a burst that loses a beat (section 6.2) or belongs to an
-aborted frame is dropped whole, so no partial burst reaches the frame store.
+are buffered, and a burst that loses a beat (section 6.2) or is still
+incomplete when its frame is aborted is dropped whole, so no partial burst
+reaches the frame store. A burst of an aborted frame that is already buffered
+whole at the abort still goes out (section 3.2).
 The rule holds for every frame that keeps the start rule for narrower frames
 in section 6.4.
 
