@@ -307,8 +307,9 @@ to back, the write comes 67W + 32 cycles after the row's last pixel, so the
 search band is due about 29.9W cycles after that pixel (30,600 cycles at
 W = 1024, 7,700 at W = 256). Within the latency bound of section 4.3 it is
 complete long before. The loads of a frame's search band start only when
-every pass 1 write of the frame before is acknowledged (``prev_p1_acked``,
-section 6.3), so a slow write response can make a band late as well.
+every pass 1 write of the frame before other than its device record is
+acknowledged (``prev_p1_acked``, section 6.3), so a slow write response can
+make a band late as well.
 
 The search band of row m is late when the first write of row m+2 comes while
 the match of row m has not started, or has started and has not yet read its
@@ -321,8 +322,12 @@ reports a late band at most once.
    =======================  ====================================================
    item                     outcome
    =======================  ====================================================
-   ``STATUS.band_late``     set two cycles after the detection, and raises
-                            ``irq_frame_done`` only where its enable is set
+   ``STATUS.band_late``     set nine ``clk_core`` cycles after the cycle in
+                            which the detecting pixel (31, 64m+131), or the
+                            pixel of the next frame named above, is at the
+                            port, at the eighth edge after the one that
+                            samples it. It raises ``irq_frame_done`` at that
+                            edge only where its enable is set.
    tile vectors             A pair of tiles 2k and 2k+1 of one row (one beat)
                             whose match had ended at the detection keeps its
                             vectors. Every other vector of the frame, from row
@@ -673,8 +678,10 @@ Every unit runs on ``clk_core`` with the synchronized core reset, except the
 * ``can_accept`` is a registered level from ``regs``; ``pix_in`` accepts a
   frame start only while it is high, and otherwise pulses ``drop_start``.
 * ``prev_p1_acked`` is high while pass 1 of the accepted frame before the
-  current one has ended with every write acknowledged, or when there is no
-  such frame. ``bgest`` loads the search band only while it is high.
+  current one has ended with every write other than its device record
+  acknowledged, or when there is no such frame. A device record that has
+  been written but not yet acknowledged at that time holds it low until its
+  response. ``bgest`` loads the search band only while it is high.
 * ``p2_start`` pulses once for each frame whose pass 2 may start, with
   ``s2_*`` stable from that pulse until the next.
 * ``kt_*`` writes one k-table entry of the bank given, with ``kt_we``.
