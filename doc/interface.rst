@@ -91,7 +91,8 @@ A response other than OKAY sets ``STATUS.bus_error``, and the data is used as
 it came. The frame store is specified for a read latency of at most 48
 cycles. A longer latency loses no data, and its effects are stated in the
 specification (*mctf: motion-compensated recursive noise filter*,
-sections 3.8 and 4.3). The frame store's slave port must be reset with
+sections 3.8 and 4.3), as are the bounds on WREADY stalls and write
+responses (section 6.2). The frame store's slave port must be reset with
 ``rst_core_n``, so that no burst is left open at the slave by a core reset.
 
 2.3 Register port

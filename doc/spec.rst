@@ -488,8 +488,8 @@ order and a late burst also holds back every read requested after it. Pass 2
 has no deadline and only takes longer, and if the delay lasts, the
 acceptance rules of section 3.1 drop frames. The search band is the one read
 with a deadline, because the pixel stream paces the tile match, and
-section 3.8 states what a late search band does. Write stalls have a bound of
-their own (section 6.2).
+section 3.8 states what a late search band does. Write stalls and write
+responses have bounds of their own (section 6.2).
 
 5 Registers
 ===========
@@ -630,10 +630,16 @@ yet acknowledged, and reports ``p1_wr_busy[1:0]``. It reports
 pass 1 streams first. The raw and vesselness buffers hold three and two
 bursts, which covers a 48-cycle ``m_axi_wready`` stall with one competing
 burst at the full pixel rate. The buffers are sized for WREADY stalls of up to
-48 cycles with at least 160 cycles of WREADY high between them. A pass 1
-beat that finds its buffer full is lost with the rest of its burst and sets
-``STATUS.write_overflow``; the frame goes on, with those words missing in the
-frame store, and completes both passes. Reads are arbitrated round robin.
+48 cycles with at least 160 cycles of WREADY high between them. The frame
+store must return each write response at most 48 cycles after the last beat
+of its burst. The master holds at most 16 bursts without a response, so a
+later response can stall the writes as a WREADY stall does, with the same
+outcome. A pass 1 beat that finds its buffer full is lost with the rest of
+its burst and sets ``STATUS.write_overflow``; the frame goes on, with those
+words missing in the frame store, and completes both passes. Its output is
+not defined at the pixels that pass 2 computes from a lost word, a lost tile
+vector or device record included, and the frames after it are processed as
+usual. Reads are arbitrated round robin.
 A raw or output read burst is 32 pixels, which pass 2 uses up in 32 cycles,
 less than the 48-cycle latency of the frame store. The raw, previous-output
 and device read buffers of pass 2 therefore hold three bursts each, and the
