@@ -97,14 +97,18 @@ module devtrk_capture (
     // Capture state
     // ------------------------------------------------------------------------
 
+    // A cancel with arm is the abort of the frame being armed
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            waiting <= 1'b0;
+            active  <= 1'b0;
+        end else if (cancel) begin
             waiting <= 1'b0;
             active  <= 1'b0;
         end else if (arm) begin
             waiting <= 1'b1;
             active  <= 1'b0;
-        end else if (cancel || done) begin
+        end else if (done) begin
             waiting <= 1'b0;
             active  <= 1'b0;
         end else if (waiting && vs_valid && vs_first) begin

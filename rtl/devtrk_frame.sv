@@ -52,8 +52,17 @@ module devtrk_frame (
     // Frame state
     // ------------------------------------------------------------------------
 
+    // An abort in the cycle of px_first ends the frame that starts there, so
+    // the abort wins and the tracker stays idle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            capturing  <= 1'b0;
+            matching   <= 1'b0;
+            recording  <= 1'b0;
+            dev_valid  <= 1'b0;
+            match_done <= 1'b0;
+            busy       <= 1'b0;
+        end else if (p1_abort) begin
             capturing  <= 1'b0;
             matching   <= 1'b0;
             recording  <= 1'b0;
@@ -67,13 +76,6 @@ module devtrk_frame (
             dev_valid  <= 1'b0;
             match_done <= 1'b0;
             busy       <= 1'b1;
-        end else if (p1_abort) begin
-            capturing  <= 1'b0;
-            matching   <= 1'b0;
-            recording  <= 1'b0;
-            dev_valid  <= 1'b0;
-            match_done <= 1'b0;
-            busy       <= 1'b0;
         end else begin
             if (capturing && capture_done) begin
                 capturing <= 1'b0;

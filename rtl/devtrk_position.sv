@@ -106,25 +106,19 @@ module devtrk_position (
     // Frame snapshot and state
     // ------------------------------------------------------------------------
 
-    // An abort in the cycle of px_first ends the older frame, so the new
-    // frame starts from the restored position.
-    logic [9:0] base_x;
-    logic [9:0] base_y;
+    // An abort in the cycle of px_first ends the frame that starts there, so
+    // position and origins keep their values. The abort of an older frame
+    // comes a cycle earlier and has restored them already.
     logic       snapshot_clk;
     logic       prev_origin_clk;
     logic       position_clk;
     logic       origin_clk;
 
-    assign base_x = p1_abort ? saved_x : pos_x;
-    assign base_y = p1_abort ? saved_y : pos_y;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             setup_origin <= 1'b0;
-        end else if (px_first) begin
-            setup_origin <= 1'b1;
         end else begin
-            setup_origin <= 1'b0;
+            setup_origin <= px_first && !p1_abort;
         end
     end
 
@@ -144,8 +138,8 @@ module devtrk_position (
         end else begin
             width_units  <= width_in;
             height_units <= height_in;
-            saved_x      <= base_x;
-            saved_y      <= base_y;
+            saved_x      <= pos_x;
+            saved_y      <= pos_y;
         end
     end
 
@@ -168,7 +162,7 @@ module devtrk_position (
 
     clock_gate u_position_gate (
         .clk     (clk),
-        .en      (px_first || p1_abort || update),
+        .en      ((px_first != p1_abort) || update),
         .test_en (scan_mode),
         .gclk    (position_clk)
     );
@@ -178,8 +172,8 @@ module devtrk_position (
             pos_x <= 10'd0;
             pos_y <= 10'd0;
         end else if (px_first) begin
-            pos_x <= s1_history ? base_x : clamp_x;
-            pos_y <= s1_history ? base_y : clamp_y;
+            pos_x <= s1_history ? pos_x : clamp_x;
+            pos_y <= s1_history ? pos_y : clamp_y;
         end else if (p1_abort) begin
             pos_x <= saved_x;
             pos_y <= saved_y;
