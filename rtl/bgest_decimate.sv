@@ -64,11 +64,15 @@ module bgest_decimate (
 
     // Pipeline entries carry the tag of their frame, so that an abort kills
     // only the entries of the aborted frame and not the tail of the one before.
+    // An abort in the cycle of px_first ends the frame that starts there, which
+    // is then never opened, so only an abort without px_first reaches the tags.
     logic in_tag;
     logic in_active;
     logic take_pixel;
+    logic abort_open;
 
-    assign take_pixel = px_valid && (px_first || (in_active && !p1_abort));
+    assign take_pixel = px_valid && (px_first || in_active) && !p1_abort;
+    assign abort_open = p1_abort && !px_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -76,7 +80,7 @@ module bgest_decimate (
             in_active  <= 1'b0;
             in_pending <= 1'b0;
         end else begin
-            if (px_first) begin
+            if (px_first && !p1_abort) begin
                 in_tag     <= !in_tag;
                 in_active  <= 1'b1;
                 in_pending <= 1'b1;
@@ -132,7 +136,7 @@ module bgest_decimate (
     logic        group_sum_clk;
 
     assign group_end    = take_pixel && (px_x[1:0] == 2'd3);
-    assign group_killed = p1_abort && (group_tag == in_tag);
+    assign group_killed = abort_open && (group_tag == in_tag);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -189,7 +193,7 @@ module bgest_decimate (
 
     assign group_live  = step[3] && !group_killed;
     assign frame_begin = group_live && group_first;
-    assign frame_abort = p1_abort && !in_pending && out_valid;
+    assign frame_abort = abort_open && !in_pending && out_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -290,7 +294,7 @@ module bgest_decimate (
         beat_row  <= group_row;
     end
 
-    assign beat_live = beat_valid && !(p1_abort && (beat_tag == in_tag));
+    assign beat_live = beat_valid && !(abort_open && (beat_tag == in_tag));
     assign row_end   = ({1'b0, beat_word} == out_width - 6'd1);
     assign row_done  = beat_live && row_end && (beat_row[3:0] == 4'd15);
 
