@@ -68,9 +68,11 @@ module ridge_linebuf (
     logic       row_end;
     logic [2:0] write_row_next;
 
-    // A frame start while a frame is open also ends that frame
+    // A frame start while a frame is open also ends that frame. An abort in
+    // the cycle of px_first ends the frame that starts there, which is then
+    // never opened.
     assign abort_now  = in_active && (p1_abort || (px_valid && px_first));
-    assign take       = px_valid && (px_first || (in_active && !p1_abort));
+    assign take       = px_valid && (px_first || in_active) && !p1_abort;
     assign take_first = take && px_first;
     assign take_last  = take && px_last && !px_first;
 
