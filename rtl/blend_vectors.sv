@@ -145,10 +145,37 @@ module blend_vectors (
     end
 
     // ------------------------------------------------------------------------
+    // Vector decode
+    // ------------------------------------------------------------------------
+
+    // A word that no frame wrote can hold any byte. Each component is held to
+    // -16 to +16 and then taken over four, so the bank, the edge pairs and
+    // every unit that reads them see only steps of -4 to +4.
+    function automatic logic [3:0] vector_step(input logic [7:0] component);
+        if (!component[7] && (component > 8'd16)) begin
+            return 4'b0100;
+        end else if (component[7] && (component < 8'hF0)) begin
+            return 4'b1100;
+        end else begin
+            return component[5:2];
+        end
+    endfunction
+
+    logic [3:0] low_mx;
+    logic [3:0] low_my;
+    logic [3:0] high_mx;
+    logic [3:0] high_my;
+
+    assign low_mx  = vector_step(rd_data[7:0]);
+    assign low_my  = vector_step(rd_data[15:8]);
+    assign high_mx = vector_step(rd_data[39:32]);
+    assign high_my = vector_step(rd_data[47:40]);
+
+    // ------------------------------------------------------------------------
     // Vector bank
     // ------------------------------------------------------------------------
 
-    // A beat holds two tile words; bits 5:2 of vx and vy are the vector over four
+    // A beat holds two tile words
     for (genvar k = 0; k < 8; k++) begin : g_slot
         logic        slot_clk;
         logic [15:0] slot;
@@ -161,7 +188,7 @@ module blend_vectors (
         );
 
         always_ff @(posedge slot_clk) begin
-            slot <= {rd_data[45:42], rd_data[37:34], rd_data[13:10], rd_data[5:2]};
+            slot <= {high_my, high_mx, low_my, low_mx};
         end
 
         assign vec_mx[2*k]   = slot[3:0];
@@ -197,16 +224,39 @@ module blend_vectors (
     );
 
     always_ff @(posedge edge_first_clk) begin
-        edge_first_mx[rx_row[0]] <= rd_data[5:2];
+        edge_first_mx[rx_row[0]] <= low_mx;
     end
 
     always_ff @(posedge edge_final_clk) begin
-        edge_final_mx[rx_row[0]] <= rd_data[37:34];
+        edge_final_mx[rx_row[0]] <= high_mx;
     end
 
     // ------------------------------------------------------------------------
     // Device record
     // ------------------------------------------------------------------------
+
+    // The device vector is held to -24 to +24 and the window to the frame, so
+    // the device requests and the pixel cursor walk the same lines and beats
+    // whatever record is read back
+    function automatic logic [7:0] device_step(input logic [7:0] component);
+        if (!component[7] && (component > 8'd24)) begin
+            return 8'd24;
+        end else if (component[7] && (component < 8'hE8)) begin
+            return 8'hE8;
+        end else begin
+            return component;
+        end
+    endfunction
+
+    logic [9:0] origin_x_max;
+    logic [9:0] origin_y_max;
+    logic [9:0] record_x;
+    logic [9:0] record_y;
+
+    assign origin_x_max = x_last - 10'd127;
+    assign origin_y_max = y_last - 10'd127;
+    assign record_x     = rd_data[25:16];
+    assign record_y     = rd_data[35:26];
 
     logic record_clk;
 
@@ -218,10 +268,10 @@ module blend_vectors (
     );
 
     always_ff @(posedge record_clk) begin
-        ddx   <= rd_data[7:0];
-        ddy   <= rd_data[15:8];
-        win_x <= rd_data[25:16];
-        win_y <= rd_data[35:26];
+        ddx   <= device_step(rd_data[7:0]);
+        ddy   <= device_step(rd_data[15:8]);
+        win_x <= (record_x > origin_x_max) ? origin_x_max : record_x;
+        win_y <= (record_y > origin_y_max) ? origin_y_max : record_y;
     end
 
     // ------------------------------------------------------------------------
