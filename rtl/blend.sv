@@ -85,6 +85,9 @@ module blend (
 
     logic       busy;
     logic       start;
+    logic       start_request;
+    logic       start_waiting;
+    logic       streams_clear;
     logic       frame_end;
     logic [9:0] x_last;
     logic [9:0] y_last;
@@ -92,16 +95,26 @@ module blend (
     assign x_last = 10'(s2_width - 11'd1);
     assign y_last = 10'(s2_height - 11'd1);
 
-    // A start while a frame runs would put the read streams out of step, so it is ignored
-    assign start = p2_start && !busy;
+    // A start while a frame runs would put the read streams out of step, so it
+    // is ignored. A start that finds beats of the last frame still owed waits
+    // until they have come back and been dropped.
+    assign start_request = p2_start && !busy;
+    assign start         = (start_request || start_waiting) && streams_clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy <= 1'b0;
+            busy          <= 1'b0;
+            start_waiting <= 1'b0;
         end else if (start) begin
-            busy <= 1'b1;
-        end else if (frame_end) begin
-            busy <= 1'b0;
+            busy          <= 1'b1;
+            start_waiting <= 1'b0;
+        end else begin
+            if (frame_end) begin
+                busy <= 1'b0;
+            end
+            if (start_request) begin
+                start_waiting <= 1'b1;
+            end
         end
     end
 
@@ -198,6 +211,14 @@ module blend (
         .req_ready (p2ves_req_ready)
     );
 
+    // Once the frame's last output beat is taken, the displaced streams hand
+    // over no more requests
+    logic ref_req_valid;
+    logic dref_req_valid;
+
+    assign p2ref_req_valid  = ref_req_valid && busy;
+    assign p2dref_req_valid = dref_req_valid && busy;
+
     blend_ref_req u_ref_req (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -211,10 +232,10 @@ module blend (
         .vec_my      (vec_my),
         .rows_loaded (rows_loaded),
         .request_row (request_row),
-        .req_valid   (p2ref_req_valid),
+        .req_valid   (ref_req_valid),
         .req_addr    (p2ref_req_addr),
         .req_len     (p2ref_req_len),
-        .req_ready   (p2ref_req_ready)
+        .req_ready   (p2ref_req_ready && busy)
     );
 
     blend_dref_req u_dref_req (
@@ -231,11 +252,88 @@ module blend (
         .win_y_last (win_y_last),
         .first_beat (device_first_beat),
         .final_beat (device_final_beat),
-        .req_valid  (p2dref_req_valid),
+        .req_valid  (dref_req_valid),
         .req_addr   (p2dref_req_addr),
         .req_len    (p2dref_req_len),
-        .req_ready  (p2dref_req_ready)
+        .req_ready  (p2dref_req_ready && busy)
     );
+
+    // ------------------------------------------------------------------------
+    // Beats owed to the displaced streams
+    // ------------------------------------------------------------------------
+
+    // A stream owes at most its request slot and its read buffer in the
+    // master, 32 beats. These two streams are the only ones whose requests
+    // follow read-back words, so they alone are counted and emptied between
+    // frames. Requests and taken beats reach the count a cycle late, which
+    // keeps the request and ready paths short. The count is never clear
+    // early, because a late request is seen in its own register and a late
+    // beat in the holding register.
+    logic       ref_requested;
+    logic       dref_requested;
+    logic [2:0] ref_requested_len;
+    logic [2:0] dref_requested_len;
+    logic       ref_taken;
+    logic       dref_taken;
+    logic [5:0] ref_owed;
+    logic [5:0] dref_owed;
+    logic       ref_held;
+    logic       dref_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_requested  <= 1'b0;
+            dref_requested <= 1'b0;
+            ref_taken      <= 1'b0;
+            dref_taken     <= 1'b0;
+        end else begin
+            ref_requested  <= p2ref_req_valid && p2ref_req_ready;
+            dref_requested <= p2dref_req_valid && p2dref_req_ready;
+            ref_taken      <= p2ref_rd_valid && p2ref_rd_ready;
+            dref_taken     <= p2dref_rd_valid && p2dref_rd_ready;
+        end
+    end
+
+    logic ref_length_clk;
+    logic dref_length_clk;
+
+    clock_gate u_ref_length_gate (
+        .clk     (clk),
+        .en      (p2ref_req_valid && p2ref_req_ready),
+        .test_en (scan_mode),
+        .gclk    (ref_length_clk)
+    );
+
+    clock_gate u_dref_length_gate (
+        .clk     (clk),
+        .en      (p2dref_req_valid && p2dref_req_ready),
+        .test_en (scan_mode),
+        .gclk    (dref_length_clk)
+    );
+
+    always_ff @(posedge ref_length_clk) begin
+        ref_requested_len <= p2ref_req_len;
+    end
+
+    always_ff @(posedge dref_length_clk) begin
+        dref_requested_len <= p2dref_req_len;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_owed  <= '0;
+            dref_owed <= '0;
+        end else begin
+            ref_owed  <= ref_owed + (ref_requested ? {3'd0, ref_requested_len} + 6'd1 : 6'd0)
+                       - {5'd0, ref_taken};
+            dref_owed <= dref_owed + (dref_requested ? {3'd0, dref_requested_len} + 6'd1 : 6'd0)
+                       - {5'd0, dref_taken};
+        end
+    end
+
+    assign streams_clear = (ref_owed == '0) && (dref_owed == '0)
+                        && !ref_requested && !dref_requested
+                        && !ref_held && !dref_held;
 
     // ------------------------------------------------------------------------
     // Pixel alignment
@@ -258,6 +356,7 @@ module blend (
         .x_last        (x_last),
         .y_last        (y_last),
         .advance       (advance),
+        .discard       (!busy),
         .record_ok     (record_ok),
         .ddx           (ddx),
         .win_x         (win_x),
@@ -279,6 +378,8 @@ module blend (
         .dref_rd_valid (p2dref_rd_valid),
         .dref_rd_data  (p2dref_rd_data),
         .dref_rd_ready (p2dref_rd_ready),
+        .ref_held      (ref_held),
+        .dref_held     (dref_held),
         .issue         (issue),
         .in_pixel      (in_pixel),
         .ves_value     (ves_value),

@@ -13,6 +13,10 @@ module blend_align (
     input  logic [9:0]            y_last,
     input  logic                  advance,
 
+    // Between frames the displaced streams drop what the last frame
+    // requested and did not use
+    input  logic                  discard,
+
     // Device record and tile vectors
     input  logic                  record_ok,
     input  logic [7:0]            ddx,
@@ -37,6 +41,8 @@ module blend_align (
     input  logic                  dref_rd_valid,
     input  logic [63:0]           dref_rd_data,
     output logic                  dref_rd_ready,
+    output logic                  ref_held,
+    output logic                  dref_held,
 
     // Pixel to the datapath
     output logic                  issue,
@@ -72,6 +78,7 @@ module blend_align (
         .rd_data   ({raw_rd_data[61:48], raw_rd_data[45:32], raw_rd_data[29:16], raw_rd_data[13:0]}),
         .rd_ready  (raw_rd_ready),
         .pop       (raw_pop),
+        .discard   (1'b0),
         .valid     (raw_valid),
         .data      (raw_beat)
     );
@@ -84,6 +91,7 @@ module blend_align (
         .rd_data   (ves_rd_data),
         .rd_ready  (ves_rd_ready),
         .pop       (ves_pop),
+        .discard   (1'b0),
         .valid     (ves_valid),
         .data      (ves_beat)
     );
@@ -96,6 +104,7 @@ module blend_align (
         .rd_data   ({ref_rd_data[61:48], ref_rd_data[45:32], ref_rd_data[29:16], ref_rd_data[13:0]}),
         .rd_ready  (ref_rd_ready),
         .pop       (ref_pop),
+        .discard   (discard),
         .valid     (ref_valid),
         .data      (ref_beat)
     );
@@ -108,6 +117,7 @@ module blend_align (
         .rd_data   ({dref_rd_data[61:48], dref_rd_data[45:32], dref_rd_data[29:16], dref_rd_data[13:0]}),
         .rd_ready  (dref_rd_ready),
         .pop       (dref_pop),
+        .discard   (discard),
         .valid     (dref_valid),
         .data      (dref_beat)
     );
@@ -142,6 +152,9 @@ module blend_align (
     assign ves_pop  = issue && (x[2:0] == 3'd7);
     assign ref_pop  = issue && history && ref_last_use;
     assign dref_pop = issue && need_device && device_last_use;
+
+    assign ref_held  = ref_valid;
+    assign dref_held = dref_valid;
 
     // ------------------------------------------------------------------------
     // Next pixel

@@ -13,6 +13,7 @@ module blend_hold #(
     input  logic [WIDTH-1:0] rd_data,
     output logic             rd_ready,
     input  logic             pop,
+    input  logic             discard,
     output logic             valid,
     output logic [WIDTH-1:0] data
 );
@@ -20,8 +21,9 @@ module blend_hold #(
     logic load;
     logic hold_clk;
 
-    // The beat is refilled in the cycle it is used up, so a stream runs gap-free
-    assign rd_ready = !valid || pop;
+    // The beat is refilled in the cycle it is used up, so a stream runs
+    // gap-free. A discarded beat is dropped a cycle after it is taken.
+    assign rd_ready = !valid || pop || discard;
     assign load     = rd_valid && rd_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -29,7 +31,7 @@ module blend_hold #(
             valid <= 1'b0;
         end else if (load) begin
             valid <= 1'b1;
-        end else if (pop) begin
+        end else if (pop || discard) begin
             valid <= 1'b0;
         end
     end
