@@ -639,7 +639,10 @@ its burst and sets ``STATUS.write_overflow``; the frame goes on, with those
 words missing in the frame store, and completes both passes. Its output is
 not defined at the pixels that pass 2 computes from a lost word, a lost tile
 vector or device record included, and the frames after it are processed as
-usual. Reads are arbitrated round robin.
+usual. Pass 2 holds each tile vector component that it reads back to
+-16 to +16, the device vector to -24 to +24 and the device window to the
+frame, and a frame's pass 2 starts only when every read of the frame before
+has returned. Reads are arbitrated round robin.
 A raw or output read burst is 32 pixels, which pass 2 uses up in 32 cycles,
 less than the 48-cycle latency of the frame store. The raw, previous-output
 and device read buffers of pass 2 therefore hold three bursts each, and the
