@@ -692,8 +692,73 @@ def case_frame_errors():
     case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY | STATUS_MATCH_BUSY,
               STATUS_FRAME_DONE | STATUS_FRAME_ERROR)
     case.step(OP_READ_CHECK, REG_COUNT, 0xFFFF, 2)
+    abort_restart(case)
+    stale_position(case)
     case.step(OP_END)
     return case
+
+
+def abort_restart(case):
+    """A frame whose second pixel ends line 0, then a whole frame at once."""
+    early = case.record(replace(small_sequence(2), height=1), fate=FATE_ABORTED,
+                        defect=DEFECT_SHORT_LINE, defect_line=0, defect_arg=254, config=SMALL)
+    restart = case.record(small_sequence(2), config=SMALL)
+    later = case.record(small_sequence(3), config=SMALL)
+
+    # The abort leaves no match running, so the next start, in the cycle
+    # after, is accepted with the history of the last good frame
+    case.step(OP_WRITE, REG_STATUS, STATUS_STICKY)
+    case.step(OP_SEND, early, PACE_FULL)
+    case.step(OP_SEND, restart, PACE_FULL)
+    case.step(OP_WAIT_SENT)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY, STATUS_FRAME_ERROR)
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 2)
+    case.step(OP_WAIT_DONE)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY | STATUS_MATCH_BUSY,
+              STATUS_FRAME_DONE | STATUS_FRAME_ERROR)
+    case.step(OP_READ_CHECK, REG_POS, MASK32, lambda: position_word(case.records[restart]))
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 3)
+
+    # Later frames are taken as usual
+    case.step(OP_WRITE, REG_CTRL, 0)
+    case.step(OP_WRITE, REG_CTRL, 1)
+    case.step(OP_SEND, later, PACE_GAPS)
+    case.step(OP_WAIT_DONE)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_OVERRUN, 0)
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 4)
+
+
+def stale_position(case):
+    """One-pixel frames, each aborted by the next start, before a whole frame."""
+    config = replace(SMALL, tip_x=152, tip_y=52)
+
+    def scene(index):
+        wire = Wire(x=152 + 3 * index, y=52 + 2 * index, sx=1, sy=1, length=40)
+        return Scene(256, 128, 4 * index, -4 * index, 0x2D9, 0x7300 + index, (wire,))
+
+    # The first frame after the reset places its window from TIP: P is
+    # (136, 36) and the window origin (88, 0)
+    first = case.record(scene(0), config=config)
+    single = [case.record(scene(1), fate=FATE_ABORTED, defect=DEFECT_CUT, defect_line=0,
+                          defect_arg=1, config=config) for _ in range(2)]
+    tracked = case.record(scene(1), config=config)
+
+    start(case, first)
+    case.step(OP_SEND, first, PACE_GAPS)
+    case.step(OP_WAIT_DONE)
+    case.step(OP_WAIT_STATUS, STATUS_MATCH_BUSY, 0)
+    case.step(OP_WRITE, REG_STATUS, STATUS_STICKY)
+
+    # Starts in three cycles in a row: the tracked frame is matched about the
+    # P of the first frame, and its device record gives the window of that P
+    for record in single + [tracked]:
+        case.step(OP_SEND, record, PACE_FULL)
+    case.step(OP_WAIT_SENT)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY, STATUS_FRAME_ERROR)
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1)
+    case.step(OP_WAIT_DONE)
+    case.step(OP_READ_CHECK, REG_POS, MASK32, lambda: position_word(case.records[tracked]))
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 2)
 
 
 def case_tracking():
