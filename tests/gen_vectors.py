@@ -401,8 +401,47 @@ def case_first_frame():
     case.step(OP_WAIT_DONE)
     case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1)
     case.step(OP_READ_CHECK, REG_POS, MASK32, 96 | 30 << 16)
+    narrow_gap(case)
     case.step(OP_END)
     return case
+
+
+# The source sends the first pixel of a frame queued after WAIT_SENT and
+# IDLE n exactly n + 2 cycles after the last pixel of the frame before
+SEND_AFTER_IDLE = 2
+
+
+def narrow_gap(case):
+    """Narrower frames that start exactly 3 x (W_prev - W) cycles after the wider one."""
+    count = 1
+    for wide_width, narrow_width, seed in ((512, 256, 0x51), (768, 512, 0x52)):
+
+        # Window at the top of the wider frame, so its match has ended long
+        # before its last pixel, and a wire at the top-left corner of both
+        wide = replace(SMALL, width=wide_width, height=192, tip_x=60, tip_y=30, ves_shift=3)
+        narrow = replace(wide, width=narrow_width, height=128)
+        corner = (Wire(x=3, y=0, sx=1, sy=1, length=60), Wire(x=60, y=30, sx=1, sy=1, length=40))
+        before = case.record(Scene(wide_width, 192, 0, 0, 0x400 + seed, 0x7C00 + seed, corner),
+                             config=wide)
+        after = case.record(Scene(narrow_width, 128, 0, 0, 0x400 + seed, 0x7D00 + seed, corner),
+                            config=narrow)
+        gap = 3 * (wide_width - narrow_width)
+
+        # The narrower geometry is committed during the wider frame, which
+        # keeps its own snapshot
+        case.step(OP_WAIT_DONE)
+        case.step(OP_CONFIG, before)
+        case.step(OP_SEND, before, PACE_FULL)
+        case.step(OP_WAIT_LINE, 8)
+        case.step(OP_PENDING, after, PENDING_GEOM)
+        case.step(OP_WRITE, REG_COMMIT, 1)
+        case.step(OP_WAIT_SENT)
+        case.step(OP_IDLE, gap - SEND_AFTER_IDLE)
+        case.step(OP_SEND, after, PACE_FULL)
+        case.step(OP_WAIT_DONE)
+        count += 2
+        case.step(OP_READ_CHECK, REG_STATUS, STATUS_OVERRUN | STATUS_FRAME_ERROR, 0)
+        case.step(OP_READ_CHECK, REG_COUNT, MASK32, count)
 
 
 def case_borders():
