@@ -403,7 +403,6 @@ def case_first_frame():
     case.step(OP_WAIT_DONE)
     case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1)
     case.step(OP_READ_CHECK, REG_POS, MASK32, 96 | 30 << 16)
-    narrow_gap(case)
     case.step(OP_END)
     return case
 
@@ -411,6 +410,16 @@ def case_first_frame():
 # The source sends the first pixel of a frame queued after WAIT_SENT and
 # IDLE n exactly n + 2 cycles after the last pixel of the frame before
 SEND_AFTER_IDLE = 2
+
+
+def case_narrow_gap():
+    case = Case("narrow_gap")
+    first = case.record(small_sequence(0), config=SMALL)
+    start(case, first)
+    case.step(OP_SEND, first, PACE_FULL)
+    narrow_gap(case)
+    case.step(OP_END)
+    return case
 
 
 def narrow_gap(case):
@@ -1303,7 +1312,7 @@ def case_interrupts():
 
 BUILDERS = (case_workload, case_back_to_back, case_first_frame, case_borders, case_resets,
             case_registers, case_write_stalls, case_frame_errors, case_tracking,
-            case_band, case_late_band, case_interrupts)
+            case_band, case_late_band, case_interrupts, case_narrow_gap)
 
 # ----------------------------------------------------------------------------
 # Replay on the model
