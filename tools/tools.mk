@@ -166,6 +166,11 @@ space := $(empty) $(empty)
 run_four_state = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL \
                  $(2) $(foreach lib,$(3),-v $(lib)) --top $(1) > $(4) 2>&1
 
+# One run of the testbench in four states, with the same models
+# $(call run_bench,RUN,SOURCES,LIBRARIES,LOG)
+run_bench = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL \
+            $(2) $(foreach lib,$(3),-v $(lib)) --top mctf_tb +test=$(1) > $(4) 2>&1
+
 # ----------------------------------------------------------------------------
 # Presence
 # ----------------------------------------------------------------------------
