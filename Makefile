@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # on a change of dates alone.
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 own-checks-133 signoff-115 signoff-120 signoff-133 signoff views views-faster views-133 handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table timing-classes macro-timing clean \
-        model-test bench xprop ci all tools-present
+        model-test bench narrow-gap xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
 define stage_key
@@ -874,6 +874,21 @@ model-test:
 bench:
 	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/bench
+
+# The narrower frame at the minimum gap of specification 6.4, a listed miss
+# that the sign-off bench leaves out (runs/release23.rst, section 3). It ends
+# in failure until the ridge meets the figure.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_MODELS := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+narrow-gap:
+	mkdir -p $(BUILD)/narrow_gap
+	$(call run_bench,narrow_gap,$(RTL_FILES) $(BENCH_FILES),$(SRAM_MODELS) $(CELL_MODELS),$(BUILD)/narrow_gap/sim.log); \
+	  status=$$?; grep -m 6 '^BENCH' $(BUILD)/narrow_gap/sim.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/narrow_gap/sim.log
 
 xprop:
 	python3 scripts/check_xprop.py --threads 2
