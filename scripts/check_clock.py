@@ -16,11 +16,12 @@ from pathlib import Path
 # Limits
 # ----------------------------------------------------------------------------
 
-MAX_INSERTION = 3.0    # ns, clock port to any register or macro clock pin
-MAX_SKEW      = 0.7    # ns, over all registers and macro clock pins of a clock
-SRAM_LEAD     = 0.4    # ns, SRAM clock pin ahead of the median flop
-LEAD_TOLERANCE = 0.15  # ns either side of the planned lead
-CLOCKS        = ("clk_core", "clk_reg")
+MAX_INSERTION   = 3.0    # ns, clock port to any register or macro clock pin
+MAX_SKEW        = 0.7    # ns, over all registers and macro clock pins of a clock
+SRAM_LEAD       = 0.4    # ns, SRAM clock pin ahead of the median flop
+LEAD_TOLERANCE  = 0.15   # ns either side of the planned lead
+CLOCKS          = ("clk_core", "clk_reg")
+MACRO_CLOCK     = "clk_core"
 MACRO_CLOCK_PIN = "A_CLK"
 
 # ----------------------------------------------------------------------------
@@ -46,6 +47,14 @@ foreach clock {{{clocks}}} {{
         if {{$late ne ""}} {{
             puts "ARRIVAL $clock [get_full_name $pin] $late"
         }}
+    }}
+}}
+foreach pin [all_registers -clock_pins] {{
+    puts "SINK [get_full_name $pin]"
+}}
+foreach inst [[ord::get_db_block] getInsts] {{
+    if {{[[$inst getMaster] isBlock]}} {{
+        puts "MACRO [$inst getName]"
     }}
 }}
 puts "ARRIVAL_END"
@@ -76,19 +85,40 @@ def arrivals(args):
         raise RuntimeError(f"the timer failed (exit {result.returncode}):\n{tail}")
 
     found = {clock: {} for clock in CLOCKS}
+    sinks = set()
+    macros = set()
     for line in lines:
         if line.startswith("ARRIVAL "):
             _, clock, pin, late = line.split()
             found[clock][pin] = float(late)
-    return found
+        elif line.startswith("SINK "):
+            sinks.add(line.split()[1])
+        elif line.startswith("MACRO "):
+            macros.add(line.split()[1])
+    return found, sinks, macros
 
 
 # ----------------------------------------------------------------------------
 # Judgement
 # ----------------------------------------------------------------------------
 
-def judge(found):
+def judge(found, sinks, macro_instances):
     failures = []
+
+    # Every register and macro clock pin must be timed, or the limits below
+    # would pass on a tree that misses some of them
+    reached = set().union(*found.values())
+    unclocked = sorted(sinks - reached)
+    if not sinks:
+        failures.append("the timer listed no register clock pin")
+    elif unclocked:
+        failures.append(f"{len(unclocked)} register clock pins reached by no clock, first {unclocked[0]}")
+    if not macro_instances:
+        failures.append("the layout holds no macro")
+    for instance in sorted(macro_instances):
+        if f"{instance}/{MACRO_CLOCK_PIN}" not in found[MACRO_CLOCK]:
+            failures.append(f"{instance}/{MACRO_CLOCK_PIN}: not reached by {MACRO_CLOCK}")
+
     for clock in CLOCKS:
         pins = found[clock]
         if not pins:
@@ -130,7 +160,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Insertion delay, skew and SRAM clock lead of a layout with its clock trees, at the slow corner.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", help="extracted parasitics; estimated from the placement without")
+    parser.add_argument("--spef", help="parasitics of the slow corner; estimated from the placement without")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="slow-corner Liberty of the cells and macros")
     parser.add_argument("--sdc", required=True)
@@ -145,8 +175,9 @@ def main():
             print(f"FAIL  clock tree: {path} does not exist")
             return 1
 
+    print(f"parasitics {args.spef or 'estimated from the placement'}")
     try:
-        failures = judge(arrivals(args))
+        failures = judge(*arrivals(args))
     except RuntimeError as error:
         print(f"FAIL  clock tree: {error}")
         return 1
