@@ -547,8 +547,23 @@ check-floorplan-final: $(LAYOUT_DIR)/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/$(TOP).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --limits signoff/mctf.limits.toml
 
-check-clock: $(LAYOUT_DIR)/$(TOP).odb
-	python3 scripts/check_clock.py --def $(LAYOUT_DIR)/$(TOP).def --spef $(LAYOUT_DIR)/$(TOP).spef \
+# The clock check reads the routed DEF extracted as the slow timing views are,
+# with the capacitance scaled for the slow corner as sign-off scales it, and
+# never the flow's nominal extraction. The parasitics are extracted again
+# whenever the DEF changes.
+CLOCK_SPEF_DIRS := $(sort $(FINISH_DIR) $(LAYOUT_DIR))
+
+$(CLOCK_SPEF_DIRS:%=%/$(TOP)_slow.key): %/$(TOP)_slow.key: FORCE | %/$(TOP).odb
+	$(call stage_key,$*/$(TOP).def scripts/corner_spef.tcl,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(RCX_RULES))
+
+$(CLOCK_SPEF_DIRS:%=%/$(TOP)_slow.spef): %/$(TOP)_slow.spef: %/$(TOP)_slow.key
+	rm -f $@
+	VIEW_CORNER=slow VIEW_DEF=$*/$(TOP).def VIEW_SPEF=$@ openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/corner_spef.tcl > $*/$(TOP)_slow.log 2>&1
+	test -s $@
+
+check-clock: $(LAYOUT_DIR)/$(TOP).odb $(LAYOUT_DIR)/$(TOP)_slow.spef
+	python3 scripts/check_clock.py --def $(LAYOUT_DIR)/$(TOP).def --spef $(LAYOUT_DIR)/$(TOP)_slow.spef \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(LAYOUT_SDC) --layer-rc $(LAYER_RC) --threads $(THREADS)
 
@@ -667,7 +682,7 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/key
 	  $(call run_pnr,eco/round1.tcl,$(ECO_DIR)/round1.log,$(ECO_DIR)/run.json,$(ECO_CHECKS))
 	cat $(ECO_DIR)/round1.rpt
 
-# Extraction of the revision for the project's clock check
+# Extraction of the revision
 $(ECO_DIR)/$(TOP).spef: $(ECO_DIR)/$(TOP).odb
 	SDC_FUNC=$(FASTER_DIR)/mctf_func.sdc STAGE_DB=$(ECO_DIR)/$(TOP).odb STAGE_SPEF=$@ \
 	  $(call run_pnr,flow/extract.tcl,$(ECO_DIR)/extract.log,$(ECO_DIR)/extract.json,)
@@ -723,7 +738,7 @@ $(VIEWS_DIR)/key: FORCE | $(VIEW_DB)
 # Parasitics of each corner: the nominal extraction, with the capacitance
 # scaled as sign-off scales it, which the router's own extraction cannot do
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/key
-	VIEW_CORNER=$* openroad -exit -no_init -no_splash -threads 1 scripts/corner_spef.tcl \
+	VIEW_CORNER=$* VIEW_SPEF=$@ openroad -exit -no_init -no_splash -threads 1 scripts/corner_spef.tcl \
 	  > $(VIEWS_DIR)/spef_$*.log 2>&1
 	test -s $@
 

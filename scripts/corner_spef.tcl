@@ -20,4 +20,4 @@ read_def $::env(VIEW_DEF)
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -gndc_factor $factor -cc_factor $factor
-write_spef $::env(VIEWS_DIR)/$::env(TOP)_$corner.spef
+write_spef $::env(VIEW_SPEF)

@@ -74,4 +74,4 @@ command = "make check-clock"
 says    = "FAIL  clock tree"
 needs   = ["build/synth/mctf.v", "build/floorplan/mctf.odb", "build/pdn/mctf.odb", "build/place/mctf.odb",
            "build/scan/mctf.odb", "build/cts/mctf.odb", "build/grt/mctf.odb", "build/drt/mctf.odb",
-           "build/drt/mctf.def", "build/repair/mctf.odb", "build/repair/mctf.def", "build/finish/mctf.odb", "build/finish/mctf.def", "build/finish/mctf.spef"]
+           "build/drt/mctf.def", "build/repair/mctf.odb", "build/repair/mctf.def", "build/finish/mctf.odb", "build/finish/mctf.def"]
