@@ -420,7 +420,7 @@ density: $(DENSITY_GDS)
 # Timing with the metal fill
 # ----------------------------------------------------------------------------
 
-# Slack and clock insertion of the routed block with its metal fill, which
+# Slack and clock tree of the routed block with its metal fill, which
 # extraction does not see, as estimated in runs/fill.rst (section 5). Each
 # parasitic source is timed without fill, with floating fill and with the
 # fill grounded. The floating share was measured once, in two windows of
@@ -428,11 +428,12 @@ density: $(DENSITY_GDS)
 FILL_TIMING_DIR   := $(BUILD)/fill_timing
 FILL_SHARE        := 0.857
 FILL_TIMING_CASES := flow_nofill flow_floating flow_grounded def_nofill def_floating def_grounded
+FILL_CLOCK_CASES  := slow_nofill slow_floating slow_grounded
 
 fill_scale = python3 scripts/fill_spef.py --without $(FILL_TIMING_DIR)/def_nofill.spef \
              --with $(FILL_TIMING_DIR)/def_grounded.spef
 
-fill-timing: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS) $(LAYOUT_SDC_FUNC)
+fill-timing: $(FINISH_DIR)/$(TOP).odb $(FINISH_DIR)/$(TOP)_slow.spef $(FILLED_GDS) $(LAYOUT_SDC_FUNC)
 	rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
 
 # Routed DEF extracted without fill and with the fill joined to VSS
@@ -443,34 +444,50 @@ fill-timing: $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS) $(LAYOUT_SDC_FUNC)
 	  FILL_SPEF=$(FILL_TIMING_DIR)/def_grounded.spef \
 	  $(call run_pnr,scripts/fill_extract.tcl,$(FILL_TIMING_DIR)/def_grounded.log,$(FILL_TIMING_DIR)/def_grounded.json,)
 
-# Nets scaled by the floating share, or by all of the grounded increase
+# Nets scaled by the floating share, or by all of the grounded increase. The
+# clock cases scale the slow corner's parasitics of the clock check.
 	ln -s $(abspath $(FINISH_DIR)/$(TOP).spef) $(FILL_TIMING_DIR)/flow_nofill.spef
 	$(fill_scale) --share $(FILL_SHARE) --scale $(FINISH_DIR)/$(TOP).spef --out $(FILL_TIMING_DIR)/flow_floating.spef
 	$(fill_scale) --share 1 --scale $(FINISH_DIR)/$(TOP).spef --out $(FILL_TIMING_DIR)/flow_grounded.spef
 	$(fill_scale) --share $(FILL_SHARE) --out $(FILL_TIMING_DIR)/def_floating.spef
+	ln -s $(abspath $(FINISH_DIR)/$(TOP)_slow.spef) $(FILL_TIMING_DIR)/slow_nofill.spef
+	$(fill_scale) --share $(FILL_SHARE) --scale $(FINISH_DIR)/$(TOP)_slow.spef --out $(FILL_TIMING_DIR)/slow_floating.spef
+	$(fill_scale) --share 1 --scale $(FINISH_DIR)/$(TOP)_slow.spef --out $(FILL_TIMING_DIR)/slow_grounded.spef
 
-# Both corners and the clock check on every SPEF. A missed clock limit is
-# noted and fails the rule only after the table, so that every row shows.
+# Both corners on every timing case, and the clock check on every clock case.
+# A missed clock limit is noted and fails the rule only after the tables, so
+# that every row shows.
 	for case in $(FILL_TIMING_CASES); do \
 	  SDC_FUNC=$(LAYOUT_SDC_FUNC) FILL_NETLIST=$(FINISH_DIR)/$(TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$$case.spef \
 	    FILL_TIMING_REPORT=$(FILL_TIMING_DIR)/$$case.rpt \
 	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/fill_timing.tcl \
 	    > $(FILL_TIMING_DIR)/$$case.log 2>&1 || { tail -n 5 $(FILL_TIMING_DIR)/$$case.log; exit 1; }; \
+	done
+	for case in $(FILL_CLOCK_CASES); do \
 	  python3 scripts/check_clock.py --def $(FINISH_DIR)/$(TOP).def --spef $(FILL_TIMING_DIR)/$$case.spef \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --sdc $(LAYOUT_SDC_FUNC) \
 	    --layer-rc $(LAYER_RC) --threads $(THREADS) > $(FILL_TIMING_DIR)/$$case.clock 2>&1 \
 	    || echo "$$case: clock check failed, see $$case.clock" >> $(FILL_TIMING_DIR)/misses; \
 	done
 
-# Setup at the slow corner, hold at the fast corner, insertion of clk_core
-	@printf '%-14s %10s %10s %10s\n' parasitics "setup slow" "hold fast" insertion
+# Setup at the slow corner and hold at the fast corner
+	@printf '%-14s %10s %10s\n' parasitics "setup slow" "hold fast"
 	@for case in $(FILL_TIMING_CASES); do \
 	  awk -v name=$$case '$$1 == "slow" && $$2 == "setup" { setup = $$4 } \
 	    $$1 == "fast" && $$7 == "hold" { hold = $$9 } \
-	    $$1 == "clk_core" { for (i = 1; i < NF; i++) if ($$i == "insertion") insertion = $$(i + 1) } \
-	    END { if (setup == "" || hold == "" || insertion == "") { print name ": report not read" > "/dev/stderr"; exit 1 } \
-	          printf "%-14s %+10.3f %+10.3f %10.3f\n", name, setup, hold, insertion }' \
-	    $(FILL_TIMING_DIR)/$$case.rpt $(FILL_TIMING_DIR)/$$case.clock || exit 1; \
+	    END { if (setup == "" || hold == "") { print name ": report not read" > "/dev/stderr"; exit 1 } \
+	          printf "%-14s %+10.3f %+10.3f\n", name, setup, hold }' \
+	    $(FILL_TIMING_DIR)/$$case.rpt || exit 1; \
+	done
+
+# Insertion and skew of clk_core at the slow corner
+	@printf '%-14s %10s %10s\n' parasitics insertion skew
+	@for case in $(FILL_CLOCK_CASES); do \
+	  awk -v name=$$case '$$1 == "clk_core" { for (i = 1; i < NF; i++) { \
+	      if ($$i == "insertion") insertion = $$(i + 1); if ($$i == "skew") skew = $$(i + 1) } } \
+	    END { if (insertion == "" || skew == "") { print name ": report not read" > "/dev/stderr"; exit 1 } \
+	          printf "%-14s %10.3f %10.3f\n", name, insertion, skew }' \
+	    $(FILL_TIMING_DIR)/$$case.clock || exit 1; \
 	done
 	@test ! -s $(FILL_TIMING_DIR)/misses || { cat $(FILL_TIMING_DIR)/misses; exit 1; }
 

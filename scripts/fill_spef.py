@@ -125,9 +125,15 @@ def scale_spef(without_path, with_path, share, scale_path, out_path):
     if missing:
         raise SpefError(f"{len(missing)} nets in only one of the two extractions, first {missing[0]}")
     _, scaled = read_spef(scale_path)
-    missing = sorted(set(scaled) ^ set(without))
+    missing = sorted(set(scaled) - set(without))
     if missing:
-        raise SpefError(f"{len(missing)} nets in only one of {scale_path} and the extractions, first {missing[0]}")
+        raise SpefError(f"{len(missing)} nets of {scale_path} not in the extractions, first {missing[0]}")
+
+    # Another extractor may leave out nets that join nothing but a port
+    # (pix_tdata[14] and others), so only nets of the scaled SPEF must match
+    left_out = sorted(set(without) - set(scaled))
+    if left_out:
+        print(f"fill_spef: {len(left_out)} nets of the extractions are not in {scale_path}, first {left_out[0]}")
 
     factors = {}
     for net, data in without.items():
