@@ -28,8 +28,34 @@ global_placement -timing_driven -routability_driven \
 
 # Each SRAM data output drives its read register alone. Repair at 7.50 ns
 # cannot meet the read, which the macro's clock-to-output sets, and buffered
-# these nets in vain, costing each read 0.11 ns, so they are left untouched
-# through every later repair.
+# these nets in vain, costing each read 0.11 ns. The buffers that the timing
+# passes of global placement put there are taken out, and the nets are left
+# untouched through every later repair. Marked before global placement, the
+# nets moved the placement enough to leave a track over at global route.
+set sram_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {$cell ne $inst && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                lappend sram_buffers [$cell getName]
+            }
+        }
+    }
+}
+# An empty or unmatched list would strip every buffer, the tree's too
+if {[llength $sram_buffers] > 0} {
+    set cells [get_cells $sram_buffers]
+    if {[llength $cells] != [llength $sram_buffers]} {
+        error "SRAM output buffers: [llength $cells] of [llength $sram_buffers] found"
+    }
+    remove_buffers {*}$cells
+}
+puts "Buffers taken off SRAM outputs: [llength $sram_buffers]"
+
 set sram_outputs 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
