@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # when that hash changes, so a stage is redone on a change of content and never
 # on a change of dates alone.
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 own-checks-133 signoff-115 signoff-120 signoff-133 signoff views views-faster views-133 handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table timing-classes macro-timing clean \
+.PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 own-checks-133 signoff-115 signoff-120 signoff-133 signoff drc-full views views-faster views-133 handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table timing-classes macro-timing clean \
         model-test bench xprop ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
@@ -893,6 +893,18 @@ signoff-133: own-checks-133 $(SYNTH_NETLIST) $(FILLED_GDS) $(LAYOUT_SDC_FUNC)
 	$(call signoff_verdict,$(BUILD)/signoff/mctf_133.log)
 
 signoff: signoff-115 signoff-120 signoff-133
+
+# The kit's whole DRC deck on the filled GDS, with the extra rules that a
+# release run leaves out for a block of over 10,000 cells. It runs the drc
+# check alone and without --release, outside the release run and CI.
+DRC_FULL_DIR  := $(BUILD)/signoff/drc_full
+DRC_FULL_JOBS ?= 6
+
+drc-full: $(SYNTH_NETLIST) $(FINISH_DIR)/$(TOP).odb $(FILLED_GDS)
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/mctf.toml -j $(DRC_FULL_JOBS) --only drc --out $(DRC_FULL_DIR) | tee $(DRC_FULL_DIR).log
+	grep -q '^PASS  drc' $(DRC_FULL_DIR).log
+	! grep -q 'extra rules were not run' $(DRC_FULL_DIR).log
 
 # ----------------------------------------------------------------------------
 # Function
