@@ -235,11 +235,12 @@ export CTS_MAX_SKEW       := 0.2
 export CTS_MAX_SLEW       := 0.30
 export CTS_MAX_SINK_SLEW  := 0.25
 export CLOCK_TRUNK_LEVELS := 4
-# The tree overshoots the lead it is asked for by 0.1 to 0.2 ns, so 0.25 gives
-# the planned lead of 0.4 +- 0.15 ns (0.36 to 0.44 ns on trial R8i of
-# runs/release22.rst), where 0.4 gave 0.45 to 0.51 ns and 0.78 ns of skew
-# (runs/release21.rst, trial K1)
-export SRAM_CLOCK_LEAD    := 0.25
+# The tree overshoots the lead it is asked for by up to 0.2 ns, and with the
+# SRAM reads unbuffered it also fell short: 0.25 gave 0.225 to 0.435 ns at the
+# slow corner on trial R9h, and 0.27 gives 0.257 to 0.384 ns of the planned
+# 0.4 +- 0.15 ns on R9j (runs/release23.rst). A lead of 0.4 gave 0.45 to
+# 0.51 ns and 0.78 ns of skew (runs/release21.rst, trial K1).
+export SRAM_CLOCK_LEAD    := 0.27
 # Hold is repaired 0.1 ns beyond the fast corner's need: with 0.05 ns the
 # flow's extraction left scan paths that sign-off's own missed by 0.014 ns
 # (runs/release22.rst, trial R8c)
