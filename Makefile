@@ -246,6 +246,7 @@ export SRAM_CLOCK_LEAD    := 0.27
 # (runs/release22.rst, trial R8c)
 export HOLD_MARGIN        := 0.1
 export HOLD_MARGIN_SRAM   := 0.1
+export HOLD_MARGIN_PORT   := 0.1
 
 $(CTS_DIR)/key: FORCE | $(SCAN_DIR)/$(TOP).odb
 	$(call stage_key,$(SCAN_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
@@ -287,7 +288,7 @@ $(GRT_DIR)/key: FORCE | $(CTS_DIR)/$(TOP).odb
 	$(call stage_key,$(CTS_DIR)/$(TOP).odb $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl flow/reports.tcl \
 	  flow/grt.tcl tools/tools.mk tools/stage.tcl,\
 	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(PLACE_DONT_USE) $(LAYOUT_ENV))
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MARGIN_SRAM) $(HOLD_MARGIN_PORT) $(PLACE_DONT_USE) $(LAYOUT_ENV))
 
 $(GRT_DIR)/$(TOP).odb: $(GRT_DIR)/key
 	rm -f $(GRT_DIR)/congestion.rpt

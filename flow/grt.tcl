@@ -34,9 +34,44 @@ repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 
+# Registers whose D input a data port reaches through buffers. In one session
+# with both corners the port budgets count from a register that is near the
+# mean arrival at both, which at the fast corner can lie 0.08 ns ahead of the
+# mean that sign-off times them from, one corner at a time. Their hold checks
+# get extra uncertainty in this repair alone, as the SRAM inputs do.
+set port_clock_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {$pin eq "D"} {
+                        lappend port_clock_pins [string map {[ \[ ] \]} "[$inst getName]/CLK"]
+                    }
+                } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+}
+set port_clock_pins [get_pins [lsort -unique $port_clock_pins]]
+puts "Registers behind data inputs with extra hold margin: [llength $port_clock_pins]"
+
 set_clock_uncertainty -hold [expr {$::env(HOLD_MARGIN_SRAM) + 0.05}] $sram_clock_pins
+set_clock_uncertainty -hold [expr {$::env(HOLD_MARGIN_PORT) + 0.05}] $port_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_clock_uncertainty -hold $sram_clock_pins
+unset_clock_uncertainty -hold $port_clock_pins
 
 detailed_placement
 check_placement -verbose
