@@ -379,7 +379,7 @@ release 2.2.
      - medium
      - Each read passes a 0.11 ns buffer that nothing in the plan explains.
      - Repair aimed at 7.20 ns had buffered every SRAM output; the nets are marked untouched after global placement (T2). Timing-driven global placement buffers 533 of them before the mark; marking them before global placement is left open.
-     - Partly met: 533 of 698 outputs of R8 keep a buffer from global placement (placement written after global placement and at the end of the stage). Reads in S46 +0.113 ns, hold +0.060 ns (passed).
+     - Partly met in release 2.2: 533 of 698 outputs of R8 keep a buffer from global placement (placement written after global placement and at the end of the stage). Reads in S46 +0.113 ns, hold +0.060 ns (passed). Met in release 2.3: placement takes the 517 buffers of R9 out after global placement, and no SRAM output of R9 drives a buffer (*Repairs of release 2.3*, section 4).
    * - DR-59
      - medium
      - A later clock on the SRAM output registers would put hold at risk on their scan inputs.
@@ -415,3 +415,34 @@ release 2.2.
      - The repair of the spare tie net had a fix but no stated cause.
      - The cause is stated (section 14.2, T4): a Metal2 strap of three tied pins met the trunk on a pin via, and the extractor read two trees.
      - The repair stage with the fix on the routed database of K6 (partial after repair: none, exit 0); K6 and K7 are not run again to the end.
+
+5 Review of the repairs of release 2.3
+======================================
+
+The RTL changes of release 2.3 (the abort on a frame's second pixel and the
+pass 2 read streams) and the new sentences of the specification and the
+interface were reviewed after they were written, by a reviewer who had not
+written them and who had the requirements, the plan and the changes. The
+reviewer worked cases through the RTL by hand and ran no simulation. The
+table gives the two findings.
+
+.. list-table:: Findings on the repairs of release 2.3
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-66
+     - low
+     - A frame accepted in the cycle of a commit that changes GEOM or a base, or of a write that clears ``CTRL.enable``, reads ``STATUS.history`` 0 from its first pixel, where the interface said it reads 1.
+     - The interface's row for the bit states the exception; the RTL agrees with the table of requests that meet.
+     - Interface, section 3. No testbench run times a commit to the first pixel.
+   * - DR-67
+     - low
+     - Once the read-back words are held to their range, the requesters and ``blend_align`` agree beat for beat, so the owed-beat counters, the drop of beats between frames and the gate on the pass 2 start never act, and no run can fail if they were broken.
+     - Kept as a second guard against a stream left out of step. An assertion that the gate never holds a start would show it, but the testbench is locked in this release.
+     - None; mutants in that logic may survive (release run C8).
+

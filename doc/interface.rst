@@ -143,7 +143,10 @@ pending value.
    --       --           RO    11        history: the next frame has history. It
                                          reads 1 from each accepted frame's first
                                          pixel, and after an abort its value from
-                                         before the aborted frame
+                                         before the aborted frame. A commit that
+                                         changes GEOM or a base, or a write that
+                                         clears ``CTRL.enable``, in the cycle of
+                                         that pixel leaves it 0
    0x010    GEOM         P     10:0      width W: 256, 512, 768 or 1024
    --       --           P     26:16     height H: a multiple of 64, 128 to 1024
    0x014    FS_BASE0     P     31:23     base of frame-store region 0

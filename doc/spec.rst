@@ -1093,8 +1093,9 @@ the flops', which the tree builder balances to. The flops' own spread must
 then stay within 0.3 ns. Behind the clock gates of release 2.1 the tree
 overshoots that lead by about 0.1 ns, so the latency asked is 0.25 ns
 shorter, and the lead comes to 0.32 to 0.40 ns (section 13.2). The project's clock check measures insertion and
-skew on the routed layout at the slow corner at both periods, and sign-off
-checks the tree again.
+skew on the routed layout at the slow corner at every period, with the
+routed DEF extracted and its capacitance scaled by 1.12 as sign-off scales
+it for the slow corner, and sign-off checks the tree again.
 
 ``clk_reg`` has a tree of its own from its north pin (x = 1,962.7 um in
 F20) to the 127 flops of ``regs`` on that clock, which sit in the column.
@@ -1419,10 +1420,15 @@ nothing; the placement stage stops on any other. On R8 the mark came too
 late for 533 of the 698 outputs: timing-driven global placement, which runs
 before it, had already buffered them, and the mark then kept those buffers
 (placement of R8 written before and after that step, *Speed grades of
-release 2.2*, section 2). Marking the nets before global placement is the
-fix, and is left for a later release.
+release 2.2*, section 2). Placement therefore takes out the buffers that
+global placement put on these nets right after it, and then marks the nets,
+so that every read of R9 goes straight to its register. Marked before global
+placement, the nets moved the placement enough to leave one track over at
+global route (*Repairs of release 2.3*, section 4).
 
-The SRAM clock lead is asked for as in release 2.1 (0.25 ns). A later clock
+The SRAM clock lead is asked for as 0.27 ns. With the reads unbuffered,
+0.25 ns left two SRAM clock pins of R9 0.225 ns ahead of the median flop,
+under the planned 0.4 +- 0.15 ns. A later clock
 on the SRAM output registers would add to the reads without adding skew,
 but those registers launch scan chains and logic whose hold and setup would
 then need their own repair, and the tree of T5 gives the reads their margin
