@@ -20,16 +20,16 @@ these notes are in um from the lower left corner of the block in orientation
 R0. The block's LEF view is the reference for every shape named here.
 Release 2.1, the low-power release, keeps the outline, supply straps, pin
 edges, layers and directions of release 2.0, but its pins stand at new
-positions along their edges (section 6). Release 2.2 keeps every pin of
-release 2.1 where it was.
+positions along their edges (section 6). Releases 2.2 and 2.3 keep every
+pin of release 2.1 where it was.
 
 The chip must meet the requirements below. The port budgets, drivers and
 loads that the block is timed with are given in the interface document
 (*mctf interface*, section 2) and in the sign-off configuration. Release
-2.2 is one layout in three grades, with the same outline, pins, supply
+2.3 is one layout (R9) in three grades, with the same outline, pins, supply
 straps and clock tree.
 
-.. table:: Grades of release 2.2
+.. table:: Grades of release 2.3
 
    =======  =======  =========================  ===============================  ===========================
    grade    period   what the chip sets         port budgets inside the block    views
@@ -74,23 +74,23 @@ the block's LEF view and its pin table (section 6) then give the new
 positions.
 
 The block draws the power below on the workload at the typical corner
-(1.20 V, 25 C), from sign-off's power analysis of release 2.2 (runs S47 to
-S49, layout R8). The current is the power over the nominal supply, and the
+(1.20 V, 25 C), from sign-off's power analysis of release 2.3 (runs S53 and
+S55, layout R9; the 120 MHz run S54 was stopped before it wrote its figures). The current is the power over the nominal supply, and the
 same current returns on VSS. The static drop is sign-off's, from the feed
 points of section 3.1.
 
-.. table:: Supply current of release 2.2 (workload, typical corner)
+.. table:: Supply current of release 2.3 (workload, typical corner)
 
    ========  ============  ==========  ===================  ===================
    grade     power         current     worst drop, VDD      worst drop, VSS
    ========  ============  ==========  ===================  ===================
-   133 MHz   53.24 mW      44.4 mA     0.066% (0.788 mV)    0.068% (0.816 mV)
-   120 MHz   47.96 mW      40.0 mA     0.059% (0.710 mV)    0.061% (0.734 mV)
-   115 MHz   45.93 mW      38.3 mA     0.057% (0.679 mV)    0.059% (0.704 mV)
+   133 MHz   53.86 mW      44.9 mA     0.074% (0.888 mV)    0.080% (0.954 mV)
+   115 MHz   46.47 mW      38.7 mA     0.064% (0.765 mV)    0.069% (0.822 mV)
    ========  ============  ==========  ===================  ===================
 
-Release 2.1 drew 46.16 mW and 48.20 mW (38.5 mA and 40.2 mA), and release
-2.0 66.17 mW and 69.10 mW, on the same workload. These figures rest on
+Release 2.2 drew 53.24, 47.96 and 45.93 mW at the three grades, release 2.1
+46.16 mW and 48.20 mW (38.5 mA and 40.2 mA), and release 2.0 66.17 mW and
+69.10 mW, on the same workload. These figures rest on
 activity without cell delays, so they are estimates that leave out glitch
 power.
 
@@ -144,7 +144,9 @@ with the same width and TopVia2 arrays.
    ==========  ==============  ==============
 
 Run I4 is ``make ir-pitch`` on layout R8 with the instance power of run
-S46, the recording run at 7.50 ns. The chip may therefore thin its mesh
+S46, the recording run at 7.50 ns, and was not repeated on layout R9 of
+release 2.3, whose drop at the planned pitch is in the table of section 2.
+The chip may therefore thin its mesh
 over the block to 300 um with almost no change in the block's drop, and a
 mesh of 900 um keeps it more than 15 times under its limit. The 115 and
 120 MHz grades draw less and drop less. The figures are static and at the
@@ -178,7 +180,7 @@ of at most 0.7 ns at the slow corner, over every register and the 15 SRAM
 clock pins (*mctf: motion-compensated recursive noise filter*, section 8.3).
 The SRAM clock pins are clocked about 0.4 ns ahead of the registers on
 purpose, for the hold of their inputs and for the reads into their output
-registers (0.36 to 0.44 ns in release 2.2).
+registers (0.27 to 0.38 ns in release 2.3 at the slow corner).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The detector link receiver, which drives the pixel stream, and the
@@ -188,7 +190,8 @@ port flops are clocked at the block's mean ``clk_core`` arrival. The
 register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
 routed block of release 2.1 (layout R7, as its stand-alone constraints give
-them, run V4) and of release 2.2 (layout R8, run V5) are listed below, with
+them, run V4), of release 2.2 (layout R8, run V5) and of release 2.3
+(layout R9, run V6) are listed below, with
 those of release 2.0 (layout R6, run V3) and release 1.1 (the ECO layout of
 run E1, run V2). Each register's arrival is taken midway between its
 early and late arrival with the 5% derates, and SRAMs and clock gates are
@@ -199,6 +202,8 @@ left out.
    ============  ========  ======  =======  ======
    clock         release   slow    typical  fast
    ============  ========  ======  =======  ======
+   ``clk_core``  2.3       2.293   1.503    1.048
+   ``clk_reg``   2.3       0.405   0.258    0.178
    ``clk_core``  2.2       2.326   1.535    1.071
    ``clk_reg``   2.2       0.393   0.252    0.174
    ``clk_core``  2.1       2.561   1.642    1.117
@@ -209,10 +214,13 @@ left out.
    ``clk_reg``   1.1       0.408   0.263    0.184
    ============  ========  ======  =======  ======
 
-The project's clock check on layout R8 gives an insertion delay of
-2.355 ns and a skew of 0.581 ns for ``clk_core`` at the slow corner (flow
-extraction, without fill, run C7), the same at every grade, against
-2.726 ns and 0.593 ns on release 2.1, 2.679 ns and 0.578 ns on release 2.0
+The project's clock check on layout R9 gives an insertion delay of
+2.635 ns and a skew of 0.600 ns for ``clk_core`` with the slow corner's
+parasitics (the routed DEF extracted and its capacitance scaled by 1.12, as
+sign-off scales it, without fill, run C9), the same at every grade. With the
+flow's nominal extraction, as the figures of earlier releases were taken,
+layout R8 of release 2.2 gave 2.355 ns and 0.581 ns (2.611 ns and 0.623 ns
+at the slow corner's parasitics), release 2.1 2.726 ns and 0.593 ns, 2.679 ns and 0.578 ns on release 2.0
 and 2.509 ns and 0.652 ns on release 1.1; the 132 spare flops are sinks of
 the tree. Since release 2.1, 429 clock gates stand in the tree, each
 clocked before the flops behind it, and the ``clk_core`` pin stands at
@@ -329,15 +337,17 @@ coordinates. The notes of release 1.1 still gave the ranges of an
 earlier layout (AXI pins at y = 287.70 to 1,682.10 um), which the rebuild
 of commit 7045ac4 does not reproduce.
 
-Release 2.2 places every signal pin from a table taken from the LEF of
+Releases 2.2 and 2.3 place every signal pin from a table taken from the LEF of
 release 2.1 (``constraints/mctf_pins.csv``, written by
 ``scripts/pin_places.py``) on its layer and rectangle, and the floorplan
 reads each pin back against the table. The ranges of the table below and
-every pin position of release 2.1 therefore stand for release 2.2, and a chip
-routed to release 2.1 needs no change at its pins. ``make lef-pins`` on the
-views of release 2.2 (run V5) against the LEF of release 2.1 (run V4) finds
-all 347 pins, supply straps included, the same in direction, use, layer and
-shape.
+every pin position of release 2.1 therefore stand for releases 2.2 and 2.3,
+and a chip routed to release 2.1 needs no change at its pins. ``make
+lef-pins`` on the views of release 2.2 (run V5) against the LEF of release
+2.1 (run V4) finds all 347 pins, supply straps included, the same in
+direction, use, layer and shape. The table that ``scripts/pin_places.py``
+writes from the LEF of release 2.3 (run V6) equals the committed table row
+for row; the LEF of release 2.1 was not at hand for ``make lef-pins``.
 
 Release 2.1 keeps every pin's edge, layer and direction and the outline of
 release 2.0, but the pin placer orders the pins again for the new netlist,
@@ -377,13 +387,14 @@ of 25%. That rule (TM2.c) is the only density rule that the block leaves to
 the chip.
 
 The fill is floating and is not in the block's extraction or in its views.
-Its estimated effect on layout R8 at 7.50 ns (``make fill-timing``, run T7,
-*Speed grades of release 2.2*, section 5) is a loss of at most 0.073 ns in
-the worst setup slack, which stays at +0.084 ns or more, and of at most
-0.031 ns in the worst hold slack, which stays at +0.037 ns or more, a clock
-insertion of up to 2.662 ns against the 3.0 ns limit, with the routed DEF
-extracted again and the fill grounded, and skew at most 0.628 ns. These are
-estimates.
+Its estimated effect on layout R9 at 7.50 ns (``make fill-timing``, run T8)
+leaves the worst setup slack at +0.152 ns or more and the worst hold slack
+at +0.042 ns or more, over the flow's extraction and the routed DEF
+extracted again, each without fill, with floating fill and with the fill
+grounded. With the slow corner's parasitics the clock insertion reaches
+2.797 ns and the skew 0.633 ns with the fill grounded, against 3.0 ns and
+0.7 ns. These are estimates. The densities above were measured on layout R8;
+on R9 ``make density`` passes every rule but TM2.c (run C9).
 
 8 Views
 =======
@@ -395,7 +406,7 @@ estimates.
 of the 115 MHz grade into ``build/views``, ``make views-faster`` those of the
 120 MHz grade into ``build/faster/views`` and ``make views-133`` those of the
 133 MHz grade into ``build/grade_133/views``. None is committed. In release
-2.2 all three come from the routed layout R8 (views of run V5), and its
+2.3 all three come from the routed layout R9 (views of run V6), and its
 pins are those of release 2.1 (section 6). The files of each grade are
 listed below; only the constraints and the timing views differ between
 grades.
@@ -423,8 +434,8 @@ grades.
 
 The parasitics are extracted from the routed wires with the platform's
 rules, and their capacitance is scaled by 1.12 at the slow corner and by
-0.88 at the fast corner, as sign-off scales it. On layout R8 the views of
-run V5 hold 962.8, 859.7 and 756.5 pF of wire capacitance at the slow,
+0.88 at the fast corner, as sign-off scales it. On layout R8 of release
+2.2 (not measured on R9) the views of run V5 hold 962.8, 859.7 and 756.5 pF of wire capacitance at the slow,
 typical and fast corners, ground and coupling together, the same to the
 tenth of a picofarad as sign-off's extraction in run S44 (944.9, 843.7 and
 742.4 pF on layout R7 in run V4).

@@ -10,9 +10,10 @@ Runs
 Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
-ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37, S39, S41, S43, S45 and
-S48) against 8.33 ns, and those of the 133 MHz grade (Y1, the trials R8a to
-R8j, T7, S46 and S49) against 7.50 ns. Hold is the worse of the two corners, and
+ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37, S39, S41, S43, S45,
+S48, S51 and S54) against 8.33 ns, and those of the 133 MHz grade (Y1, the
+trials R8a to R8j, T7, S46, S49, Y2, Y3, the trials R9a to R9n, T8, S52 and
+S55) against 7.50 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
@@ -27,7 +28,9 @@ same die with clock gates on the banks that hold and a tree aimed at slower
 edges; its trials K1 to K9 and TT0 to TT2 are in *Power recovery of release 2.1*.
 R8 is the layout of release 2.2, the same die and netlist timed at 7.50 ns
 with the pins of release 2.1; its trials R8a to R8j and the fill trials N0
-to N2 are in *Speed grades of release 2.2*.
+to N2 are in *Speed grades of release 2.2*. R9 is the layout of release 2.3,
+the same die and pins with the netlist of the repaired RTL; its trials R9a
+to R9n are in *Repairs of release 2.3*.
 Cells are the placed cells without fill, as sign-off counts them.
 
 .. list-table:: Runs
@@ -1078,3 +1081,300 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - 0
      - SIGNOFF PASS, 30 checks; 53.24 mW at 7.50 ns, 399.3 pJ, IR 0.068%, clock edge 110 ps (typical)
+   * - B1
+     - sign-off bench (``--only lock,design,bench``) on the mended RTL of bugs 1 and 2 with the new runs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench 16 of 16 items pass, runs 369 s; ``narrow_gap`` is not among the runs
+   * - N1
+     - ``make narrow-gap`` on the RTL of release 2.3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - fails: vesselness of records 2 and 4 wrong at line 0 (the listed miss, *Repairs of release 2.3*, section 3)
+   * - R9a
+     - layout of the new netlist with release 2.2's flow, to the finish stage
+     - --
+     - -0.024
+     - -0.073
+     - --
+     - 0
+     - 0
+     - stops at the finish stage: five reads of ``u_bgest.u_sb1`` through a repair buffer; ``release23.rst``
+   * - R9b
+     - R9a with the SRAM outputs marked before global placement
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - stops at global route, one track over at one gcell edge
+   * - R9c
+     - R9b, Metal2 held back 43%
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - stops at global route
+   * - R9d
+     - R9b, Metal2 held back 40%
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - stops at global route
+   * - R9e
+     - R9d, Metal3 held back 25%
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - stops at global route
+   * - R9f
+     - R9b with every clock net above the leaves on Metal4-Metal5
+     - --
+     - +0.210
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - clock check at the slow corner fails: skew 0.729 ns, four SRAM leads under 0.25 ns
+   * - R9g
+     - R9f for the gated trees only
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - stops at global route
+   * - R9h
+     - R9a with the SRAM output buffers taken out after global placement
+     - --
+     - +0.201
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - clock check fails: two SRAM leads of 0.225 ns; 2.633 ns, 0.682 ns
+   * - R9i
+     - R9h with a skew aim of 0.15 ns
+     - --
+     - +0.201
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - routed DEF the same as R9h's
+   * - R9j
+     - R9h with an SRAM lead of 0.27 ns
+     - --
+     - +0.152
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - clock check passes: 2.605 ns, 0.584 ns, leads 0.257 to 0.384 ns
+   * - R9k
+     - R9h with a lead of 0.28 ns
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - stops at global route
+   * - R9l
+     - R9h with a lead of 0.30 ns, alone and with a skew aim of 0.15 ns
+     - --
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - both stop at global route
+   * - R9m
+     - R9h with a lead of 0.23 ns
+     - --
+     - +0.176
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - clock check passes: 2.708 ns, 0.616 ns
+   * - Y2
+     - sign-off timing of R9j at 7.50 ns (``--only ... slack,clocks,electrical,sdc,constrained,exceptions,record``)
+     - --
+     - +0.178
+     - 0
+     - -0.007
+     - --
+     - --
+     - hold misses on ``pix_tdata[10]`` into ``u_pix_in.in_data[10]`` at the fast corner; ``record`` fails on excepted endpoints (6,966 against 6,932)
+   * - R9n
+     - R9j with 0.1 ns more hold margin for the 132 registers behind data inputs at global route (R9)
+     - --
+     - +0.152
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - clock check at the slow corner: 2.635 ns, 0.600 ns, leads 0.272 to 0.375 ns
+   * - Y3
+     - sign-off ``--only slack,clocks`` of R9n at 7.50 ns
+     - --
+     - +0.192
+     - 0
+     - +0.058
+     - --
+     - --
+     - slack 39 of 39 items pass
+   * - D1
+     - ``make drc-full`` on R8 (release 2.2), the whole deck with its extra rules
+     - 78,538
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - PASS drc, 862 rules, 272 of them extra, 0 markers; 3,294 s, about 15 GB
+   * - T8
+     - ``make fill-timing`` on R9 at 7.50 ns, the clock cases at the slow corner's parasitics
+     - --
+     - +0.152
+     - 0
+     - +0.042
+     - --
+     - --
+     - setup and hold over six parasitic cases; insertion and skew with grounded fill at most 2.797 ns and 0.633 ns, without fill 2.635 ns and 0.600 ns
+   * - C8
+     - ``make signoff -j3 SIGNOFF_JOBS=5 SIGNOFF_FLAGS="--release --record"`` from a clean checkout of d269895
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - layout R9 built, routed DEF the same as the trials' build; own checks pass (clock at the slow corner 2.635 ns, 0.600 ns); sign-off refuses ``--record`` in a release run; 24 min, exit status 2
+   * - S50
+     - recording run of ``mctf.toml`` on C8's build (``--record --only size,placement,routing,slack,exceptions,constrained``)
+     - --
+     - +1.392
+     - 0
+     - +0.058
+     - --
+     - --
+     - 12 figures written; cell area 1.8166e6 um2, wire 5.735e6 um, 6,966 excepted endpoints
+   * - S51
+     - recording run of ``mctf_eco120.toml`` on C8's build, as S50
+     - --
+     - +1.022
+     - 0
+     - +0.058
+     - --
+     - --
+     - 12 figures written
+   * - S52
+     - recording run of ``mctf_133.toml`` on C8's build, as S50
+     - --
+     - +0.192
+     - 0
+     - +0.058
+     - --
+     - --
+     - 12 figures written
+   * - V6
+     - ``make handoff`` on R9: views of the three grades, from the build whose routed DEF C8 and C9 reproduce
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - LEFs of the grades equal; the pin table that ``scripts/pin_places.py`` writes from the LEF equals ``constraints/mctf_pins.csv`` row for row (345 signal pins); mean ``clk_core`` arrival 2.293, 1.503 and 1.048 ns
+   * - C9
+     - ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of 9706adf (release 2.3), empty build folder and HOME
+     - 79,774
+     - +0.192
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - layout R9 rebuilt byte for byte; own checks pass; S53 and S55 fail on mutants only; the 120 MHz run stopped by the kernel for want of memory after 13 checks; 126 min, exit status 2
+   * - S53
+     - release run of ``mctf.toml`` on R9 in run C9
+     - 79,774
+     - +1.392
+     - 0
+     - +0.058
+     - --
+     - 0
+     - SIGNOFF FAIL, 30 checks passed, ``mutants`` failed: 25 of 30 caught (83.3%, 85% required); 46.47 mW, 404.3 pJ, IR 0.069%; ``lock``, ``faults`` and ``record`` pass
+   * - S55
+     - release run of ``mctf_133.toml`` on R9 in run C9
+     - 79,774
+     - +0.192
+     - 0
+     - +0.058
+     - --
+     - 0
+     - SIGNOFF FAIL, 29 checks passed, ``mutants`` failed as in S53; 53.86 mW at 7.50 ns, 403.9 pJ, IR 0.080%, clock edge 118 ps (typical)
+   * - D2a
+     - ``make drc-full`` on R9 beside the recording runs, C9 and S54, four times
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - each stopped on purpose when free memory fell under 3 to 5 GB, to keep the release runs alive, after 31, 36, 56 and 10 min; no verdict. A KLayout process of the second outlived its stop and held 3.8 GB when the kernel stopped the 120 MHz release run of C9
+   * - CI9a
+     - ``.ci/run`` on a clean checkout of d03633e at low priority beside C9, S54 and D2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped by hand after the bench's workload run found no verdict within its 10 minutes under that load
+   * - S54
+     - release run of ``mctf_eco120.toml`` alone in C9's checkout on its build
+     - 79,774
+     - +1.022
+     - 0
+     - +0.058
+     - --
+     - 0
+     - 27 checks pass (power, IR 0.072%, LVS and DRC among them); stopped unfinished in the mutant check, the draw of S53 and S55
+   * - D2
+     - ``make drc-full`` on R9's filled GDS (byte for byte C9's), the whole deck with its extra rules
+     - 79,774
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - PASS drc, 0 markers, 3,562 s
+   * - CI9
+     - ``.ci/run`` on a clean checkout of b74ad34, empty HOME, beside S54 and D2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 1,768 s; mutants 25 of 30, shown open

@@ -1,0 +1,334 @@
+.. ===========================================================================
+.. release23.rst
+.. Repairs of release 2.3, layout R9 and its runs
+.. ===========================================================================
+
+===========================
+Repairs of release 2.3
+===========================
+
+Release 2.3 mends two faults of release 2.2's RTL that lost or corrupted
+data in cases that the specification allows, judges the clock tree with the
+slow corner's parasitics, and runs the kit's full DRC deck on the filled
+GDS. The RTL change gives a new netlist, so the block is laid out again
+(layout R9) with release 2.2's flow, targets, die and pins. A third fault,
+a narrower frame at the minimum gap of the specification, section 6.4, is
+not mended: its run fails on this RTL and is listed in section 3.
+
+1 Abort on a frame's second pixel
+=================================
+
+``pix_in`` raises ``p1_abort`` in the cycle after ``p1_start`` when a
+frame's second pixel aborts it, which is the cycle of that frame's own
+``px_first``. An abort of an older frame by a new start comes one cycle
+earlier. Four units gave ``px_first`` priority in that cycle, so the frame
+that had just ended stayed open in them. In every unit that takes both
+signals, an abort in the cycle of ``px_first`` now ends the frame that
+starts there.
+
+.. table:: Units that take a frame start and the abort
+
+   ====================  ====================================================  ==========================================
+   unit                  release 2.2                                           release 2.3
+   ====================  ====================================================  ==========================================
+   ``devtrk_frame``      ``busy`` and ``capturing`` stayed set, so             the abort wins and the tracker stays idle
+                         ``match_busy`` held and every later start was
+                         dropped
+   ``devtrk_capture``    ``arm`` won over ``cancel``                           ``cancel`` wins
+   ``devtrk_position``   took the abort as one of the older frame and          position and window origins keep their
+                         restored the position from before the last good       values, so ``POS`` stays at its value from
+                         frame                                                 before the aborted frame
+   ``bgest_decimate``    opened the frame and cancelled the older frame's      the frame is never opened
+                         tagged entries and tile match
+   ``ridge_linebuf``     the frame stayed open until the next start            the frame is not opened
+   ====================  ====================================================  ==========================================
+
+``bgest_control``, ``regs_frame``, ``pix_in`` and the AXI master take both
+signals too, and needed no change. The testbench run ``frame_errors`` gains
+both cases of the fault: a frame aborted on its second pixel after a good
+frame whose device match has ended, followed at once by a whole frame, and
+one-pixel frames in consecutive cycles after the first frame of a reset
+with TIP (152, 52), followed at once by a whole frame.
+
+.. code-block:: text
+
+   release 2.2:  register 0x00c reads 0x00000a06, expected 0x00000004
+                 register 0x030 reads 0x00010002, expected 0x00000002
+                 device record ... expected 000988b00058fefd, read 0002c1400000f5ec
+   release 2.3:  frame_errors passes (record 000988b00058fefd, POS (139, 38))
+
+2 Pass 2 reads of words that no frame wrote
+===========================================
+
+``blend_ref_req`` and ``blend_dref_req`` chose the previous-output beats to
+request, and ``blend_align`` the beats to take, each from its own reading of
+the tile vectors and device record that pass 2 reads back. They agreed only
+for vectors within +-16 and for records with the window inside the frame
+and the vector within +-24, and nothing emptied a read stream between
+frames. A frame whose pass 2 read a word that no frame wrote left beats and
+a request in its stream for every later frame.
+
+``blend_vectors`` now decodes each word once as it is loaded: each tile
+vector component is held to -16 to +16, the device vector to -24 to +24 and
+the window origin to the frame. The requesters and ``blend_align`` read the
+same stored values, so they agree for every word. As a second guard, two
+counters keep the beats owed to the tile and device streams, the holding
+registers drop every beat that comes back between frames, and a pass 2
+starts only when both streams owe and hold nothing. In a clean frame that is
+already so, and the start is not delayed. A request still waiting in the
+master is issued before the next pass 2 starts, and its data is dropped.
+
+The testbench run ``write_stalls`` gains the case: four frames of 256 x 256,
+the second without WREADY through its pass 1, so that its pass 2 reads
+tile vectors far outside +-16 and a device record with its window below the
+frame. The frames after it must blend exactly; the damaged frame's output is
+not compared, since the specification leaves it undefined.
+
+.. code-block:: text
+
+   release 2.2:  record 9 output x 0..3, y 0: expected 184818f318b816f5, read 188c18f318b81785
+                 (16,296 mismatches)
+   release 2.3:  write_stalls passes
+
+3 A narrower frame at the minimum gap (open)
+============================================
+
+The specification, section 6.4, lets a frame that is narrower than the one
+before it start 3 x (W_prev - W) cycles after that frame's last pixel. The
+run ``narrow_gap`` sends 512 x 192 then 256 x 128, and 768 x 192 then
+512 x 128, each narrower frame exactly that many cycles later. It fails on
+release 2.2 and on release 2.3 alike, and passes with one cycle more:
+
+.. code-block:: text
+
+   BENCH ERROR record 2 vesselness x 0..7, y 0: expected 000000ffff60a5a6, read 000000ffffff0000
+   BENCH ERROR record 4 vesselness x 0..7, y 0: expected 000000ffff589493, read 000000ffffff0015
+   BENCH FAIL
+
+The ridge filter takes one column a cycle. With the last pixel in cycle t,
+the flush of the last three rows needs 3 W_prev columns, in cycles t + 1 to
+t + 3 W_prev, because every cycle up to t carries a column of the frame
+itself. The new frame's first column comes with its pixel (0, 3), in cycle
+t + g + 3 W. At g = 3 (W_prev - W) that is the flush's last cycle, so there
+are 3 W_prev - 1 column slots for 3 W_prev flush columns. In simulation the
+column stream has no idle slot between the two frames at g = 3 (W_prev - W)
++ 1, nor between frames of one width back to back. The figure can therefore
+be met only with a second column path for at least one cycle, or with a
+column queue that can fall behind by up to three columns (1024, 768, 512 and
+256 in turn at the minimum gaps), which the six line buffers cannot hold
+without a seventh row. Neither fits this release, so the run is kept as a
+listed miss: ``make narrow-gap`` runs it and fails. The sign-off bench takes
+at most 12 runs and leaves it out; ``first_frame`` is release 2.2's run.
+
+4 Layout R9
+===========
+
+R9 is release 2.2's flow on the new netlist (57,091 cells as sign-off
+counts the synthesized netlist, 82 more than release 2.2), with three
+changes. Placement takes out the buffers
+that the timing passes of global placement put on the SRAM outputs (517 of
+them) and marks those nets untouched, which completes measure T2 of the
+specification, section 14.2. The tree is asked for an SRAM lead of 0.27 ns
+in place of 0.25 ns, and the hold repair after global route gives the
+registers behind data inputs 0.1 ns more margin. Each trial was run from placement or from the clock
+tree to the finish stage, and judged by its global route, the finish
+stage's slacks and the clock check at the slow corner's parasitics.
+
+.. table:: Trials of layout R9 at 7.50 ns
+
+   =====  ============================================  ==========  ========  ===========  ==============
+   trial  change against the one before                 global      setup,    insertion,   SRAM lead (ns)
+                                                        route       hold      skew (ns)
+   =====  ============================================  ==========  ========  ===========  ==============
+   R9a    release 2.2's flow                            clean       -0.024,   --           --
+                                                                    --
+   R9b    SRAM outputs marked before global placement   1 track     --        --           --
+   R9c    R9b, Metal2 held back 43% (45%)               1 track     --        --           --
+   R9d    R9b, Metal2 40%                               1 track     --        --           --
+   R9e    R9d, Metal3 25% (30%)                         1 track     --        --           --
+   R9f    R9b, clock nets above the leaves on           clean       +0.210,   2.596,       0.180-0.473
+          Metal4-Metal5                                             +0.055    0.729
+   R9g    R9f for the gated trees only                  1 track     --        --           --
+   R9h    buffers taken off after global placement      clean       +0.201,   2.633,       0.225-0.435
+                                                                    +0.040    0.682
+   R9i    R9h, a skew aim of 0.15 ns (0.2 ns)           clean       same DEF  2.633,       0.225-0.435
+                                                                    as R9h    0.682
+   R9j    R9h, an SRAM lead of 0.27 ns (0.25 ns)        clean       +0.152,   2.605,       0.257-0.384
+                                                                    +0.069    0.584
+   R9k    R9h, a lead of 0.28 ns                        1 track     --        --           --
+   R9l    R9h, a lead of 0.30 ns, and with a skew aim   1 track     --        --           --
+          of 0.15 ns
+   R9m    R9h, a lead of 0.23 ns                        clean       +0.176,   2.708,       0.250-0.400
+                                                                    +0.071    0.616
+   R9n    R9j, 0.1 ns more hold margin for the          clean       +0.152,   2.635,       0.272-0.375
+          registers behind data inputs                              +0.067    0.600
+   =====  ============================================  ==========  ========  ===========  ==============
+
+R9a missed setup at the finish stage on five reads of ``u_bgest.u_sb1``, by
+up to 0.024 ns, each through a repair buffer of 0.113 ns on the SRAM output.
+Marking the SRAM outputs before global placement (R9b) removed every such
+buffer, but the placement moved enough that global route left one track
+over at one gcell edge among the clock-gate branches of the AXI master,
+with 20 nets through it, 13 of them clock nets. Holding back less of Metal2
+or Metal3 (R9c to R9e) only moved the edge. R9f routed those branches on
+Metal4 and Metal5 and was clean, but the tree's arrivals moved and the skew
+reached 0.729 ns. R9h keeps R9a's placement, takes the buffers out after
+global placement and is clean at global route. Two SRAM pins then led the
+median flop by only 0.225 ns, outside the planned 0.4 +- 0.15 ns. A lead of
+0.27 ns (R9j) gives 0.257 to 0.384 ns, and its reads are the worst paths
+at the finish stage (``u_ridge.u_lb0`` and ``u_lb3``, +0.152 ns), with no
+repair buffer on any. Global route stays fragile at that edge: two of the
+lead trials stopped on one track.
+
+Sign-off timed R9j at 7.50 ns with setup +0.178 ns but hold 0.007 ns short
+at the fast corner on one path, ``pix_tdata[10]`` into
+``u_pix_in.in_data[10]`` (run Y2). The port budgets count from the register
+nearest the mean clock arrival. Sign-off takes it one corner at a time, and
+at the fast corner its reference clocks at 0.991 ns and the pixel register
+at 1.145 ns. The flow times both corners in one session, where the
+reference is the register nearest the mean at both, and it had found the
+path with room. The repair after global route now gives the 132 registers
+whose D input a data port reaches through buffers 0.1 ns more hold
+uncertainty, as it does the SRAM inputs (R9n). Sign-off then passed setup
+(+0.192 ns) and hold (+0.058 ns) at 7.50 ns in every mode and corner
+(run Y3). R9n is R9.
+
+5 Clock tree at the slow corner
+===============================
+
+``make check-clock`` read the flow's SPEF, a nominal extraction without the
+corner's scaling. It now extracts the routed DEF as the slow timing views
+are, with the capacitance scaled by 1.12 as sign-off scales it, and redoes
+the extraction whenever the DEF changes. On R8 that extraction gave the
+same figures as sign-off's own slow-corner SPEF
+(``parasitics/slow_1p08V_125C.spef``) in the same check, and the same
+arrival at each SRAM clock pin. The check now also fails where a register
+or a macro clock pin is reached by no clock. Its fault (``sram_clock_on_root``)
+extracts again and fails with the SRAM on the root (skew 2.561 ns), and
+passes on the clean layout.
+
+.. table:: Clock tree of clk_core at 7.50 ns
+
+   ======  ========================================  ===========  ========
+   layout  parasitics                                insertion    skew
+   ======  ========================================  ===========  ========
+   R8      flow SPEF, nominal (release 2.2's check)  2.355 ns     0.581 ns
+   R8      slow corner                               2.611 ns     0.623 ns
+   R8      slow corner, grounded fill                2.775 ns     0.604 ns
+   R9      slow corner (runs C8 and C9)              2.635 ns     0.600 ns
+   R9      slow corner, grounded fill (run T8)       2.797 ns     0.633 ns
+   ======  ========================================  ===========  ========
+
+6 DRC with the extra rules
+==========================
+
+A release run of a block over 10,000 cells leaves out the deck's extra
+rules. ``make drc-full`` runs sign-off's drc check alone, without
+``--release``, on the filled GDS, and fails unless the check passed with
+the extra rules. On R8 (run D1) it checked 862 rules, 272 of them extra, in
+3,294 s, with up to 15 GB for four KLayout runs at once, and found no
+marker. The SRAM macros are the kit's and are checked at their boundary
+only.
+
+Run D2 is ``make drc-full`` on the filled GDS of R9, byte for byte the GDS of
+run C9. It passed with no marker in 3,562 s (about an hour). Four earlier
+attempts beside the release runs were stopped to give the release runs
+memory (run D2a).
+
+7 Release run
+=============
+
+Run C8 was ``make signoff -j3 SIGNOFF_JOBS=5 SIGNOFF_FLAGS="--release
+--record"`` from a clean checkout of d269895, with an empty build folder and
+HOME. It built R9, whose routed DEF is byte for byte the one of the build
+that the trials and run D2 used, and passed the project's own checks: the
+clock check at the slow corner at every period (2.635 ns and 0.600 ns, SRAM
+leads 0.272 to 0.375 ns), the scan shift through every chain, the
+four-state reset, the floorplan and the density rules (TM2.c, the chip's
+rule, aside). Sign-off then refused the flags at once ("CI and releases
+compare figures with the record; write it in a run of your own"), after 24
+minutes in all. The recording runs S50 to S52 (``--record --only
+size,placement,routing,slack,exceptions,constrained`` on C8's build, one a
+grade) then wrote twelve figures a grade, ten of them moved by R9, among the
+excepted endpoints (6,932 to 6,966), on which a release run would have
+failed. Power, energy and the bench keep release 2.2's recording.
+
+Run C9 was ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of
+9706adf, with an empty build folder and HOME. It built R9 again, byte for
+byte (routed DEF and filled GDS), passed the project's own checks, and ran
+the three release runs side by side. Every check passed but one: the
+mutants. Sign-off drew 30 mutants and the testbench caught 25 of them,
+83.3% against the 85% required (control mutants 90.0% against 70%), at both
+grades whose runs ended (S53 and S55). The draw is sign-off's own for this
+RTL. Release 2.2's draw caught 26 of 30.
+
+.. table:: Mutants that survive the testbench in runs S53 and S55
+
+   ========  ==========================  ===================================================
+   mutant    place                       change
+   ========  ==========================  ===================================================
+   1         ``sync_bit.sv``, line 15    ``u_regs.u_port_reg.u_ack_sync.stage1`` never reset
+   3         ``blend_vectors.sv``,       bit 3 of a read-back vector byte inverted in the
+             line 157                    test against -16 (``component < 8'hF0``)
+   12        ``axi_master.sv``,          a constant bit of the write burst slack inverted
+             line 378
+   25        ``bgest_control.sv``,       ``band_height[3]`` stuck at 0
+             line 119
+   27        ``devtrk_frame.sv``,        ``p1_abort`` stuck at 0 as the condition that ends
+             line 65                     the tracker's recording
+   ========  ==========================  ===================================================
+
+Mutants 3 and 27 sit in the repairs of this release. Mutant 3 changes only
+how a read-back vector outside -16 to +16 is held, which no run can see:
+such a word is read only where a frame lost its writes, and the damaged
+frame's output is not compared. Mutant 27 leaves the tracker recording
+after an abort that comes while it records, which the frame after the abort
+hides in every run. Each needs a run of its own (a frame whose pass 2 reads
+a swapped vector word that was written, with the clamp in the model's
+pass 2, and an abort during the device window's rows followed by a frame
+whose device record is compared), and then a release run again, which did
+not fit this release.
+
+The release run of ``mctf_eco120.toml`` in C9 was stopped by the kernel for
+want of memory after 13 of its checks had passed. The three release runs
+held about 9 GB each, and a KLayout process of a run with the whole DRC
+deck, stopped to make room, had outlived its stop with 3.8 GB (run D2a). The same command line then ran alone in the same
+checkout on C9's build (S54). It passed 27 checks, power and the IR drop
+(0.072%) among them, and was stopped unfinished in its mutant check, whose draw
+is that of S53 and S55, when this record was closed.
+
+.. table:: Release runs of C9 on layout R9
+
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+   run     grade      verdict            setup     hold      power     energy     IR      cells
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+   S55     133 MHz    FAIL, mutants      +0.192    +0.058    53.86 mW  403.9 pJ   0.080%  79,774
+   S54     120 MHz    stopped, 27 pass   +1.022    +0.058    passed    --         0.072%  79,774
+   S53     115 MHz    FAIL, mutants      +1.392    +0.058    46.47 mW  404.3 pJ   0.069%  79,774
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+
+Setup is at the slow corner and hold at the fast corner, in ns. Power and
+energy are on the workload at the typical corner, from activity without
+cell delays, so they are estimates without glitch power. Coverage is 99.4%
+of lines and 98.7% of branches. The power rose 1.2% against release 2.2
+(53.24 mW at 7.50 ns): the repairs added 82 synthesized cells and the hold
+repair at the data inputs more delay cells, while 517 SRAM output buffers
+went out.
+
+8 Open
+======
+
+* Release 2.3 is not signed off: the testbench catches 25 of 30 mutants,
+  83.3% against 85% (section 7). Every other check of sign-off passed.
+  Mutants 3 and 25 change no output: a flipped bit 3 keeps a byte inside
+  its block of 16 values, so the test against -16 (0xF0) gives the same
+  answer, and bit 3 of the band height is bit 3 of the frame height, which
+  is 0 for every geometry that a frame can be accepted with. Sign-off's
+  proof leaves both undecided. The item is listed open in ``tb/pending``.
+* The narrower frame at the minimum gap (section 3).
+* Global route of R9 is clean, but small changes ahead of the tree stopped
+  two trials on one track at the clock-gate branches of the AXI master
+  (section 4).
+* The drain of the pass 2 streams never acts once the read-back words are
+  held to range, so no run tests it (design review, DR-67).
+* The 120 MHz release run S54 was stopped unfinished (section 7).
