@@ -838,6 +838,7 @@ def case_frame_errors():
     case.step(OP_READ_CHECK, REG_COUNT, 0xFFFF, 2)
     abort_restart(case)
     stale_position(case)
+    abort_at_match(case)
     case.step(OP_END)
     return case
 
@@ -903,6 +904,43 @@ def stale_position(case):
     case.step(OP_WAIT_DONE)
     case.step(OP_READ_CHECK, REG_POS, MASK32, lambda: position_word(case.records[tracked]))
     case.step(OP_READ_CHECK, REG_COUNT, MASK32, 2)
+
+
+# In simulation the device match of this frame ends 375,115 cycles after its
+# first pixel at one pixel a cycle. The abort of a short line comes one cycle
+# after its pix_tlast, so line 732 of 333 pixels meets the match end.
+MATCH_END_LINE   = 732
+MATCH_END_LENGTH = 333
+
+
+def abort_at_match(case):
+    """A frame aborted by a short line in the cycle in which its match ends."""
+    config = Config(width=512, height=768, base0=0x050, base1=0x051, tip_x=200, tip_y=30,
+                    ves_shift=5, dev_thresh=112, ves_gain=64, kbank=0)
+
+    def scene(index):
+        wire = Wire(x=200 + 8 * index, y=30 + 4 * index, sx=1, sy=1, length=40)
+        return Scene(512, 768, 4 * index, 4 * index, 0x3A5, 0x7400 + index, (wire,))
+
+    first = case.record(scene(0), config=config)
+    aborted = case.record(scene(1), fate=FATE_ABORTED, defect=DEFECT_SHORT_LINE,
+                          defect_line=MATCH_END_LINE, defect_arg=512 - MATCH_END_LENGTH,
+                          config=config)
+
+    start(case, first)
+    case.step(OP_SEND, first, PACE_GAPS)
+    case.step(OP_WAIT_DONE)
+    case.step(OP_WRITE, REG_STATUS, STATUS_STICKY)
+
+    # The match of the aborted frame ends as the abort comes, so neither the
+    # record nor POS may take its result
+    case.step(OP_WAIT_READY)
+    case.step(OP_SEND, aborted, PACE_FULL)
+    case.step(OP_WAIT_SENT)
+    case.step(OP_IDLE, 100)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_STICKY, STATUS_FRAME_ERROR)
+    case.step(OP_READ_CHECK, REG_POS, MASK32, lambda: position_word(case.records[first]))
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, 1)
 
 
 def case_tracking():
