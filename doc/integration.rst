@@ -126,35 +126,33 @@ sign-off configuration lists them.
 The limit of 3% static drop on each rail applies from the feed points into
 the block. The drop in the chip's rails, the TopVia2 cuts and the package up
 to the feed points is the chip's own budget. The block's drop on the
-workload at the typical corner at its fastest grade (53.24 mW, release 2.2
+workload at the typical corner at its fastest grade (53.86 mW, release 2.3
 at 7.50 ns) is listed below for the planned pitch and for sparser meshes. In
 a mesh of pitch P the VDD rails lie at P/2 + kP and the VSS rails at P + kP,
 with the same width and TopVia2 arrays.
 
-.. table:: Worst static drop by rail pitch, release 2.2 at 7.50 ns (run I4)
+.. table:: Worst static drop by rail pitch, release 2.3 at 7.50 ns (run I5)
 
    ==========  ==============  ==============
    pitch       VDD             VSS
    ==========  ==============  ==============
-   150 um      0.066%          0.068%
-   300 um      0.070%          0.070%
-   450 um      0.076%          0.098%
-   600 um      0.068%          0.126%
-   900 um      0.091%          0.191%
+   150 um      0.074%          0.080%
+   300 um      0.074%          0.083%
+   450 um      0.083%          0.084%
+   600 um      0.081%          0.111%
+   900 um      0.095%          0.177%
    ==========  ==============  ==============
 
-Run I4 is ``make ir-pitch`` on layout R8 with the instance power of run
-S46, the recording run at 7.50 ns, and was not repeated on layout R9 of
-release 2.3, whose drop at the planned pitch is in the table of section 2.
-The chip may therefore thin its mesh
-over the block to 300 um with almost no change in the block's drop, and a
-mesh of 900 um keeps it more than 15 times under its limit. The 115 and
-120 MHz grades draw less and drop less. The figures are static and at the
-typical corner, so they are estimates for any other corner or activity. A
-mesh at another offset, or with narrower rails, needs the analysis run
-again. Release 2.1's figures at 8.70 ns (run I3, 0.060% to 0.159%) and
-release 1.0's on the larger die (run I1) stand in *Static IR drop against
-the chip's rail pitch*.
+Run I5 is ``make ir-pitch`` on layout R9 with the instance power of run
+S55, the release run at 7.50 ns. The chip may therefore thin its mesh over
+the block to 300 um with almost no change in the block's drop, and a mesh
+of 900 um keeps it more than 15 times under its limit. The 115 and 120 MHz
+grades draw less and drop less. The figures are static and at the typical
+corner, so they are estimates for any other corner or activity. A mesh at
+another offset, or with narrower rails, needs the analysis run again.
+Release 2.2's figures on layout R8 (run I4, 0.066% to 0.191%), release
+2.1's at 8.70 ns (run I3) and release 1.0's on the larger die (run I1)
+stand in *Static IR drop against the chip's rail pitch*.
 
 3.3 TopMetal2 over the block
 ----------------------------

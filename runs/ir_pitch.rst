@@ -192,3 +192,29 @@ The drop follows the power, about 15% more than release 2.1 at 8.70 ns.
 VDD's worst drop at 600 um lies below that at 450 um; each pitch puts the
 VDD rails at other positions (P/2 + kP), so the drop need not grow evenly
 with the pitch. At 900 um VSS stays 15 times under the limit of 3%.
+
+7 Release 2.3
+=============
+
+Run I5 repeats the analysis on layout R9 of release 2.3 (the routed DEF of
+release run C9) with the instance power of its release run S55, the
+workload at 7.50 ns (53.86 mW), the most that any grade draws. It is ``make
+ir-pitch`` in a build that holds R9, with ``IR_PITCH_POWER`` set to the
+instance power of S55. The table gives the worst drop of each rail.
+
+.. table:: Worst static drop of layout R9 by rail pitch at 7.50 ns (run I5)
+
+   =====  =============  ===========  ==========  ===========  ==========
+   pitch  feed points    VDD (mV)     VDD         VSS (mV)     VSS
+   =====  =============  ===========  ==========  ===========  ==========
+   150    468 + 432      0.888        0.074%      0.954        0.080%
+   300    216 + 216      0.891        0.074%      1.001        0.083%
+   450    144 + 144      0.996        0.083%      1.011        0.084%
+   600    108 + 108      0.977        0.081%      1.334        0.111%
+   900    72 + 72        1.136        0.095%      2.125        0.177%
+   =====  =============  ===========  ==========  ===========  ==========
+
+At 150 um to 450 um the drop is 5% to 18% above that of R8 (run I4), a
+little more than the 1.2% rise in power, because the cells moved with the
+new layout. At 900 um VSS lies below R8's figure and stays 17 times under
+the limit of 3%.

@@ -1378,3 +1378,21 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - exit status 0 in 1,768 s; mutants 25 of 30, shown open
+   * - M2
+     - ``frame_errors`` with the abort at the match end, on the sign-off bench build of C9 with mutant 27 selected and with none
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutant 27: BENCH FAIL (POS reads 0x001200c0 for 0x000e00b8); no mutant: BENCH PASS in 60 s
+   * - I5
+     - ``make ir-pitch`` on R9 with the instance power of S55 (7.50 ns)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - worst of both rails 0.080% at 150 um, 0.083% at 300 um, 0.177% at 900 um; integration notes, section 3.2
