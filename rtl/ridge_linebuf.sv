@@ -50,38 +50,305 @@ module ridge_linebuf (
     output logic [13:0]     col_pixel
 );
 
+    localparam int DEPTH = 3;
+
+    function automatic logic [1:0] next_slot(input logic [1:0] slot);
+        return (slot == 2'(DEPTH - 1)) ? 2'd0 : slot + 2'd1;
+    endfunction
+
     // ------------------------------------------------------------------------
-    // Input frame tracking
+    // Frame tracking at the port
     // ------------------------------------------------------------------------
+
+    logic arrival_active;
+    logic arrival_tag;
+    logic arrival_seen;
+    logic arrival_take;
+    logic arrival_first;
+    logic arrival_last;
+    logic arrival_abort;
+    logic abort_now;
+
+    assign arrival_take  = px_valid && (px_first || arrival_active) && !p1_abort;
+    assign arrival_first = arrival_take && px_first;
+    assign arrival_last  = arrival_take && px_last && !px_first;
+    assign arrival_abort = arrival_active && (p1_abort || (px_valid && px_first));
+
+    // The queue below can hold a frame's pixels back, so an abort kills the
+    // frame's columns in the cycle it arrives, as the write streams drop its
+    // bursts then. Columns that leave the queue after it are killed again when
+    // the abort itself leaves; no frame ends in between, so the tags agree.
+    assign kill     = arrival_abort || abort_now;
+    assign kill_tag = arrival_tag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_active <= 1'b0;
+            arrival_tag    <= 1'b0;
+            arrival_seen   <= 1'b0;
+        end else begin
+            arrival_seen <= arrival_first;
+
+            if (arrival_first) begin
+                arrival_active <= 1'b1;
+            end else if (arrival_last || arrival_abort) begin
+                arrival_active <= 1'b0;
+            end
+
+            if (arrival_last) begin
+                arrival_tag <= ~arrival_tag;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Start snapshots
+    // ------------------------------------------------------------------------
+
+    // s1_* changes at the next start, which can come before a frame's first
+    // pixel leaves the queue. Opened starts are at least two entries apart,
+    // so two of them cover a queue of three.
+    logic [1:0][9:0] start_last_x;
+    logic [1:0][9:0] start_last_y;
+    logic [1:0][8:0] start_base;
+    logic [1:0]      start_parity;
+    logic [1:0][3:0] start_shift;
+    logic            start_write;
+    logic            start_read;
+    logic            first_seen;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_start
+        logic start_clk;
+
+        clock_gate u_start_gate (
+            .clk     (clk),
+            .en      (arrival_seen && (start_write == 1'(slot))),
+            .test_en (scan_mode),
+            .gclk    (start_clk)
+        );
+
+        always_ff @(posedge start_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                start_last_x[slot] <= 10'd0;
+                start_last_y[slot] <= 10'd0;
+                start_base[slot]   <= 9'd0;
+                start_parity[slot] <= 1'b0;
+                start_shift[slot]  <= 4'd0;
+            end else begin
+                start_last_x[slot] <= 10'(s1_width - 11'd1);
+                start_last_y[slot] <= 10'(s1_height - 11'd1);
+                start_base[slot]   <= s1_base;
+                start_parity[slot] <= s1_parity;
+                start_shift[slot]  <= s1_ves_shift;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_write <= 1'b0;
+            start_read  <= 1'b0;
+        end else begin
+            if (arrival_seen) begin
+                start_write <= ~start_write;
+            end
+            if (first_seen) begin
+                start_read <= ~start_read;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pixel queue
+    // ------------------------------------------------------------------------
+
+    // A narrower frame at the minimum gap meets the flush with its first
+    // column. Its pixels then wait here, writes and columns together, and the
+    // queue empties in idle input cycles and when rows 0 to 2 are written a
+    // pair at a time. Widths 1024, 768, 512 and 256 in turn, each at the
+    // minimum gap, fill all three entries.
+    typedef struct packed {
+        logic        pixel;
+        logic        abort;
+        logic        first;
+        logic        last;
+        logic [13:0] data;
+        logic [9:0]  x;
+        logic [9:0]  y;
+    } entry_t;
+
+    entry_t [DEPTH-1:0] queue;
+    entry_t             port_entry;
+    entry_t             read_entry;
+    entry_t             slot_entry;
+    logic [1:0]         queue_read;
+    logic [1:0]         queue_write;
+    logic [1:0]         queue_count;
+
+    logic        head_pixel;
+    logic        head_abort;
+    logic        head_first;
+    logic        head_last;
+    logic        head_column;
+    logic [13:0] head_data;
+    logic [9:0]  head_x;
+    logic [9:0]  head_y;
 
     logic       in_active;
+    logic       flush_active;
+    logic       pending_valid;
+    logic       queue_full;
+    logic       stall;
+    logic       pair_write;
+    logic [1:0] head_slot;
+    logic       head_from_queue;
+    logic       head_from_port;
+    logic       push;
+    logic [1:0] pops;
+    logic       head_clk;
+
+    assign port_entry = {px_valid, p1_abort, px_first, px_last, px_data, px_x, px_y};
+    assign queue_full = (queue_count == 2'(DEPTH));
+
+    always_comb begin
+        case (queue_read)
+            2'd1:    read_entry = queue[1];
+            2'd2:    read_entry = queue[2];
+            default: read_entry = queue[0];
+        endcase
+
+        case (head_slot)
+            2'd1:    slot_entry = queue[1];
+            2'd2:    slot_entry = queue[2];
+            default: slot_entry = queue[0];
+        endcase
+    end
+
+    // A full queue lets the pixel go on without its column, which only a
+    // frame that starts sooner than the minimum gap can cause
+    assign stall = head_pixel && head_column && !head_abort && in_active && flush_active && !queue_full;
+
+    // Rows 0 to 2 give no column, so an even pixel and the odd one behind it
+    // are written in one cycle when the line buffers are free
+    assign pair_write = head_pixel && !head_abort && !head_first && !head_column && !head_x[0]
+                      && in_active && !flush_active && !pending_valid && (queue_count != 2'd0)
+                      && read_entry.pixel && !read_entry.abort && !read_entry.first;
+
+    assign head_slot       = pair_write ? next_slot(queue_read) : queue_read;
+    assign head_from_queue = !stall && (queue_count > 2'(pair_write));
+    assign head_from_port  = !stall && (queue_count <= 2'(pair_write));
+    assign push            = (px_valid || p1_abort) && !head_from_port;
+    assign pops            = 2'(pair_write) + 2'(head_from_queue);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_read  <= 2'd0;
+            queue_write <= 2'd0;
+            queue_count <= 2'd0;
+        end else begin
+            queue_count <= queue_count - pops + 2'(push);
+
+            if (pops == 2'd2) begin
+                queue_read <= next_slot(next_slot(queue_read));
+            end else if (pops == 2'd1) begin
+                queue_read <= next_slot(queue_read);
+            end
+
+            if (push) begin
+                queue_write <= next_slot(queue_write);
+            end
+        end
+    end
+
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
+        logic queue_clk;
+
+        clock_gate u_queue_gate (
+            .clk     (clk),
+            .en      (push && (queue_write == 2'(slot))),
+            .test_en (scan_mode),
+            .gclk    (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk) begin
+            queue[slot] <= port_entry;
+        end
+    end
+
+    // Head of the queue, registered
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_pixel <= 1'b0;
+            head_abort <= 1'b0;
+        end else if (head_from_queue) begin
+            head_pixel <= slot_entry.pixel;
+            head_abort <= slot_entry.abort;
+        end else if (head_from_port) begin
+            head_pixel <= px_valid;
+            head_abort <= p1_abort;
+        end
+    end
+
+    clock_gate u_head_gate (
+        .clk     (clk),
+        .en      (head_from_queue || (head_from_port && px_valid)),
+        .test_en (scan_mode),
+        .gclk    (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_first  <= 1'b0;
+            head_last   <= 1'b0;
+            head_column <= 1'b0;
+            head_data   <= 14'd0;
+            head_x      <= 10'd0;
+            head_y      <= 10'd0;
+        end else if (head_from_queue) begin
+            head_first  <= slot_entry.first;
+            head_last   <= slot_entry.last;
+            head_column <= (slot_entry.y >= 10'd3);
+            head_data   <= slot_entry.data;
+            head_x      <= slot_entry.x;
+            head_y      <= slot_entry.y;
+        end else begin
+            head_first  <= px_first;
+            head_last   <= px_last;
+            head_column <= (px_y >= 10'd3);
+            head_data   <= px_data;
+            head_x      <= px_x;
+            head_y      <= px_y;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame tracking at the line buffers
+    // ------------------------------------------------------------------------
+
     logic       in_tag;
     logic [2:0] write_row;
-    logic       first_seen;
     logic       col_started;
 
-    logic       abort_now;
     logic       take;
     logic       take_first;
     logic       take_last;
     logic [9:0] in_last_x;
+    logic       write_req;
     logic       row_end;
     logic [2:0] write_row_next;
 
-    // A frame start while a frame is open also ends that frame. An abort in
-    // the cycle of px_first ends the frame that starts there, which is then
-    // never opened.
-    assign abort_now  = in_active && (p1_abort || (px_valid && px_first));
-    assign take       = px_valid && (px_first || in_active) && !p1_abort;
-    assign take_first = take && px_first;
-    assign take_last  = take && px_last && !px_first;
+    // A frame start while a frame is open also ends that frame. An abort with
+    // the first pixel ends the frame that starts there, which is then never
+    // opened.
+    assign abort_now  = in_active && (head_abort || (head_pixel && head_first));
+    assign take       = head_pixel && (head_first || in_active) && !head_abort && !stall;
+    assign take_first = take && head_first;
+    assign take_last  = take && head_last && !head_first;
 
     assign in_last_x      = frame_last_x[in_tag];
-    assign row_end        = take && px_x[0] && (px_x == in_last_x);
+    assign write_req      = (take && head_x[0]) || pair_write;
+    assign row_end        = write_req && ({head_x[9:1], 1'b1} == in_last_x);
     assign write_row_next = (write_row == 3'd5) ? 3'd0 : write_row + 3'd1;
-
-    assign kill     = abort_now;
-    assign kill_tag = in_tag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,11 +398,11 @@ module ridge_linebuf (
             frame_parity <= '0;
             frame_shift  <= '0;
         end else begin
-            frame_last_x[in_tag] <= 10'(s1_width - 11'd1);
-            frame_last_y[in_tag] <= 10'(s1_height - 11'd1);
-            frame_base[in_tag]   <= s1_base;
-            frame_parity[in_tag] <= s1_parity;
-            frame_shift[in_tag]  <= s1_ves_shift;
+            frame_last_x[in_tag] <= start_last_x[start_read];
+            frame_last_y[in_tag] <= start_last_y[start_read];
+            frame_base[in_tag]   <= start_base[start_read];
+            frame_parity[in_tag] <= start_parity[start_read];
+            frame_shift[in_tag]  <= start_shift[start_read];
         end
     end
 
@@ -143,7 +410,6 @@ module ridge_linebuf (
     // Flush of the last three rows
     // ------------------------------------------------------------------------
 
-    logic       flush_active;
     logic [1:0] flush_row;
     logic [9:0] flush_x;
     logic [2:0] flush_ring;
@@ -219,23 +485,22 @@ module ridge_linebuf (
     logic       req_read;
     logic       resume_clk;
 
-    // Rows 3 and up give a column; a narrower frame that catches up with the
-    // flush loses those columns, because the flush cannot wait
-    assign normal_col  = take && (px_y >= 10'd3);
+    // Rows 3 and up give a column
+    assign normal_col  = take && head_column;
     assign normal_pass = normal_col && !flush_active;
 
     assign req_present = normal_pass || flush_active || (flush_tail != 2'd0);
     assign req_valid   = normal_pass || flush_active;
     assign req_tag     = flush_active ? flush_tag : in_tag;
     assign req_first   = normal_pass && !col_started;
-    assign req_x       = flush_active ? flush_x : px_x;
+    assign req_x       = flush_active ? flush_x : head_x;
     assign req_last_x  = flush_active ? flush_last_x : in_last_x;
     assign req_ring    = flush_active ? flush_ring : write_row;
     assign req_read    = (normal_pass || flush_active) && !req_x[0];
 
-    assign req_top[0] = normal_pass && (px_y == 10'd3);
-    assign req_top[1] = normal_pass && (px_y == 10'd4);
-    assign req_top[2] = normal_pass && (px_y == 10'd5);
+    assign req_top[0] = normal_pass && (head_y == 10'd3);
+    assign req_top[1] = normal_pass && (head_y == 10'd4);
+    assign req_top[2] = normal_pass && (head_y == 10'd5);
 
     assign req_bottom[0] = flush_active && (flush_row == 2'd0);
     assign req_bottom[1] = flush_active && (flush_row == 2'd1);
@@ -270,8 +535,8 @@ module ridge_linebuf (
             resume_x <= 10'd0;
             resume_y <= 10'd0;
         end else begin
-            resume_x <= px_x;
-            resume_y <= px_y - 10'd3;
+            resume_x <= head_x;
+            resume_y <= head_y - 10'd3;
         end
     end
 
@@ -280,9 +545,7 @@ module ridge_linebuf (
     // ------------------------------------------------------------------------
 
     logic [13:0] pair_low;
-    logic        write_req;
     logic [27:0] write_word;
-    logic        pending_valid;
     logic [2:0]  pending_row;
     logic [8:0]  pending_addr;
     logic [27:0] pending_word;
@@ -291,19 +554,18 @@ module ridge_linebuf (
     logic        pair_clk;
     logic        pending_clk;
 
-    assign write_req  = take && px_x[0];
-    assign write_word = {px_data, pair_low};
+    assign write_word = pair_write ? {read_entry.data, head_data} : {head_data, pair_low};
     assign next_word  = pending_valid ? pending_word : write_word;
 
     clock_gate u_pair_gate (
         .clk     (clk),
-        .en      (take && !px_x[0]),
+        .en      (take && !head_x[0]),
         .test_en (scan_mode),
         .gclk    (pair_clk)
     );
 
     always_ff @(posedge pair_clk) begin
-        pair_low <= px_data;
+        pair_low <= head_data;
     end
 
     // A flush read wins the cycle; the write it meets goes out one cycle
@@ -341,7 +603,7 @@ module ridge_linebuf (
 
     always_ff @(posedge pending_clk) begin
         pending_row  <= write_row;
-        pending_addr <= px_x[9:1];
+        pending_addr <= head_x[9:1];
         pending_word <= write_word;
     end
 
@@ -351,7 +613,7 @@ module ridge_linebuf (
         end else if (pending_valid) begin
             lb_addr <= pending_addr;
         end else begin
-            lb_addr <= px_x[9:1];
+            lb_addr <= head_x[9:1];
         end
 
         lb_word <= next_word;
@@ -435,7 +697,7 @@ module ridge_linebuf (
         c1_top    <= req_top;
         c1_bottom <= req_bottom;
         c1_edge   <= req_edge;
-        c1_pixel  <= px_data;
+        c1_pixel  <= head_data;
 
         c2_tag    <= c1_tag;
         c2_first  <= c1_first;

@@ -95,8 +95,8 @@ module ridge_pack (
     assign last_y   = frame_last_y[byte_tag];
     assign line_end = (vs_x == last_x);
 
-    // A frame's first pixel is (0, 0) unless a narrower frame lost its first
-    // columns to the flush of the frame before it
+    // A frame's first pixel is (0, 0) unless the frame started sooner than
+    // the minimum gap and lost its first columns to the flush before it
     always_comb begin
         if (byte_first) begin
             next_x = resume_x;
