@@ -454,6 +454,33 @@ def narrow_gap(case):
         case.step(OP_READ_CHECK, REG_STATUS, STATUS_OVERRUN | STATUS_FRAME_ERROR, 0)
         case.step(OP_READ_CHECK, REG_COUNT, MASK32, count)
 
+    # Widths 1024, 768, 512 and 256 in turn, each at the exact gap, one pixel
+    # a cycle. The bench's frame store sizes a region by the largest geometry
+    # written with its base, so 1024 x 1024 is written first.
+    largest = case.record(Scene(1024, 1024, 0, 0, 0x460, 0x7C60), config=replace(SMALL, width=1024, height=1024))
+    case.step(OP_PENDING, largest, PENDING_BASE0 | PENDING_BASE1)
+    corner = (Wire(x=3, y=0, sx=1, sy=1, length=60), Wire(x=60, y=30, sx=1, sy=1, length=40))
+    previous = None
+    for index, (width, height) in enumerate(((1024, 192), (768, 320), (512, 512), (256, 256))):
+        config = replace(SMALL, width=width, height=height, tip_x=60, tip_y=30, ves_shift=3)
+        record = case.record(Scene(width, height, 0, 0, 0x461 + index, 0x7C61 + index, corner),
+                             config=config)
+        if previous is None:
+            case.step(OP_WAIT_DONE)
+            case.step(OP_CONFIG, record)
+        else:
+            case.step(OP_WAIT_LINE, 8)
+            case.step(OP_PENDING, record, PENDING_GEOM)
+            case.step(OP_WRITE, REG_COMMIT, 1)
+            case.step(OP_WAIT_SENT)
+            case.step(OP_IDLE, 3 * (previous - width) - SEND_AFTER_IDLE)
+        case.step(OP_SEND, record, PACE_FULL)
+        previous = width
+        count += 1
+    case.step(OP_WAIT_DONE)
+    case.step(OP_READ_CHECK, REG_STATUS, STATUS_OVERRUN | STATUS_FRAME_ERROR, 0)
+    case.step(OP_READ_CHECK, REG_COUNT, MASK32, count)
+
 
 def case_borders():
     case = Case("borders")
