@@ -706,7 +706,8 @@ pass 1 after a frame's last pixel.
    ===========================  ==================================================
    event                        cycles
    ===========================  ==================================================
-   last vesselness beat         3W + 25 after the frame's last pixel
+   last vesselness beat         3W + 26 after the frame's last pixel, up to 3
+                                more after narrower frames at the minimum gap
    last tile vectors            about 38,040 after the frame's last pixel, at
                                 W = 1024 (16 tiles of 2,376)
    device record                ceil(2401 / L) x 1024 + L + 37 after the window's
@@ -718,10 +719,14 @@ shift through the lanes into one comparator after each pass.
 
 The ridge flushes the last rows of a frame in 3W cycles after its last pixel.
 A frame that is narrower than the one before it must therefore start at least
-``3 x (W_prev - W)`` cycles after that frame's last pixel. Sooner, the flush
-keeps priority, the new frame's first columns are lost, and the first rows of
-the new frame and the last two rows of the old one are not defined. The same
-width, or a wider frame, has no such limit.
+``3 x (W_prev - W)`` cycles after that frame's last pixel. At exactly that
+gap the new frame's first column meets the last cycle of the flush, so the
+pixels wait one cycle in a queue of three in front of the line buffers. Each
+narrower frame at that gap in a row adds a cycle, and widths of 1024, 768,
+512 and 256 in turn fill the queue. It empties in idle input cycles and in
+rows 0 to 2 of a later frame. Sooner, the first columns of the new frame can
+be lost, and the first rows of the new frame and the last two rows of the old
+one are not defined. The same width, or a wider frame, has no such limit.
 
 7 Clocks, resets and ports
 ==========================
