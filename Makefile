@@ -237,10 +237,12 @@ export CTS_MAX_SINK_SLEW  := 0.25
 export CLOCK_TRUNK_LEVELS := 4
 # The tree overshoots the lead it is asked for by up to 0.2 ns, and with the
 # SRAM reads unbuffered it also fell short: 0.25 gave 0.225 to 0.435 ns at the
-# slow corner on trial R9h, and 0.27 gives 0.257 to 0.384 ns of the planned
-# 0.4 +- 0.15 ns on R9j (runs/release23.rst). A lead of 0.4 gave 0.45 to
+# slow corner on trial R9h, and 0.27 gave 0.257 to 0.384 ns of the planned
+# 0.4 +- 0.15 ns on R9j. On the netlist of R10, 0.27 gave 0.217 to 0.450 ns
+# and 0.721 ns of skew, and 0.29 gives 0.286 to 0.443 ns and 0.666 ns
+# (runs/release23.rst, trials R10a and R10e). A lead of 0.4 gave 0.45 to
 # 0.51 ns and 0.78 ns of skew (runs/release21.rst, trial K1).
-export SRAM_CLOCK_LEAD    := 0.27
+export SRAM_CLOCK_LEAD    := 0.29
 # Hold is repaired 0.1 ns beyond the fast corner's need: with 0.05 ns the
 # flow's extraction left scan paths that sign-off's own missed by 0.014 ns
 # (runs/release22.rst, trial R8c)
