@@ -724,9 +724,12 @@ gap the new frame's first column meets the last cycle of the flush, so the
 pixels wait one cycle in a queue of three in front of the line buffers. Each
 narrower frame at that gap in a row adds a cycle, and widths of 1024, 768,
 512 and 256 in turn fill the queue. It empties in idle input cycles and in
-rows 0 to 2 of a later frame. Sooner, the first columns of the new frame can
-be lost, and the first rows of the new frame and the last two rows of the old
-one are not defined. The same width, or a wider frame, has no such limit.
+rows 0 to 2 of a frame that starts when no flush runs. The frame before is
+the one whose pixels came last, whether it was completed or aborted, since an
+aborted frame's whole lines have moved the line buffers on. Sooner, the
+first columns of the new frame can be lost, and the first rows of the new
+frame and the last two rows of the old one are not defined. The same width,
+or a wider frame, has no such limit.
 
 7 Clocks, resets and ports
 ==========================
