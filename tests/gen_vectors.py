@@ -933,11 +933,11 @@ def stale_position(case):
     case.step(OP_READ_CHECK, REG_COUNT, MASK32, 2)
 
 
-# In simulation the device match of this frame ends 375,115 cycles after its
+# In simulation the device match of this frame ends 375,116 cycles after its
 # first pixel at one pixel a cycle. The abort of a short line comes one cycle
-# after its pix_tlast, so line 732 of 333 pixels meets the match end.
+# after its pix_tlast, so line 732 of 334 pixels meets the match end.
 MATCH_END_LINE   = 732
-MATCH_END_LENGTH = 333
+MATCH_END_LENGTH = 334
 
 
 def abort_at_match(case):
