@@ -90,19 +90,24 @@ not compared, since the specification leaves it undefined.
                  (16,296 mismatches)
    release 2.3:  write_stalls passes
 
-3 A narrower frame at the minimum gap (open)
-============================================
+3 A narrower frame at the minimum gap
+=====================================
 
 The specification, section 6.4, lets a frame that is narrower than the one
 before it start 3 x (W_prev - W) cycles after that frame's last pixel. The
-run ``narrow_gap`` sends 512 x 192 then 256 x 128, and 768 x 192 then
-512 x 128, each narrower frame exactly that many cycles later. It fails on
-release 2.2 and on release 2.3 alike, and passes with one cycle more:
+run ``narrow_gap`` sends 512 x 192 then 256 x 128, 768 x 192 then
+512 x 128, and widths of 1024, 768, 512 and 256 in turn, each narrower frame
+exactly that many cycles after the wider one, one pixel a cycle. On the
+ridge of releases 2.2 and 2.3 as first built (layout R9) it fails, and it
+passes with one cycle more:
 
 .. code-block:: text
 
    BENCH ERROR record 2 vesselness x 0..7, y 0: expected 000000ffff60a5a6, read 000000ffffff0000
    BENCH ERROR record 4 vesselness x 0..7, y 0: expected 000000ffff589493, read 000000ffffff0015
+   BENCH ERROR record 7 vesselness x 0..7, y 0: expected 000000ffff5fa2a5, read 000000ffffff0000
+   BENCH ERROR record 8 vesselness x 0..7, y 0: expected 000000ffff579291, read 000000ffffff0004
+   BENCH ERROR record 9 vesselness x 0..7, y 0: expected 000000ffff5a9798, read 000000ffffff0011
    BENCH FAIL
 
 The ridge filter takes one column a cycle. With the last pixel in cycle t,
@@ -110,15 +115,37 @@ the flush of the last three rows needs 3 W_prev columns, in cycles t + 1 to
 t + 3 W_prev, because every cycle up to t carries a column of the frame
 itself. The new frame's first column comes with its pixel (0, 3), in cycle
 t + g + 3 W. At g = 3 (W_prev - W) that is the flush's last cycle, so there
-are 3 W_prev - 1 column slots for 3 W_prev flush columns. In simulation the
-column stream has no idle slot between the two frames at g = 3 (W_prev - W)
-+ 1, nor between frames of one width back to back. The figure can therefore
-be met only with a second column path for at least one cycle, or with a
-column queue that can fall behind by up to three columns (1024, 768, 512 and
-256 in turn at the minimum gaps), which the six line buffers cannot hold
-without a seventh row. Neither fits this release, so the run is kept as a
-listed miss: ``make narrow-gap`` runs it and fails. The sign-off bench takes
-at most 12 runs and leaves it out; ``first_frame`` is release 2.2's run.
+are 3 W_prev - 1 column slots for 3 W_prev flush columns, and the line
+buffer control dropped the new frame's column.
+
+``ridge_linebuf`` now takes its pixels from a registered head with a queue
+of three entries behind it. A pixel of row 3 or below that meets the flush
+waits at the head, and the pixels behind it wait in the queue, so every
+line buffer write moves with its column. The read of row y - 6 therefore
+still comes before row y overwrites that pair, and the new frame's writes
+stay behind the flush reads by d - L cycles or more, where d = W_prev - W is
+at least 256 and L, the wait, at most 3. Each narrower frame at the exact
+gap adds one cycle of wait, so widths of 1024, 768, 512 and 256 in turn
+fill the queue. The queue empties in idle input cycles, and while no flush
+runs, when an even pixel of rows 0 to 2 and the odd one behind it are
+written as one pair. A wider frame therefore empties it within its first
+rows. Because pixels can be held back, an abort now kills the frame's
+columns in the cycle in which it arrives, from frame state kept at the
+port, and the start values of a frame (``s1_*``) are held in two entries
+until its first pixel leaves the queue. Every output of the ridge comes one
+cycle later than before, and up to three more after a chain of narrowings,
+which the specification's latency table now gives.
+
+The change adds 537 cells to the synthesized netlist (57,628 as sign-off
+counts it, 0.9% more). ``narrow_gap`` passes (run N2), and ``make ci`` now
+runs it, since the sign-off bench takes at most 12 runs and leaves it out.
+Scratch runs of the simulator outside the project's runs passed: a wider
+or equal frame right behind a narrowing, gaps one cycle longer, and frames
+cut in row 3 while the queue was full, followed by one-pixel frames and an
+abort on a second pixel. With every gap one cycle shorter, which the
+specification does not allow, only the first vesselness line of the
+narrower frames was wrong, and nothing hung. The layout of this RTL is R10
+(section 4).
 
 4 Layout R9
 ===========
@@ -192,6 +219,40 @@ whose D input a data port reaches through buffers 0.1 ns more hold
 uncertainty, as it does the SRAM inputs (R9n). Sign-off then passed setup
 (+0.192 ns) and hold (+0.058 ns) at 7.50 ns in every mode and corner
 (run Y3). R9n is R9.
+
+4.1 Layout R10
+--------------
+
+R10 is R9's flow on the netlist with the line buffer queue (57,628 cells as
+sign-off counts the synthesized netlist, 537 more than R9). With R9's
+settings (R10a) global route was clean and the finish stage met timing, but
+the clock check at the slow corner failed: the two window SRAMs of the
+device tracker led the median flop by only 0.217 ns, and the skew from the
+earliest SRAM pin to the gated words of the AXI master's vector buffer was
+0.721 ns. The tree is asked for the SRAM lead as skew and overshoots it by
+different amounts at each pin, so each trial below changes the lead alone,
+from the clock tree to the finish stage.
+
+.. table:: Trials of layout R10 at 7.50 ns
+
+   =====  =========================  ==========  ==================  ===========  ==============
+   trial  SRAM lead asked for        global      setup, hold (ns)    insertion,   SRAM lead (ns)
+                                     route                           skew (ns)
+   =====  =========================  ==========  ==================  ===========  ==============
+   R10a   0.27 ns (R9)               clean       +0.044, +0.055      2.589,       0.217-0.450
+                                                                     0.721
+   R10b   0.25 ns                    clean       -0.004, +0.052      --           --
+   R10c   0.26 ns                    clean       -0.067, +0.061      --           --
+   R10d   0.28 ns                    clean       -0.047, +0.058      --           --
+   R10e   0.29 ns                    clean       +0.067, +0.066      2.640,       0.286-0.443
+                                                                     0.666
+   =====  =========================  ==========  ==================  ===========  ==============
+
+R10b to R10d stopped at the finish stage, short of setup at the slow corner
+by up to 0.067 ns: on the reads of ``u_bgest.u_cur1`` in R10c and R10d, and
+on a path of the ridge's horizontal filter in R10b. R10e passed the finish stage and the clock check,
+with the register spread down from 0.498 ns to 0.358 ns, and is R10. Its
+worst setup paths at the finish stage are SRAM reads, as on R9.
 
 5 Clock tree at the slow corner
 ===============================
