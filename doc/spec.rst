@@ -718,10 +718,12 @@ shift through the lanes into one comparator after each pass.
 
 The ridge flushes the last rows of a frame in 3W cycles after its last pixel.
 A frame that is narrower than the one before it must therefore start at least
-``3 x (W_prev - W)`` cycles after that frame's last pixel. Sooner, the flush
-keeps priority, the new frame's first columns are lost, and the first rows of
-the new frame and the last two rows of the old one are not defined. The same
-width, or a wider frame, has no such limit.
+``3 x (W_prev - W)`` cycles after that frame's last pixel. The frame before
+is the one whose pixels came last, whether it was completed or aborted,
+since an aborted frame's whole lines have moved the line buffers on. Sooner,
+the flush keeps priority, the new frame's first columns are lost, and the
+first rows of the new frame and the last two rows of the old one are not
+defined. The same width, or a wider frame, has no such limit.
 
 7 Clocks, resets and ports
 ==========================
