@@ -424,7 +424,10 @@ pass 2 read streams) and the new sentences of the specification and the
 interface were reviewed after they were written, by a reviewer who had not
 written them and who had the requirements, the plan and the changes. The
 reviewer worked cases through the RTL by hand and ran no simulation. The
-table gives the two findings.
+queue in front of the ridge's line buffers, which is held on branch
+``r10`` and not released, was reviewed in the same way, with unit-level
+simulations of ``pix_in`` and the ridge. Of its findings, DR-68 holds for
+this release's RTL as well. The table gives the three findings.
 
 .. list-table:: Findings on the repairs of release 2.3
    :header-rows: 1
@@ -445,4 +448,9 @@ table gives the two findings.
      - Once the read-back words are held to their range, the requesters and ``blend_align`` agree beat for beat, so the owed-beat counters, the drop of beats between frames and the gate on the pass 2 start never act, and no run can fail if they were broken.
      - Kept as a second guard against a stream left out of step. An assertion that the gate never holds a start would show it, but the testbench is locked in this release.
      - None; mutants in that logic may survive (release run C8).
+   * - DR-68
+     - medium
+     - A frame of 1024 x 128 completes, a 1024-wide frame starts at once and is cut in its second line, and a 768-wide frame starts 1,028 cycles after the first frame's last pixel, one cycle after the cut frame's last pixel. The cut frame's whole first line has moved the ring of line buffers on, so the new frame's second line overwrites a row that the first frame's flush still reads, and the first frame's last row of vesselness is wrong in 95 of its 128 beats. A start 1,288 cycles after that last pixel is right.
+     - Specification 6.4 counts the minimum gap from the last pixel of the frame before, completed or aborted, so that start is too soon. Putting the ring back to where the aborted frame found it would let the gap count from the last completed frame; that change was not made.
+     - The review's unit-level simulation only; no testbench run sends a cut frame between two frames of different widths.
 

@@ -307,3 +307,49 @@ no stated latency) or in which a register write lands behind the
 synchronizers of the register port. The bench reads ``STATUS`` and
 ``IRQ_ENABLE`` through that port, so it checks the level against them but
 not the cycle. The RTL was not changed.
+
+6 Release 2.3
+=============
+
+Sign-off drew 30 mutants over all modules for the RTL of release 2.3, and
+the testbench caught 25 of them in the release runs of C9 (83.3%, against
+the bar of 85%). The survivors were mutants 1, 3, 12, 25 and 27 of
+*Repairs of release 2.3*, section 8. Mutant 27 holds ``p1_abort`` at 0 as
+the condition that ends the device tracker's record pulse. It differs only
+when an abort comes in the very cycle in which the frame's device match
+ends: the match end then sets the record pulse, so ``POS`` takes the
+aborted frame's result. The match of a frame with history ends 375,115
+cycles after its first pixel at one pixel a cycle for a frame of 512 x 768
+with its window at the top, and a short line comes back as an abort one
+cycle after its ``pix_tlast``. The ``frame_errors`` run now sends such a
+frame with line 732 of 333 pixels after a good frame of the same geometry,
+and reads ``STATUS``, ``POS`` and ``FRAME_COUNT``. On the sign-off bench
+build of C9 with mutant 27 selected the run fails (``POS`` reads
+0x001200c0 for 0x000e00b8), and with no mutant it passes (run M2). The
+stimulus rests on the cycle of the match end, so a change of the RTL's
+latency ahead of the tracker moves that cycle, and the run must then be
+tuned again.
+
+Mutants 3 and 25 change no output. A flipped bit 3 keeps a byte inside its
+block of 16 values, so the test against -16 (0xF0) gives the same answer,
+and bit 3 of the band height is bit 3 of the frame height, which is 0 for
+every geometry that a frame can be accepted with. Sign-off's proof leaves
+both undecided. Mutant 1 is the first stage of the acknowledge
+synchronizer without reset (section 1, mutant 1). Mutant 12 inverts bit 3
+of the saturated slack 0x1FF of the decimated stream, the arm that section
+1 shows is never taken (mutant 14 there), since that stream's buffer holds
+12 words. In the sign-off netlist the slack then reads 383 where it read
+511, both above every other stream's slack. On the RTL of branch ``r10``
+``write_stalls``, which overflows a write buffer, gave the same log with
+and without that mutant, record for record (run M5).
+
+The RTL with the line buffer queue of *Repairs of release 2.3*, section 3,
+was drawn as well (run M3, ``--only lock,design,bench,coverage,mutants``).
+That draw caught 24 of 30 (80%). Its survivors are the four above that no
+run can see (1, 3, 12 and 25, there numbered 2, 4, 13 and 26), mutant 27
+again (there 27), whose cycle moved with the ridge's extra latency, and a
+new one (there 0) that holds ``head_abort`` at 0 in the stall of the queue.
+That one stalls the head for a cycle on an abort that meets the flush,
+after which the abort has closed the frame and the head goes on, so it
+changes only the latency. With mutant 27 caught by a run tuned again, that
+draw would reach 25 of 30 (83.3%).

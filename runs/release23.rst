@@ -110,15 +110,37 @@ the flush of the last three rows needs 3 W_prev columns, in cycles t + 1 to
 t + 3 W_prev, because every cycle up to t carries a column of the frame
 itself. The new frame's first column comes with its pixel (0, 3), in cycle
 t + g + 3 W. At g = 3 (W_prev - W) that is the flush's last cycle, so there
-are 3 W_prev - 1 column slots for 3 W_prev flush columns. In simulation the
-column stream has no idle slot between the two frames at g = 3 (W_prev - W)
-+ 1, nor between frames of one width back to back. The figure can therefore
-be met only with a second column path for at least one cycle, or with a
-column queue that can fall behind by up to three columns (1024, 768, 512 and
-256 in turn at the minimum gaps), which the six line buffers cannot hold
-without a seventh row. Neither fits this release, so the run is kept as a
-listed miss: ``make narrow-gap`` runs it and fails. The sign-off bench takes
-at most 12 runs and leaves it out; ``first_frame`` is release 2.2's run.
+are 3 W_prev - 1 column slots for 3 W_prev flush columns, and the line
+buffer control drops the new frame's column.
+
+A repair was built and laid out, but it is not part of release 2.3. It
+puts a registered head and a queue of three pixels in front of the line
+buffer control (branch ``r10``, commit 13f799e, with its runs and records
+up to commit 631ef7a). A pixel of row 3 or below that meets the flush waits
+at the head, and the pixels behind it wait in the queue, so every line
+buffer write moves with its column and the read of row y - 6 still comes
+before row y overwrites that pair. Each narrower frame at the exact gap
+adds one cycle of wait, and widths of 1024, 768, 512 and 256 in turn fill
+the queue. The queue empties in idle input cycles and in rows 0 to 2 of a
+frame that starts while no flush runs, when an even pixel and the odd one
+behind it are written as one pair. It adds 537 cells to the synthesized
+netlist. On that RTL ``narrow_gap``, extended with the chain of four widths,
+passes (it fails on this release's RTL in the first vesselness line of each
+narrower frame), and so does the sign-off bench. Its layout R10 met timing
+and the clock check with an SRAM lead of 0.29 ns (trials R10a to R10e).
+
+The repair was held back because sign-off's mutant draw for that RTL
+(run M3) catches 24 of 30, 80% against 85%. One survivor was the abort at
+the match end, whose cycle moved with the ridge's extra latency. Tuned
+again it is caught on that RTL, which gives 25 of 30. By reading of the
+RTL, the other five change no output that a run can see: three change
+nothing that the block does, one changes the latency by one cycle, and one
+the reset of a synchronizer's first stage, which the stated reset width
+hides (*Surviving mutants and bench time*, section 6). The release would
+therefore still fail sign-off on the mutants, while release 2.3 on R9
+passes it, so the run ``narrow_gap`` stays a listed miss here:
+``make narrow-gap`` runs it and fails. The sign-off bench takes at most 12
+runs and leaves it out; ``first_frame`` is release 2.2's run.
 
 4 Layout R9
 ===========
@@ -278,16 +300,11 @@ RTL. Release 2.2's draw caught 26 of 30.
              line 65                     the tracker's recording
    ========  ==========================  ===================================================
 
-Mutants 3 and 27 sit in the repairs of this release. Mutant 3 changes only
-how a read-back vector outside -16 to +16 is held, which no run can see:
-such a word is read only where a frame lost its writes, and the damaged
-frame's output is not compared. Mutant 27 leaves the tracker recording
-after an abort that comes while it records, which the frame after the abort
-hides in every run. Each needs a run of its own (a frame whose pass 2 reads
-a swapped vector word that was written, with the clamp in the model's
-pass 2, and an abort during the device window's rows followed by a frame
-whose device record is compared), and then a release run again, which did
-not fit this release.
+Mutants 3 and 27 sit in the repairs of this release. Mutant 3 changes no
+output (*Surviving mutants and bench time*, section 6). Mutant 27 differs
+only when an abort comes in the cycle in which the frame's device match
+ends, which the ``frame_errors`` run now stimulates (run M2), so the
+testbench catches 26 of the 30.
 
 The release run of ``mctf_eco120.toml`` in C9 was stopped by the kernel for
 want of memory after 13 of its checks had passed. The three release runs
@@ -315,20 +332,53 @@ of lines and 98.7% of branches. The power rose 1.2% against release 2.2
 repair at the data inputs more delay cells, while 517 SRAM output buffers
 went out.
 
+Run C10 was ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of
+eb223e1, which holds the new ``frame_errors`` case and no open item. It
+built R9 and passed the project's own checks, and its release runs were
+stopped by hand to give the machine to layout R10 (section 3), so it
+decided nothing.
+
+Run C12 was the same command line from a clean checkout of 7ca3a7c, with an
+empty build folder and HOME. It built R9 byte for byte once more (routed
+DEF and filled GDS equal to C9's), passed the project's own checks, and ran
+the three release runs side by side. The release run of ``mctf_133.toml``
+was stopped by the kernel for want of memory after 12 of its checks had
+passed, while the three runs' LVS and DRC and a CI run under ``nice`` shared
+the machine, at about 48 GB in all. The same command line then ran alone
+in the same checkout on C12's build (S58) while the other two ended.
+All three ended ``SIGNOFF PASS``: S56 (115 MHz) with 31 checks, S57
+(120 MHz) and S58 (133 MHz) with 30 each, ``lock``, ``record`` and the goals
+among them, and ``faults`` in S56. The draw of the mutants is that of C9,
+and the testbench caught 26 of the 30 (86.7%) and 18 of the 20 control
+mutants (90%). Coverage is 99.4% of lines and 98.7% of branches. The last
+line of each run's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS mctf: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS mctf_eco120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mctf_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. table:: Release runs of C12 on layout R9
+
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+   run     grade      verdict            setup     hold      power     energy     IR      cells
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+   S58     133 MHz    PASS, 30 checks    +0.192    +0.058    53.86 mW  403.9 pJ   0.080%  79,774
+   S57     120 MHz    PASS, 30 checks    +1.022    +0.058    48.52 mW  404.2 pJ   0.072%  79,774
+   S56     115 MHz    PASS, 31 checks    +1.392    +0.058    46.47 mW  404.3 pJ   0.069%  79,774
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+
 8 Open
 ======
 
-* Release 2.3 is not signed off: the testbench catches 25 of 30 mutants,
-  83.3% against 85% (section 7). Every other check of sign-off passed.
-  Mutants 3 and 25 change no output: a flipped bit 3 keeps a byte inside
-  its block of 16 values, so the test against -16 (0xF0) gives the same
-  answer, and bit 3 of the band height is bit 3 of the frame height, which
-  is 0 for every geometry that a frame can be accepted with. Sign-off's
-  proof leaves both undecided. The item is listed open in ``tb/pending``.
-* The narrower frame at the minimum gap (section 3).
+* The narrower frame at the minimum gap (section 3). The repair on branch
+  ``r10`` passes its run, but the mutant draw for its RTL stays under the
+  bar.
+* A frame cut after whole lines sets the minimum gap of the frame after it
+  (specification 6.4, design review DR-68).
 * Global route of R9 is clean, but small changes ahead of the tree stopped
   two trials on one track at the clock-gate branches of the AXI master
   (section 4).
 * The drain of the pass 2 streams never acts once the read-back words are
   held to range, so no run tests it (design review, DR-67).
-* The 120 MHz release run S54 was stopped unfinished (section 7).

@@ -1396,3 +1396,156 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - worst of both rails 0.080% at 150 um, 0.083% at 300 um, 0.177% at 900 um; integration notes, section 3.2
+   * - C10
+     - ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of eb223e1 (the new ``frame_errors`` case, no open item)
+     - 79,774
+     - --
+     - --
+     - --
+     - --
+     - --
+     - built R9 and passed the own checks; the release runs were stopped by hand to give the machine to R10, the 115 and 120 MHz runs after about 20 minutes and the 133 MHz run after 26 checks had passed, in gatesim, whose two benches the stop killed
+   * - R10a
+     - layout of the netlist with the line buffer queue (branch ``r10``), R9's flow, to the finish stage and the clock check
+     - --
+     - +0.044
+     - 0
+     - +0.055
+     - 0
+     - --
+     - clock check fails: skew 0.721 ns, SRAM leads 0.217 to 0.450 ns; ``release23.rst``, section 3
+   * - R10b
+     - R10a from the clock tree, SRAM lead 0.25 ns
+     - --
+     - -0.004
+     - -0.004
+     - +0.052
+     - 0
+     - --
+     - stops at the finish stage on a path of ``u_ridge.u_horiz``
+   * - R10c
+     - R10a from the clock tree, SRAM lead 0.26 ns
+     - --
+     - -0.067
+     - -0.067
+     - +0.061
+     - 0
+     - --
+     - stops at the finish stage on a read of ``u_bgest.u_cur1``
+   * - R10d
+     - R10a from the clock tree, SRAM lead 0.28 ns
+     - --
+     - -0.047
+     - -0.072
+     - +0.058
+     - 0
+     - --
+     - stops at the finish stage on reads of ``u_bgest.u_cur1`` and ``u_devtrk.u_win1``
+   * - R10e
+     - R10a from the clock tree, SRAM lead 0.29 ns, then fill and the own checks of every grade
+     - --
+     - +0.067
+     - 0
+     - +0.066
+     - 0
+     - --
+     - clock check passes (2.640 ns, 0.666 ns, leads 0.286 to 0.443 ns); scan shift, floorplan and density pass
+   * - M3
+     - ``signoff run signoff/mctf.toml --only lock,design,bench,coverage,mutants`` on the RTL of branch ``r10`` (before the tuned case)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - FAIL mutants: 24 of 30 (80%), control 17 of 19; bench 16 of 16 items; ``mutants.rst``, section 6
+   * - M4
+     - ``frame_errors`` with the case tuned to 334 pixels, on the sign-off bench build of M3 with mutant 27 selected and with none
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutant 27: BENCH FAIL (POS 0x001200c0 for 0x000e00b8); no mutant: BENCH PASS
+   * - N2
+     - ``make narrow-gap`` on the RTL of branch ``r10``, with the chain of widths 1024, 768, 512 and 256
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - BENCH PASS, 9 frames in 1.70 M cycles; the same run on this release's RTL fails on records 2, 4, 7, 8 and 9
+   * - REC10
+     - recording runs of the three grades on R10e's build (``--record --only size,placement,routing,slack,exceptions,constrained,power``)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - size, placement, slack, routing, exceptions and constrained passed at every grade; stopped in the power check when R10 was held back, nothing recorded
+   * - C11
+     - ``make own-checks-133 -j3`` from a clean checkout of branch ``r10``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped in the fill stage when R10 was held back
+   * - M5
+     - ``write_stalls`` on the sign-off bench build of M3 with mutant 13 (the saturated slack of the decimated stream) selected and with none
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - BENCH PASS both, logs equal record for record (9 frames in 1,449,851 cycles); the arm is never taken
+   * - C12
+     - ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of 7ca3a7c, empty build folder and HOME
+     - 79,774
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - built R9 byte for byte (routed DEF and filled GDS equal to C9's) and passed the own checks; S56 and S57 pass; the 133 MHz run was stopped by the kernel for want of memory after 12 checks, beside a CI run, and ran again as S58
+   * - S56
+     - release run of ``mctf.toml`` in C12
+     - 79,774
+     - +1.392
+     - 0
+     - +0.058
+     - --
+     - 0
+     - SIGNOFF PASS, 31 checks; 46.47 mW, 404.3 pJ, IR 0.069%; lines 99.4%, branches 98.7%; mutants 26 of 30 (86.7%), control 90%
+   * - S57
+     - release run of ``mctf_eco120.toml`` in C12
+     - 79,774
+     - +1.022
+     - 0
+     - +0.058
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 48.52 mW, 404.2 pJ, IR 0.072%; mutants 26 of 30 (86.7%), control 90%
+   * - S58
+     - release run of ``mctf_133.toml`` alone in C12's checkout on its build, beside the end of S56 and S57
+     - 79,774
+     - +0.192
+     - 0
+     - +0.058
+     - --
+     - 0
+     - SIGNOFF PASS, 30 checks; 53.86 mW, 403.9 pJ, IR 0.080%; mutants 26 of 30 (86.7%), control 90%
+   * - CI10
+     - ``.ci/run`` on a clean checkout of 7294f83, empty HOME, under ``nice`` beside C12
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 5,969 s; mutants 26 of 30; the machine was shared with the three release runs throughout
