@@ -1549,3 +1549,12 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - exit status 0 in 5,969 s; mutants 26 of 30; the machine was shared with the three release runs throughout
+   * - CI11
+     - ``.ci/run`` on a clean checkout of e14d2c1, empty HOME, alone on the machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 1,438 s; mutants 26 of 30
