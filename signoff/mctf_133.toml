@@ -5,6 +5,10 @@
 
 include = ["signoff/mctf_block.toml", "signoff/mctf_133.limits.toml"]
 
+# The mutants check's equivalence proofs on the whole block need more
+# than the default time (survivor 4 needs 23.6 s of CPU)
+patience = 4
+
 # Constraints of the grade, made by make from constraints/mctf_func.sdc
 [vars]
 func_sdc = "build/constraints/mctf_func_7.50.sdc"

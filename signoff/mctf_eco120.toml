@@ -5,6 +5,10 @@
 
 include = "signoff/mctf_block.toml"
 
+# The mutants check's equivalence proofs on the whole block need more
+# than the default time (survivor 4 needs 23.6 s of CPU)
+patience = 4
+
 [vars]
 func_sdc = "build/faster/mctf_func.sdc"
 
