@@ -339,16 +339,11 @@ RTL. Release 2.2's draw caught 26 of 30.
              line 65                     the tracker's recording
    ========  ==========================  ===================================================
 
-Mutants 3 and 27 sit in the repairs of this release. Mutant 3 changes only
-how a read-back vector outside -16 to +16 is held, which no run can see:
-such a word is read only where a frame lost its writes, and the damaged
-frame's output is not compared. Mutant 27 leaves the tracker recording
-after an abort that comes while it records, which the frame after the abort
-hides in every run. Each needs a run of its own (a frame whose pass 2 reads
-a swapped vector word that was written, with the clamp in the model's
-pass 2, and an abort during the device window's rows followed by a frame
-whose device record is compared), and then a release run again, which did
-not fit this release.
+Mutants 3 and 27 sit in the repairs of this release. Mutant 3 changes no
+output (*Surviving mutants and bench time*, section 6). Mutant 27 differs
+only when an abort comes in the cycle in which the frame's device match
+ends, which the ``frame_errors`` run now stimulates (run M2), so the
+testbench catches 26 of the 30.
 
 The release run of ``mctf_eco120.toml`` in C9 was stopped by the kernel for
 want of memory after 13 of its checks had passed. The three release runs
@@ -376,20 +371,53 @@ of lines and 98.7% of branches. The power rose 1.2% against release 2.2
 repair at the data inputs more delay cells, while 517 SRAM output buffers
 went out.
 
+Run C10 was ``make signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of
+eb223e1, which holds the new ``frame_errors`` case and no open item. It
+built R9 and passed the project's own checks, and its release runs were
+stopped by hand to give the machine to layout R10 (section 3), so it
+decided nothing.
+
+Run C12 was the same command line from a clean checkout of 7ca3a7c, with an
+empty build folder and HOME. It built R9 byte for byte once more (routed
+DEF and filled GDS equal to C9's), passed the project's own checks, and ran
+the three release runs side by side. The release run of ``mctf_133.toml``
+was stopped by the kernel for want of memory after 12 of its checks had
+passed, while the three runs' LVS and DRC and a CI run under ``nice`` shared
+the machine, at about 48 GB in all. The same command line then ran alone
+in the same checkout on C12's build (S58) while the other two ended.
+All three ended ``SIGNOFF PASS``: S56 (115 MHz) with 31 checks, S57
+(120 MHz) and S58 (133 MHz) with 30 each, ``lock``, ``record`` and the goals
+among them, and ``faults`` in S56. The draw of the mutants is that of C9,
+and the testbench caught 26 of the 30 (86.7%) and 18 of the 20 control
+mutants (90%). Coverage is 99.4% of lines and 98.7% of branches. The last
+line of each run's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS mctf: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS mctf_eco120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mctf_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. table:: Release runs of C12 on layout R9
+
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+   run     grade      verdict            setup     hold      power     energy     IR      cells
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+   S58     133 MHz    PASS, 30 checks    +0.192    +0.058    53.86 mW  403.9 pJ   0.080%  79,774
+   S57     120 MHz    PASS, 30 checks    +1.022    +0.058    48.52 mW  404.2 pJ   0.072%  79,774
+   S56     115 MHz    PASS, 31 checks    +1.392    +0.058    46.47 mW  404.3 pJ   0.069%  79,774
+   ======  =========  =================  ========  ========  ========  =========  ======  ======
+
 8 Open
 ======
 
-* Release 2.3 is not signed off: the testbench catches 25 of 30 mutants,
-  83.3% against 85% (section 7). Every other check of sign-off passed.
-  Mutants 3 and 25 change no output: a flipped bit 3 keeps a byte inside
-  its block of 16 values, so the test against -16 (0xF0) gives the same
-  answer, and bit 3 of the band height is bit 3 of the frame height, which
-  is 0 for every geometry that a frame can be accepted with. Sign-off's
-  proof leaves both undecided. The item is listed open in ``tb/pending``.
-* The narrower frame at the minimum gap (section 3).
+* The narrower frame at the minimum gap (section 3). The repair on branch
+  ``r10`` passes its run, but the mutant draw for its RTL stays under the
+  bar.
+* A frame cut after whole lines sets the minimum gap of the frame after it
+  (specification 6.4, design review DR-68).
 * Global route of R9 is clean, but small changes ahead of the tree stopped
   two trials on one track at the clock-gate branches of the AXI master
   (section 4).
 * The drain of the pass 2 streams never acts once the read-back words are
   held to range, so no run tests it (design review, DR-67).
-* The 120 MHz release run S54 was stopped unfinished (section 7).
