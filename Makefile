@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # on a change of dates alone.
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 own-checks-133 signoff-115 signoff-120 signoff-133 signoff drc-full views views-faster views-133 handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table timing-classes macro-timing clean \
-        model-test bench narrow-gap xprop ci all tools-present
+        model-test bench narrow-gap xprop mutant-proofs ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
 define stage_key
@@ -940,11 +940,17 @@ narrow-gap:
 xprop:
 	python3 scripts/check_xprop.py --threads 2
 
+# Unit proofs that three survivors of sign-off's mutant draw change no
+# output, where sign-off leaves them undecided. The survivor in the line
+# buffer queue has no proof and runs only with --only 0.
+mutant-proofs:
+	python3 scripts/mutant_proofs.py $(BUILD)/formal --jobs 3
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: tools-present model-test bench narrow-gap ci-flow xprop
+ci: tools-present model-test bench narrow-gap mutant-proofs ci-flow xprop
 
 all: finish gds fill views
 
