@@ -328,9 +328,15 @@ drt: $(DRT_DIR)/$(TOP).odb
 # extraction then left the loads unjoined (run S20). The stage finds such
 # nets on the routed DEF with the same extractor, moves the east cell of each
 # abutting pair six sites, routes its nets again, and checks again. A spare
-# tie net with no abutting loads moves its tie cell instead.
+# tie net with no abutting loads moves its tie cell instead. The same pass
+# puts a buffer at the pin of each SRAM output that is routed over
+# SRAM_OUTPUT_WIRE, whose load would break the macro's capacitance limit.
 REPAIR_DIR := $(BUILD)/repair
 export REPAIR_DIR
+
+# An SRAM output routed over this length in um gets a buffer at its pin
+export SRAM_OUTPUT_WIRE   := 400
+export SRAM_OUTPUT_BUFFER := sg13g2_buf_8
 
 partial_nets = PARTIAL_DEF=$(1) PARTIAL_SPEF=$(2) PARTIAL_OUT=$(3) \
                openroad -exit -no_init -no_splash -threads $(THREADS) scripts/partial_nets.tcl > $(4) 2>&1
@@ -339,7 +345,7 @@ $(REPAIR_DIR)/key: FORCE | $(DRT_DIR)/$(TOP).odb
 	$(call stage_key,$(DRT_DIR)/$(TOP).odb $(DRT_DIR)/$(TOP).def $(SDC_FUNC) flow/corners.tcl flow/tree_constraints.tcl \
 	  flow/repair.tcl scripts/partial_nets.tcl tools/tools.mk tools/stage.tcl,\
 	  $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(FILL_CELLS) $(MAX_ROUTING_LAYER) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) \
-	  $(LAYOUT_ENV))
+	  $(MACRO_PIN_HALO) $(SRAM_OUTPUT_WIRE) $(SRAM_OUTPUT_BUFFER) $(LAYOUT_ENV))
 
 $(REPAIR_DIR)/$(TOP).odb: $(REPAIR_DIR)/key
 	$(call partial_nets,$(DRT_DIR)/$(TOP).def,$(REPAIR_DIR)/routed.spef,$(REPAIR_DIR)/partial.txt,$(REPAIR_DIR)/partial.log)

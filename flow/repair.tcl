@@ -1,6 +1,6 @@
 # ============================================================================
 # repair.tcl
-# Abutting loads of partly extracted nets moved apart
+# Partly extracted nets and long SRAM outputs mended
 # ============================================================================
 
 set top       $::env(TOP)
@@ -58,14 +58,72 @@ foreach name $nets {
 }
 
 # ----------------------------------------------------------------------------
-# Move, legalize and route again
+# Long SRAM outputs
 # ----------------------------------------------------------------------------
 
-if {[llength $moved] > 0} {
+# Each SRAM data output drives its read register alone and is left untouched
+# from placement on. Where placement put that register far away, the wire
+# loads the output over the macro's 64 fF limit, so a buffer goes next to the
+# pin. The shortest output over the limit on layout R10 was 421 um.
+set limit [expr {int($::env(SRAM_OUTPUT_WIRE) * [$block getDbUnitsPerMicron])}]
+set long_outputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getWire] eq "NULL"} continue
+        if {[[$net getWire] getLength] > $limit} {
+            lappend long_outputs $iterm
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Buffer, move, legalize and route again
+# ----------------------------------------------------------------------------
+
+if {[llength $moved] + [llength $long_outputs] > 0} {
     remove_fillers
     global_route -start_incremental
 
-    # Only the moved cells may be legalized
+    # Buffers just outside the macro edge nearest each pin
+    set shifted $moved
+    set halo [expr {int($::env(MACRO_PIN_HALO) * [$block getDbUnitsPerMicron]) + 2000}]
+    foreach iterm $long_outputs {
+        set inst [$iterm getInst]
+        set net  [$iterm getNet]
+        set box  [$inst getBBox]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "repair: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch $gaps [lindex [lsort -integer $gaps] 0]] {
+            0 { set x [expr {[$box xMin] - $halo}] }
+            1 { set x [expr {[$box xMax] + $halo}] }
+            2 { set y [expr {[$box yMin] - $halo}] }
+            3 { set y [expr {[$box yMax] + $halo}] }
+        }
+        set name [$net getName]
+        $net setDoNotTouch 0
+        odb::dbWire_destroy [$net getWire]
+        insert_buffer -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -net $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_out_buf -net_name sram_out
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                lappend loads [$load getInst]
+            }
+        }
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $::env(SRAM_OUTPUT_BUFFER)} {
+            error "repair: $name does not drive one new buffer"
+        }
+        lappend moved [lindex $loads 0]
+    }
+
+    # Only the moved and new cells may be legalized
     set locked {}
     foreach inst [$block getInsts] {
         if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
@@ -74,7 +132,7 @@ if {[llength $moved] > 0} {
         }
     }
     set step [expr {6 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-    foreach inst $moved {
+    foreach inst $shifted {
         lassign [$inst getLocation] x y
         $inst setLocation [expr {$x + $step}] $y
     }
@@ -103,7 +161,7 @@ if {[llength $moved] > 0} {
         -verbose              1
 }
 
-puts "Partly extracted nets: [llength $nets], cells moved: [llength $moved]"
+puts "Partly extracted nets: [llength $nets], cells moved or added: [llength $moved], SRAM outputs buffered: [llength $long_outputs]"
 check_placement -verbose
 
 write_db $stage_dir/$top.odb
