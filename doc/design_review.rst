@@ -424,10 +424,10 @@ pass 2 read streams) and the new sentences of the specification and the
 interface were reviewed after they were written, by a reviewer who had not
 written them and who had the requirements, the plan and the changes. The
 reviewer worked cases through the RTL by hand and ran no simulation. The
-queue in front of the ridge's line buffers, which is held on branch
-``r10`` and not released, was reviewed in the same way, with unit-level
-simulations of ``pix_in`` and the ridge. Of its findings, DR-68 holds for
-this release's RTL as well. The table gives the three findings.
+queue in front of the ridge's line buffers was reviewed in the same way,
+with unit-level simulations of ``pix_in`` and the ridge, before it was
+laid out. DR-68 holds for the RTL with and without the queue. The table
+gives the three findings.
 
 .. list-table:: Findings on the repairs of release 2.3
    :header-rows: 1

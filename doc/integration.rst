@@ -26,7 +26,7 @@ pin of release 2.1 where it was.
 The chip must meet the requirements below. The port budgets, drivers and
 loads that the block is timed with are given in the interface document
 (*mctf interface*, section 2) and in the sign-off configuration. Release
-2.3 is one layout (R9) in three grades, with the same outline, pins, supply
+2.3 is one layout (R11) in three grades, with the same outline, pins, supply
 straps and clock tree.
 
 .. table:: Grades of release 2.3
@@ -74,8 +74,8 @@ the block's LEF view and its pin table (section 6) then give the new
 positions.
 
 The block draws the power below on the workload at the typical corner
-(1.20 V, 25 C), from sign-off's power analysis of release 2.3 (runs S56 to
-S58, layout R9). The current is the power over the nominal supply, and the
+(1.20 V, 25 C), from sign-off's power analysis of release 2.3 (runs S59 to
+S61, layout R11). The current is the power over the nominal supply, and the
 same current returns on VSS. The static drop is sign-off's, from the feed
 points of section 3.1.
 
@@ -84,12 +84,13 @@ points of section 3.1.
    ========  ============  ==========  ===================  ===================
    grade     power         current     worst drop, VDD      worst drop, VSS
    ========  ============  ==========  ===================  ===================
-   133 MHz   53.86 mW      44.9 mA     0.074% (0.888 mV)    0.080% (0.954 mV)
-   120 MHz   48.52 mW      40.4 mA     0.067% (0.799 mV)    0.072% (0.859 mV)
-   115 MHz   46.47 mW      38.7 mA     0.064% (0.765 mV)    0.069% (0.822 mV)
+   133 MHz   54.12 mW      45.1 mA     0.072% (0.867 mV)    0.073% (0.881 mV)
+   120 MHz   48.75 mW      40.6 mA     0.065% (0.780 mV)    0.066% (0.793 mV)
+   115 MHz   46.69 mW      38.9 mA     0.062% (0.747 mV)    0.063% (0.760 mV)
    ========  ============  ==========  ===================  ===================
 
-Release 2.2 drew 53.24, 47.96 and 45.93 mW at the three grades, release 2.1
+Layout R9 of release 2.3 drew 53.86, 48.52 and 46.47 mW, release 2.2
+53.24, 47.96 and 45.93 mW at the three grades, release 2.1
 46.16 mW and 48.20 mW (38.5 mA and 40.2 mA), and release 2.0 66.17 mW and
 69.10 mW, on the same workload. These figures rest on
 activity without cell delays, so they are estimates that leave out glitch
@@ -128,7 +129,9 @@ The limit of 3% static drop on each rail applies from the feed points into
 the block. The drop in the chip's rails, the TopVia2 cuts and the package up
 to the feed points is the chip's own budget. The block's drop on the
 workload at the typical corner at its fastest grade (53.86 mW, release 2.3
-at 7.50 ns) is listed below for the planned pitch and for sparser meshes. In
+on layout R9 at 7.50 ns) is listed below for the planned pitch and for
+sparser meshes. The analysis was not repeated on layout R11, which draws
+54.12 mW at that grade with a worst drop of 0.073% (run S61). In
 a mesh of pitch P the VDD rails lie at P/2 + kP and the VSS rails at P + kP,
 with the same width and TopVia2 arrays.
 
@@ -190,7 +193,7 @@ register port is synchronized inside the block, and its 18 ns budgets count
 from the mean ``clk_reg`` arrival in the same way. The mean arrivals of the
 routed block of release 2.1 (layout R7, as its stand-alone constraints give
 them, run V4), of release 2.2 (layout R8, run V5) and of release 2.3
-(layout R9, run V6) are listed below, with
+(layout R11, run V7) are listed below, with
 those of release 2.0 (layout R6, run V3) and release 1.1 (the ECO layout of
 run E1, run V2). Each register's arrival is taken midway between its
 early and late arrival with the 5% derates, and SRAMs and clock gates are
@@ -201,8 +204,8 @@ left out.
    ============  ========  ======  =======  ======
    clock         release   slow    typical  fast
    ============  ========  ======  =======  ======
-   ``clk_core``  2.3       2.293   1.503    1.048
-   ``clk_reg``   2.3       0.405   0.258    0.178
+   ``clk_core``  2.3       2.319   1.517    1.053
+   ``clk_reg``   2.3       0.387   0.250    0.175
    ``clk_core``  2.2       2.326   1.535    1.071
    ``clk_reg``   2.2       0.393   0.252    0.174
    ``clk_core``  2.1       2.561   1.642    1.117
@@ -213,10 +216,11 @@ left out.
    ``clk_reg``   1.1       0.408   0.263    0.184
    ============  ========  ======  =======  ======
 
-The project's clock check on layout R9 gives an insertion delay of
-2.635 ns and a skew of 0.600 ns for ``clk_core`` with the slow corner's
+The project's clock check on layout R11 gives an insertion delay of
+2.640 ns and a skew of 0.665 ns for ``clk_core`` with the slow corner's
 parasitics (the routed DEF extracted and its capacitance scaled by 1.12, as
-sign-off scales it, without fill, run C9), the same at every grade. With the
+sign-off scales it, without fill, run C14), the same at every grade, and
+layout R9 gave 2.635 ns and 0.600 ns (run C9). With the
 flow's nominal extraction, as the figures of earlier releases were taken,
 layout R8 of release 2.2 gave 2.355 ns and 0.581 ns (2.611 ns and 0.623 ns
 at the slow corner's parasitics), release 2.1 2.726 ns and 0.593 ns, 2.679 ns and 0.578 ns on release 2.0
@@ -345,8 +349,9 @@ and a chip routed to release 2.1 needs no change at its pins. ``make
 lef-pins`` on the views of release 2.2 (run V5) against the LEF of release
 2.1 (run V4) finds all 347 pins, supply straps included, the same in
 direction, use, layer and shape. The table that ``scripts/pin_places.py``
-writes from the LEF of release 2.3 (run V6) equals the committed table row
-for row; the LEF of release 2.1 was not at hand for ``make lef-pins``.
+writes from the LEF of release 2.3 (layout R11, run V7) equals the
+committed table row for row, as it did on layout R9 (run V6); the LEF of
+release 2.1 was not at hand for ``make lef-pins``.
 
 Release 2.1 keeps every pin's edge, layer and direction and the outline of
 release 2.0, but the pin placer orders the pins again for the new netlist,
@@ -392,8 +397,10 @@ at +0.042 ns or more, over the flow's extraction and the routed DEF
 extracted again, each without fill, with floating fill and with the fill
 grounded. With the slow corner's parasitics the clock insertion reaches
 2.797 ns and the skew 0.633 ns with the fill grounded, against 3.0 ns and
-0.7 ns. These are estimates. The densities above were measured on layout R8;
-on R9 ``make density`` passes every rule but TM2.c (run C9).
+0.7 ns. These are estimates, and they were not repeated on layout R11,
+whose skew without fill is already 0.665 ns. The densities above were
+measured on layout R8; on R11 ``make density`` passes every rule but TM2.c
+(run C14).
 
 8 Views
 =======
@@ -405,7 +412,7 @@ on R9 ``make density`` passes every rule but TM2.c (run C9).
 of the 115 MHz grade into ``build/views``, ``make views-faster`` those of the
 120 MHz grade into ``build/faster/views`` and ``make views-133`` those of the
 133 MHz grade into ``build/grade_133/views``. None is committed. In release
-2.3 all three come from the routed layout R9 (views of run V6), and its
+2.3 all three come from the routed layout R11 (views of run V7), and its
 pins are those of release 2.1 (section 6). The files of each grade are
 listed below; only the constraints and the timing views differ between
 grades.

@@ -311,45 +311,94 @@ not the cycle. The RTL was not changed.
 6 Release 2.3
 =============
 
-Sign-off drew 30 mutants over all modules for the RTL of release 2.3, and
-the testbench caught 25 of them in the release runs of C9 (83.3%, against
-the bar of 85%). The survivors were mutants 1, 3, 12, 25 and 27 of
-*Repairs of release 2.3*, section 8. Mutant 27 holds ``p1_abort`` at 0 as
-the condition that ends the device tracker's record pulse. It differs only
-when an abort comes in the very cycle in which the frame's device match
-ends: the match end then sets the record pulse, so ``POS`` takes the
-aborted frame's result. The match of a frame with history ends 375,115
-cycles after its first pixel at one pixel a cycle for a frame of 512 x 768
-with its window at the top, and a short line comes back as an abort one
-cycle after its ``pix_tlast``. The ``frame_errors`` run now sends such a
-frame with line 732 of 333 pixels after a good frame of the same geometry,
-and reads ``STATUS``, ``POS`` and ``FRAME_COUNT``. On the sign-off bench
-build of C9 with mutant 27 selected the run fails (``POS`` reads
-0x001200c0 for 0x000e00b8), and with no mutant it passes (run M2). The
-stimulus rests on the cycle of the match end, so a change of the RTL's
-latency ahead of the tracker moves that cycle, and the run must then be
-tuned again.
+Sign-off drew 30 mutants over all modules for the RTL of release 2.3 on
+layout R9, without the line buffer queue, and the testbench caught 25 of
+them in the release runs of C9 (83.3%, against the bar of 85%). Mutant 27
+of that draw holds ``p1_abort`` at 0 as the condition that ends the device
+tracker's record pulse. It differs only when an abort comes in the very
+cycle in which the frame's device match ends: the match end then sets the
+record pulse, so ``POS`` takes the aborted frame's result. The
+``frame_errors`` run therefore sends a frame of 512 x 768 with history whose
+line 732 is cut short, so that the abort, which comes back one cycle after
+its ``pix_tlast``, meets the match end. On the RTL of R9 the match ends
+375,115 cycles after the first pixel and the line has 333 pixels. On the
+sign-off bench build of C9 with mutant 27 selected the run fails (``POS``
+reads 0x001200c0 for 0x000e00b8), and with no mutant it passes (run M2).
+The line buffer queue adds a cycle ahead of the tracker, so the line now
+has 334 pixels, and with that RTL the run again fails with mutant 27 and
+passes without it (run M4). The stimulus rests on the cycle of the match
+end, so any change of latency ahead of the tracker needs it tuned again.
 
-Mutants 3 and 25 change no output. A flipped bit 3 keeps a byte inside its
-block of 16 values, so the test against -16 (0xF0) gives the same answer,
-and bit 3 of the band height is bit 3 of the frame height, which is 0 for
-every geometry that a frame can be accepted with. Sign-off's proof leaves
-both undecided. Mutant 1 is the first stage of the acknowledge
-synchronizer without reset (section 1, mutant 1). Mutant 12 inverts bit 3
-of the saturated slack 0x1FF of the decimated stream, the arm that section
-1 shows is never taken (mutant 14 there), since that stream's buffer holds
-12 words. In the sign-off netlist the slack then reads 383 where it read
-511, both above every other stream's slack. On the RTL of branch ``r10``
-``write_stalls``, which overflows a write buffer, gave the same log with
-and without that mutant, record for record (run M5).
+With the line buffer queue the draw is the same but for the queue's own
+logic, and the testbench catches 25 of its 30 mutants (83.3%) and 17 of
+the 20 control mutants (85%) (run M6, and the release runs of C14). The
+table gives the survivors.
 
-The RTL with the line buffer queue of *Repairs of release 2.3*, section 3,
-was drawn as well (run M3, ``--only lock,design,bench,coverage,mutants``).
-That draw caught 24 of 30 (80%). Its survivors are the four above that no
-run can see (1, 3, 12 and 25, there numbered 2, 4, 13 and 26), mutant 27
-again (there 27), whose cycle moved with the ridge's extra latency, and a
-new one (there 0) that holds ``head_abort`` at 0 in the stall of the queue.
-That one stalls the head for a cycle on an abort that meets the flush,
-after which the abort has closed the frame and the head goes on, so it
-changes only the latency. With mutant 27 caught by a run tuned again, that
-draw would reach 25 of 30 (83.3%).
+.. table:: Mutants of release 2.3 that survive the testbench
+
+   ======  ===========================  ================================================  ==================
+   mutant  place                        change                                            answer
+   ======  ===========================  ================================================  ==================
+   0       ``ridge_linebuf.sv``,        ``head_abort`` stuck at 0 in the queue's stall    none
+           line 229
+   2       ``sync_bit.sv``, line 15     ``u_regs.u_port_reg.u_ack_sync.stage1`` never     reset width
+                                        reset
+   4       ``blend_vectors.sv``,        bit 3 of a read-back vector byte inverted in      proof F1
+           line 157                     the test against -16 (``component < 8'hF0``)
+   13      ``axi_master.sv``,           bit 3 of the saturated slack 0x1FF of the         proof F1
+           line 378                     decimated stream inverted
+   26      ``bgest_control.sv``,        ``band_height[3]`` stuck at 0                     proof F1
+           line 119
+   ======  ===========================  ================================================  ==================
+
+Mutant 2 is the first stage of the acknowledge synchronizer without reset
+(section 1, mutant 1). It can show only if the core acknowledge is still
+high two ``clk_reg`` edges after ``rst_reg_n`` is released, which the
+specification's condition on ``clk_core`` during that reset rules out. The
+bench runs both clocks at their stated periods, so no run can stop
+``clk_core`` to show it.
+
+Mutant 0 holds an abort entry at the head of the queue for one cycle more
+when it meets a flush. The abort has already closed the frame, and the
+queue then runs one entry behind until the next idle input cycle or pair
+write, so by reading of the RTL the block's outputs do not change. That was
+not proved. A miter of ``ridge_linebuf`` with its mutant fails in 15 steps,
+on inputs that ``pix_in`` never gives (lines of one pixel and jumps in
+``px_y``), so it shows neither a difference at the block's ports nor the
+lack of one.
+
+Mutants 4, 13 and 26 change no output, and ``make mutant-proofs`` proves
+it at unit level with unbounded proofs (run F1):
+
+* 4: a miter of ``blend_vectors`` with its mutant has equal outputs in every
+  cycle. A flipped bit 3 keeps a byte inside its block of 16 values, so the
+  test against -16 (0xF0) gives the same answer.
+* 13: in ``axi_master`` the free count of the decimated stream never exceeds
+  15 words, with five helper invariants of the 12-word buffer proved
+  alongside, so the saturated arm is never taken. In the sign-off netlist
+  the slack would read 383 where it reads 511, and ``write_stalls`` gives
+  the same log with and without the mutant (run M5).
+* 26: bit 3 of the band height is 0. ``pix_in`` raises ``p1_start`` only
+  with ``can_accept`` or ``can_restart``, ``regs_frame`` then snapshots a
+  height whose bits 5:0 are 0, and ``bgest_decimate`` and ``bgest_control``
+  pass that bit on unchanged. Each unit's assumption is the property proved
+  in the unit that drives it.
+
+The proofs hold ``scan_mode`` at 0, start with reset asserted and model the
+kit's clock gate as a latch and an AND. They cover functional mode only,
+since scan mode opens every clock gate. Each has a variant that must fail
+(``--bad``: bit 7 in place of bit 3, a decimated buffer of 16 words, a
+height test of bits 5:4), and each variant fails. No cover statements were
+run.
+
+Sign-off replaces a mutant whose proof shows that it changes no output, and
+stops each such proof after 20 s of CPU (``prlimit --cpu=20`` in the
+proofs' command files). With ``patience = 4`` in the configurations, which
+multiplies every tool's time-out, the limit stayed at 20 s (run M6). The
+same proof command for mutant 4, run by hand on the check's own files with
+a limit of 600 s, ended ``Networks are equivalent`` after 23.6 s of CPU, and
+those of mutants 0, 13 and 26 were still undecided at 900 s (run M7). With
+its time-out multiplied, sign-off would have replaced mutant 4 by another
+draw, whose verdict is not known. The mutant item is therefore listed open
+in ``tb/pending`` with a reason that starts with ``tool:``, and the unit
+proofs above stand in for the three equivalent survivors.

@@ -7,13 +7,15 @@
 Repairs of release 2.3
 ===========================
 
-Release 2.3 mends two faults of release 2.2's RTL that lost or corrupted
+Release 2.3 mends three faults of release 2.2's RTL that lost or corrupted
 data in cases that the specification allows, judges the clock tree with the
 slow corner's parasitics, and runs the kit's full DRC deck on the filled
-GDS. The RTL change gives a new netlist, so the block is laid out again
-(layout R9) with release 2.2's flow, targets, die and pins. A third fault,
-a narrower frame at the minimum gap of the specification, section 6.4, is
-not mended: its run fails on this RTL and is listed in section 3.
+GDS. The RTL changes give a new netlist, so the block is laid out again
+with release 2.2's flow, targets, die and pins. Layout R9 carries the first
+two repairs and was signed off at all three grades (run C12). Layout R10
+adds the third, a queue in front of the ridge's line buffers for a narrower
+frame at the minimum gap of the specification, section 6.4, and is the
+layout of the release (section 7).
 
 1 Abort on a frame's second pixel
 =================================
@@ -144,8 +146,8 @@ or equal frame right behind a narrowing, gaps one cycle longer, and frames
 cut in row 3 while the queue was full, followed by one-pixel frames and an
 abort on a second pixel. With every gap one cycle shorter, which the
 specification does not allow, only the first vesselness line of the
-narrower frames was wrong, and nothing hung. The layout of this RTL is R10
-(section 4).
+narrower frames was wrong, and nothing hung. The layouts of this RTL are
+R10 and R11 (section 4).
 
 4 Layout R9
 ===========
@@ -254,6 +256,52 @@ on a path of the ridge's horizontal filter in R10b. R10e passed the finish stage
 with the register spread down from 0.498 ns to 0.358 ns, and is R10. Its
 worst setup paths at the finish stage are SRAM reads, as on R9.
 
+4.2 Layout R11
+--------------
+
+The release runs of R10 (run C13) failed sign-off's electrical check at
+every grade and corner: 23 SRAM data outputs of ``u_devtrk.u_win1``,
+``u_win3``, ``u_bgest.u_sb1`` and ``u_cur1`` drove more than the macro's
+limit of 64 fF at the slow corner, up to 94.3 fF on
+``u_devtrk.u_win1.u_mem/A_DOUT[60]``. Each such output drives its read
+register alone, and the nets are left untouched from placement on, so that
+no repair buffers a read. On R10 placement had put 23 of those registers
+421 to 601 um from their macro, where R9's worst output drove 14.4 fF. The
+finish stage's own report of limits lists every SRAM output with a limit
+of zero, so it did not tell these apart, and the trials of R10 judged
+timing and the tree alone.
+
+The repair stage, which already mends partly extracted nets on the routed
+database, now also puts a buffer just outside the macro edge at the pin of
+every SRAM output routed over 400 um, legalizes only the new cells and
+routes incrementally. R11 is R10 with that stage; placement, tree and
+global route are R10's. Each trial below ran the repair and finish stages on
+R10's routed database, and the last two columns are sign-off's (``--only
+slack,electrical`` at 7.50 ns).
+
+.. table:: Trials of the SRAM output buffers at 7.50 ns
+
+   =====  ========================  =======  ===========  ============  ============  ===========
+   trial  outputs buffered          buffers  finish       sign-off      sign-off      worst load
+                                             stage setup  setup (ns)    electrical    (fF)
+   =====  ========================  =======  ===========  ============  ============  ===========
+   R11a   over 300 um, buf_4        44       -0.015       --            --            --
+   R11b   over 400 um, buf_8        27       +0.067       +0.045        pass          63.2
+   R11c   load over 40 fF by the    53       +0.053       +0.007        pass          46.3
+          nominal extraction,
+          buf_8
+   =====  ========================  =======  ===========  ============  ============  ===========
+
+With ``sg13g2_buf_4`` the buffer cost the read of ``u_bgest.u_cur1.rdata[2]``
+more than the lighter load saved the macro. ``sg13g2_buf_8`` made the
+buffered reads faster than before (``u_devtrk.u_win1.rdata[53]`` gained
+0.086 ns at the finish stage). R11c kept every output under 47 fF, but the
+buffers crowded the pins of ``u_bgest.u_sb0`` and ``u_sb1``, and a hold
+delay cell on an address net of ``u_sb0`` was routed around them to a load
+of 178 fF, which left 0.007 ns of setup. R11b is R11. Its worst SRAM
+output is ``u_bgest.u_sb1.u_mem/A_DOUT[18]`` at 63.2 fF, a 294 um net
+whose load per um is the highest of all, 0.8 fF inside the limit.
+
 5 Clock tree at the slow corner
 ===============================
 
@@ -278,6 +326,7 @@ passes on the clean layout.
    R8      slow corner, grounded fill                2.775 ns     0.604 ns
    R9      slow corner (runs C8 and C9)              2.635 ns     0.600 ns
    R9      slow corner, grounded fill (run T8)       2.797 ns     0.633 ns
+   R10     slow corner (run C13)                     2.640 ns     0.666 ns
    ======  ========================================  ===========  ========
 
 6 DRC with the extra rules
@@ -295,6 +344,14 @@ Run D2 is ``make drc-full`` on the filled GDS of R9, byte for byte the GDS of
 run C9. It passed with no marker in 3,562 s (about an hour). Four earlier
 attempts beside the release runs were stopped to give the release runs
 memory (run D2a).
+
+Run D3 is ``make drc-full`` on the filled GDS of R10, byte for byte the GDS
+of run C13. It passed with no marker in 2,910 s, while other runs shared
+the machine.
+
+Run D4 is ``make drc-full`` on the filled GDS of R11, on a copy of C14's
+build whose GDS is byte for byte C14's. It passed with no marker in 3,541 s,
+after the release runs of C14 had finished their own DRC and LVS.
 
 7 Release run
 =============
@@ -408,16 +465,73 @@ line of each run's log:
    S56     115 MHz    PASS, 31 checks    +1.392    +0.058    46.47 mW  404.3 pJ   0.069%  79,774
    ======  =========  =================  ========  ========  ========  =========  ======  ======
 
+The recording runs REC11 (``--record --only size,placement,routing,slack,
+exceptions,constrained,power`` on R10's build, one a grade) wrote the
+figures of the netlist with the queue: 57,628 synthesized cells, 7,202
+excepted endpoints, setup +1.245, +0.875 and +0.045 ns and power 46.69,
+48.75 and 54.11 mW at 8.70, 8.33 and 7.50 ns.
+
+Run C13 was ``make -k signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of
+c8f5bd9, the RTL with the line buffer queue and the mutant item listed with
+its ``tool:`` reason, whose build ran first and whose checkout was brought
+to 97c8ead (the recorded figures of REC11 and the unit proofs) before the
+release runs. It built R10 byte for
+byte (routed DEF and filled GDS equal to R10e's) and passed the project's
+own checks, and each release run then failed the electrical check on the
+loads of 23 SRAM outputs (section 4.2). The runs were stopped after 14
+checks a grade.
+
+Run C14 was the same command line from a clean checkout of cef2cc7, which
+adds the buffers on long SRAM outputs to the repair stage, with an empty
+build folder and HOME. Every stage up to detailed routing gave R10's files
+byte for byte, and the repair stage added 27 buffers (layout R11). It passed
+the project's own checks: the clock check at the slow corner at every
+period (2.640 ns and 0.665 ns, SRAM leads 0.286 to 0.443 ns), the scan shift
+through every chain, the four-state reset, the floorplan and the density
+rules (TM2.c, the chip's rule, aside). Each release run then passed every check but the mutants check, which a
+release run fails while its item is open, so each ended ``SIGNOFF FAIL``
+on that item alone. ``lock``, ``record`` (the figures of REC11 held within
+2%), the goals and, in S59, ``faults`` passed. The draw of the mutants is
+that of M6, and the testbench caught 25 of the 30 (83.3%) and 17 of the 20
+control mutants (85%). Coverage is 98.4% of lines and 97.4% of branches.
+The last line of each run's log:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mctf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+   SIGNOFF FAIL mctf_eco120 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL mctf_133 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The figures of the three runs are given below. Setup is at the slow corner
+and hold at the fast corner, in ns. Power and energy are on the workload at
+the typical corner from activity without cell delays, so they are
+estimates without glitch power. Against R9 the power rose 0.5%, with the
+537 cells of the queue and the 27 buffers.
+
+.. table:: Release runs of C14 on layout R11
+
+   ======  =========  ==============  ========  ========  ========  =========  ======  ======
+   run     grade      verdict         setup     hold      power     energy     IR      cells
+   ======  =========  ==============  ========  ========  ========  =========  ======  ======
+   S61     133 MHz    FAIL, mutants   +0.045    +0.065    54.12 mW  405.9 pJ   0.073%  79,941
+   S60     120 MHz    FAIL, mutants   +0.875    +0.065    48.75 mW  406.1 pJ   0.066%  79,941
+   S59     115 MHz    FAIL, mutants   +1.245    +0.065    46.69 mW  406.2 pJ   0.063%  79,941
+   ======  =========  ==============  ========  ========  ========  =========  ======  ======
+
 8 Open
 ======
 
-* The narrower frame at the minimum gap (section 3). The repair on branch
-  ``r10`` passes its run, but the mutant draw for its RTL stays under the
-  bar.
+* Sign-off's mutants check: 25 of 30 caught, with the item listed under a
+  ``tool:`` reason and the unit proofs of ``make mutant-proofs`` standing in
+  for three survivors (*Surviving mutants and bench time*, section 6). A
+  release run fails while the item is open (section 7).
+* The worst SRAM output load is 63.2 fF against 64 fF (section 4.2).
+* The skew at the slow corner is 0.665 ns, inside 0.7 ns but not by the
+  0.05 ns that the fill estimate aims at; the fill estimate was not run on
+  R11.
 * A frame cut after whole lines sets the minimum gap of the frame after it
   (specification 6.4, design review DR-68).
-* Global route of R9 is clean, but small changes ahead of the tree stopped
-  two trials on one track at the clock-gate branches of the AXI master
-  (section 4).
+* Global route of R9 stopped two trials on one track at the clock-gate
+  branches of the AXI master (section 4). R10 and R11 route clean.
 * The drain of the pass 2 streams never acts once the read-back words are
   held to range, so no run tests it (design review, DR-67).

@@ -11,9 +11,10 @@ Each row is one run of the flow that decided something. Slacks are at the
 slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 8.70 ns, and those of the 120 MHz revision (S3, S5, S9, S11, S12, S14,
 ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37, S39, S41, S43, S45,
-S48, S51 and S54) against 8.33 ns, and those of the 133 MHz grade (Y1, the
-trials R8a to R8j, T7, S46, S49, Y2, Y3, the trials R9a to R9n, T8, S52 and
-S55) against 7.50 ns. Hold is the worse of the two corners, and
+S48, S51, S54, S57 and S60) against 8.33 ns, and those of the 133 MHz grade
+(Y1, the trials R8a to R8j, T7, S46, S49, Y2, Y3, the trials R9a to R9n,
+T8, S52, S55, S58, the trials R10a to R10e and R11a to R11c, and S61)
+against 7.50 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
 from the RTL of commit e72692e with the flow of the commit that adds their
@@ -28,9 +29,11 @@ same die with clock gates on the banks that hold and a tree aimed at slower
 edges; its trials K1 to K9 and TT0 to TT2 are in *Power recovery of release 2.1*.
 R8 is the layout of release 2.2, the same die and netlist timed at 7.50 ns
 with the pins of release 2.1; its trials R8a to R8j and the fill trials N0
-to N2 are in *Speed grades of release 2.2*. R9 is the layout of release 2.3,
-the same die and pins with the netlist of the repaired RTL; its trials R9a
-to R9n are in *Repairs of release 2.3*.
+to N2 are in *Speed grades of release 2.2*. R9 is the first layout of release 2.3,
+the same die and pins with the netlist of the first two repairs. R10 adds
+the line buffer queue, and R11, the layout of release 2.3, is R10 with
+buffers on its long SRAM outputs. Their trials R9a to R9n, R10a to R10e and
+R11a to R11c are in *Repairs of release 2.3*.
 Cells are the placed cells without fill, as sign-off counts them.
 
 .. list-table:: Runs
@@ -1558,3 +1561,147 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - exit status 0 in 1,438 s; mutants 26 of 30
+   * - M6
+     - ``signoff run signoff/mctf.toml -j 12 --only lock,design,bench,mutants`` on commit f488a80's RTL (line buffer queue) with ``patience = 4``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - FAIL mutants: 25 of 30 (83.3%), control 17 of 20 (85%), 1,716 s; every equivalence proof still under ``prlimit --cpu=20``; ``mutants.rst``, section 6
+   * - M7
+     - the mutants check's own proof command, by hand on its files of a repeat of M6, with CPU limits of 600 s and 900 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutant 4: ``Networks are equivalent`` after 23.6 s of CPU; mutants 0, 13 and 26 undecided at 900 s
+   * - F1
+     - ``make mutant-proofs``, and the same with ``--bad``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 4, 13 and 26 PROVED (unbounded, 7 s in all); every ``--bad`` variant FAILED; mutant 0 not proved
+   * - D3
+     - ``make drc-full`` on R10's filled GDS (byte for byte C13's), the whole deck with its extra rules
+     - 79,914
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - PASS drc, 0 markers, 2,910 s
+   * - REC11
+     - recording runs of the three grades on R10's build (``--record --only size,placement,routing,slack,exceptions,constrained,power``, ``-j 4`` each)
+     - 79,914
+     - +0.045
+     - 0
+     - +0.065
+     - --
+     - --
+     - every check passed; eight figures a grade recorded: setup +1.245, +0.875 and +0.045 ns, power 46.69, 48.75 and 54.11 mW at 8.70, 8.33 and 7.50 ns
+   * - CI12
+     - ``.ci/run`` on a clean checkout of 6e602a5, empty HOME, under ``nice`` beside REC11 and C13's build
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 1,965 s; mutants 25 of 30 open on the ``tool:`` item; ``narrow_gap`` passes
+   * - C13
+     - ``make -k signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of c8f5bd9 (layout R10), empty build folder and HOME
+     - 79,914
+     - --
+     - --
+     - --
+     - --
+     - --
+     - built R10 byte for byte (routed DEF and filled GDS equal to R10e's) and passed the own checks (clock 2.640 ns, 0.666 ns); every release run failed electrical on 23 SRAM outputs over 64 fF (worst 94.3 fF); stopped after 14 checks a grade
+   * - R11a
+     - repair and finish stages on R10's routed database, a buffer at each SRAM output over 300 um (44, ``sg13g2_buf_4``)
+     - --
+     - -0.015
+     - -0.015
+     - +0.067
+     - --
+     - 0
+     - stops at the finish stage on ``u_bgest.u_cur1.rdata[2]``
+   * - R11b
+     - as R11a, outputs over 400 um (27, ``sg13g2_buf_8``), then ``signoff run signoff/mctf_133.toml --only slack,electrical``
+     - --
+     - +0.045
+     - 0
+     - +0.065
+     - --
+     - 0
+     - finish stage +0.067 ns; sign-off slack and electrical pass, worst SRAM output 63.2 fF; R11
+   * - R11c
+     - as R11a, outputs over 40 fF by the nominal extraction (53, ``sg13g2_buf_8``), then the same sign-off run
+     - --
+     - +0.007
+     - 0
+     - +0.065
+     - --
+     - 0
+     - worst SRAM output 46.3 fF; an address net of ``u_bgest.u_sb0`` detoured to 178 fF
+   * - C14
+     - ``make -k signoff -j3 SIGNOFF_JOBS=5`` from a clean checkout of cef2cc7, empty build folder and HOME
+     - 79,941
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - built R11 (every stage to detailed routing byte for byte R10's; 27 SRAM output buffers in the repair stage) and passed the own checks (clock 2.640 ns, 0.665 ns, leads 0.286 to 0.443 ns)
+   * - S59
+     - release run of ``mctf.toml`` in C14
+     - 79,941
+     - +1.245
+     - 0
+     - +0.065
+     - --
+     - 0
+     - SIGNOFF FAIL on the open mutant item alone, 30 checks passed, ``faults`` and ``record`` among them; 46.69 mW, 406.2 pJ, IR 0.063%; lines 98.4%, branches 97.4%; mutants 25 of 30 (83.3%), control 85%
+   * - S60
+     - release run of ``mctf_eco120.toml`` in C14
+     - 79,941
+     - +0.875
+     - 0
+     - +0.065
+     - --
+     - 0
+     - SIGNOFF FAIL on the open mutant item alone, 29 checks passed; 48.75 mW, 406.1 pJ, IR 0.066%
+   * - S61
+     - release run of ``mctf_133.toml`` in C14
+     - 79,941
+     - +0.045
+     - 0
+     - +0.065
+     - --
+     - 0
+     - SIGNOFF FAIL on the open mutant item alone, 29 checks passed; 54.12 mW, 405.9 pJ, IR 0.073%; worst SRAM output load 63.2 fF
+   * - V7
+     - ``make handoff`` on R11, on a copy of C14's build
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - LEFs of the grades equal; the pin table that ``scripts/pin_places.py`` writes from the LEF equals ``constraints/mctf_pins.csv`` row for row (345 signal pins); mean ``clk_core`` arrival 2.319, 1.517 and 1.053 ns, ``clk_reg`` 0.387, 0.250 and 0.175 ns
+   * - D4
+     - ``make drc-full`` on R11's filled GDS (a copy of C14's build), the whole deck with its extra rules
+     - 79,941
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - PASS drc, 0 markers, 3,541 s; the GDS is byte for byte C14's
