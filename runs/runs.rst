@@ -1705,3 +1705,12 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - 0
      - PASS drc, 0 markers, 3,541 s; the GDS is byte for byte C14's
+   * - CI13
+     - ``.ci/run`` on a clean checkout of 291ca8e, empty HOME, alone on the machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 1,926 s; mutants 25 of 30 open on the ``tool:`` item; ``narrow_gap`` passes; unit proofs of mutants 4, 13 and 26 PROVED
