@@ -128,34 +128,33 @@ sign-off configuration lists them.
 The limit of 3% static drop on each rail applies from the feed points into
 the block. The drop in the chip's rails, the TopVia2 cuts and the package up
 to the feed points is the chip's own budget. The block's drop on the
-workload at the typical corner at its fastest grade (53.86 mW, release 2.3
-on layout R9 at 7.50 ns) is listed below for the planned pitch and for
-sparser meshes. The analysis was not repeated on layout R11, which draws
-54.12 mW at that grade with a worst drop of 0.073% (run S61). In
-a mesh of pitch P the VDD rails lie at P/2 + kP and the VSS rails at P + kP,
-with the same width and TopVia2 arrays.
+workload at the typical corner at its fastest grade (54.12 mW, release 2.3
+on layout R11 at 7.50 ns) is listed below for the planned pitch and for
+sparser meshes. In a mesh of pitch P the VDD rails lie at P/2 + kP and the
+VSS rails at P + kP, with the same width and TopVia2 arrays.
 
-.. table:: Worst static drop by rail pitch, release 2.3 at 7.50 ns (run I5)
+.. table:: Worst static drop by rail pitch, release 2.3 at 7.50 ns (run I6)
 
    ==========  ==============  ==============
    pitch       VDD             VSS
    ==========  ==============  ==============
-   150 um      0.074%          0.080%
-   300 um      0.074%          0.083%
-   450 um      0.083%          0.084%
-   600 um      0.081%          0.111%
-   900 um      0.095%          0.177%
+   150 um      0.072%          0.073%
+   300 um      0.073%          0.076%
+   450 um      0.081%          0.097%
+   600 um      0.079%          0.123%
+   900 um      0.091%          0.187%
    ==========  ==============  ==============
 
-Run I5 is ``make ir-pitch`` on layout R9 with the instance power of run
-S55, the release run at 7.50 ns. The chip may therefore thin its mesh over
+Run I6 is ``make ir-pitch`` on layout R11 with the instance power of run
+S61, the release run at 7.50 ns. The chip may therefore thin its mesh over
 the block to 300 um with almost no change in the block's drop, and a mesh
-of 900 um keeps it more than 15 times under its limit. The 115 and 120 MHz
-grades draw less and drop less. The figures are static and at the typical
+of 900 um keeps it 16 times under its limit. The 115 and 120 MHz grades
+draw less and drop less. The figures are static and at the typical
 corner, so they are estimates for any other corner or activity. A mesh at
 another offset, or with narrower rails, needs the analysis run again.
-Release 2.2's figures on layout R8 (run I4, 0.066% to 0.191%), release
-2.1's at 8.70 ns (run I3) and release 1.0's on the larger die (run I1)
+Release 2.3's figures on layout R9 (run I5, 0.074% to 0.177%), release
+2.2's on layout R8 (run I4, 0.066% to 0.191%), release 2.1's at 8.70 ns
+(run I3) and release 1.0's on the larger die (run I1)
 stand in *Static IR drop against the chip's rail pitch*.
 
 3.3 TopMetal2 over the block
@@ -391,16 +390,15 @@ of 25%. That rule (TM2.c) is the only density rule that the block leaves to
 the chip.
 
 The fill is floating and is not in the block's extraction or in its views.
-Its estimated effect on layout R9 at 7.50 ns (``make fill-timing``, run T8)
-leaves the worst setup slack at +0.152 ns or more and the worst hold slack
-at +0.042 ns or more, over the flow's extraction and the routed DEF
+Its estimated effect on layout R11 at 7.50 ns (``make fill-timing``, run T9)
+leaves the worst setup slack at +0.017 ns or more and the worst hold slack
+at +0.054 ns or more, over the flow's extraction and the routed DEF
 extracted again, each without fill, with floating fill and with the fill
 grounded. With the slow corner's parasitics the clock insertion reaches
-2.797 ns and the skew 0.633 ns with the fill grounded, against 3.0 ns and
-0.7 ns. These are estimates, and they were not repeated on layout R11,
-whose skew without fill is already 0.665 ns. The densities above were
-measured on layout R8; on R11 ``make density`` passes every rule but TM2.c
-(run C14).
+2.778 ns and the skew 0.651 ns with the fill grounded, against 3.0 ns and
+0.7 ns; without fill the skew is 0.665 ns. These are estimates. The
+densities above were measured on layout R8; on R11 ``make density``
+passes every rule but TM2.c (run C14).
 
 8 Views
 =======

@@ -218,3 +218,31 @@ At 150 um to 450 um the drop is 5% to 18% above that of R8 (run I4), a
 little more than the 1.2% rise in power, because the cells moved with the
 new layout. At 900 um VSS lies below R8's figure and stays 17 times under
 the limit of 3%.
+
+8 Layout R11
+============
+
+Run I6 repeats the analysis on layout R11, the layout of release 2.3 (the
+routed DEF of release run C14, in a copy of its build), with the instance
+power of its run S61, the workload at 7.50 ns (54.12 mW), the most that
+any grade draws. It is ``make ir-pitch`` with ``IR_PITCH_POWER`` set to the
+instance power of S61.
+
+.. table:: Worst static drop of layout R11 by rail pitch at 7.50 ns (run I6)
+
+   =====  =============  ===========  ==========  ===========  ==========
+   pitch  feed points    VDD (mV)     VDD         VSS (mV)     VSS
+   =====  =============  ===========  ==========  ===========  ==========
+   150    468 + 432      0.867        0.072%      0.881        0.073%
+   300    216 + 216      0.871        0.073%      0.915        0.076%
+   450    144 + 144      0.973        0.081%      1.158        0.097%
+   600    108 + 108      0.954        0.079%      1.479        0.123%
+   900    72 + 72        1.097        0.091%      2.240        0.187%
+   =====  =============  ===========  ==========  ===========  ==========
+
+At the planned pitch of 150 um the worst drop, 0.073%, equals that of
+sign-off's own analysis in S61. VDD lies below R9's drop (run I5) at every
+pitch, and VSS up to 300 um. From 450 um VSS lies above it, by up to
+0.147 mV (at 450 um), and at 900 um it stays 16 times under the limit of
+3%. The figures are static and at the
+typical corner, so they are estimates for any other corner or activity.

@@ -399,6 +399,9 @@ same proof command for mutant 4, run by hand on the check's own files with
 a limit of 600 s, ended ``Networks are equivalent`` after 23.6 s of CPU, and
 those of mutants 0, 13 and 26 were still undecided at 900 s (run M7). With
 its time-out multiplied, sign-off would have replaced mutant 4 by another
-draw, whose verdict is not known. The mutant item is therefore listed open
+draw, whose verdict is not known. Run M8 ran the check again with the same
+version of sign-off (1.6d) on R11's RTL and bench: the same 30 mutants, the
+same five survivors and the same CPU limit of 20 s in every proof's
+command file. The mutant item is therefore listed open
 in ``tb/pending`` with a reason that starts with ``tool:``, and the unit
 proofs above stand in for the three equivalent survivors.

@@ -327,6 +327,9 @@ passes on the clean layout.
    R9      slow corner (runs C8 and C9)              2.635 ns     0.600 ns
    R9      slow corner, grounded fill (run T8)       2.797 ns     0.633 ns
    R10     slow corner (run C13)                     2.640 ns     0.666 ns
+   R11     slow corner (run C14)                     2.640 ns     0.665 ns
+   R11     slow corner, floating fill (run T9)       2.757 ns     0.649 ns
+   R11     slow corner, grounded fill (run T9)       2.778 ns     0.651 ns
    ======  ========================================  ===========  ========
 
 6 DRC with the extra rules
@@ -527,8 +530,8 @@ estimates without glitch power. Against R9 the power rose 0.5%, with the
   release run fails while the item is open (section 7).
 * The worst SRAM output load is 63.2 fF against 64 fF (section 4.2).
 * The skew at the slow corner is 0.665 ns, inside 0.7 ns but not by the
-  0.05 ns that the fill estimate aims at; the fill estimate was not run on
-  R11.
+  0.05 ns that the fill estimate aims at. With the fill grounded it is
+  0.651 ns, and the worst setup slack at 7.50 ns +0.017 ns (run T9).
 * A frame cut after whole lines sets the minimum gap of the frame after it
   (specification 6.4, design review DR-68).
 * Global route of R9 stopped two trials on one track at the clock-gate

@@ -13,7 +13,7 @@ slow corner with 5% derates and 0.25 ns of setup uncertainty, against
 ECO1, ECO2, S18, S23, S26, S28, S31, S33, S35, S37, S39, S41, S43, S45,
 S48, S51, S54, S57 and S60) against 8.33 ns, and those of the 133 MHz grade
 (Y1, the trials R8a to R8j, T7, S46, S49, Y2, Y3, the trials R9a to R9n,
-T8, S52, S55, S58, the trials R10a to R10e and R11a to R11c, and S61)
+T8, S52, S55, S58, the trials R10a to R10e and R11a to R11c, S61 and T9)
 against 7.50 ns. Hold is the worse of the two corners, and
 DRC counts the router's markers, or for the sign-off rows the kit's deck. A
 dash means that the stage did not reach the figure. Runs R2 and S1 to S3 are
@@ -1714,3 +1714,30 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - exit status 0 in 1,926 s; mutants 25 of 30 open on the ``tool:`` item; ``narrow_gap`` passes; unit proofs of mutants 4, 13 and 26 PROVED
+   * - M8
+     - ``signoff run signoff/mctf.toml -j 12 --only lock,design,bench,mutants`` on a clean checkout of a060a30 (R11's RTL and bench), sign-off 1.6d with ``patience = 4``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - OPEN mutants (the ``tool:`` item): 25 of 30 (83.3%), control 17 of 20 (85%), 1,837 s; the same survivors as M6 and C14; every equivalence proof still under ``prlimit --cpu=20``
+   * - T9
+     - ``make fill-timing`` on R11 at 7.50 ns (a copy of C14's build), the clock cases at the slow corner's parasitics
+     - --
+     - +0.017
+     - 0
+     - +0.054
+     - --
+     - --
+     - setup and hold over six parasitic cases; insertion and skew without fill 2.640 ns and 0.665 ns, with floating fill 2.757 ns and 0.649 ns, with grounded fill 2.778 ns and 0.651 ns
+   * - I6
+     - ``make ir-pitch`` on R11 with the instance power of S61 (7.50 ns)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - worst of both rails 0.073% at 150 um, 0.076% at 300 um, 0.187% at 900 um; integration notes, section 3.2
