@@ -392,8 +392,9 @@ height test of bits 5:4), and each variant fails. No cover statements were
 run.
 
 Sign-off replaces a mutant whose proof shows that it changes no output, and
-stops each such proof after 20 s of CPU (``prlimit --cpu=20`` in the
-proofs' command files). With ``patience = 4`` in the configurations, which
+its help counts a mutant as a survivor once its proof is still undecided
+"after about a minute". It stops each such proof after 20 s of CPU
+(``prlimit --cpu=20`` in the proofs' command files). With ``patience = 4`` in the configurations, which
 multiplies every tool's time-out, the limit stayed at 20 s (run M6). The
 same proof command for mutant 4, run by hand on the check's own files with
 a limit of 600 s, ended ``Networks are equivalent`` after 23.6 s of CPU, and
