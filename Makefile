@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # on a change of dates alone.
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan pdn place scan cts grt drt repair finish gds picture ci-flow early power-estimate equiv equiv-commit check-floorplan check-floorplan-final check-clock check-scan spares ir-estimate signoff-faster eco  own-checks-115 own-checks-120 own-checks-133 signoff-115 signoff-120 signoff-133 signoff drc-full views views-faster views-133 handoff lef-pins ir-pitch fill density fill-timing unit-picture unit-report power-table timing-classes macro-timing clean \
-        model-test bench narrow-gap xprop mutant-proofs ci all tools-present
+        model-test bench mutants narrow-gap xprop mutant-proofs ci all tools-present
 
 # $(call stage_key,FILES,WORDS)
 define stage_key
@@ -926,8 +926,15 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 bench:
-	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/bench
+
+# Sign-off's mutant draw repeats the testbench for each of its 50 mutants
+# (about half an hour on 12 cores). Every release run judges it; CI leaves
+# it out to stay near its time aim.
+mutants:
+	signoff run signoff/mctf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/mutants
 
 # The narrower frame at the minimum gap of specification 6.4. The sign-off
 # bench takes at most 12 runs, so this run is left out of it and CI runs it.
