@@ -1741,3 +1741,12 @@ Cells are the placed cells without fill, as sign-off counts them.
      - --
      - --
      - worst of both rails 0.073% at 150 um, 0.076% at 300 um, 0.187% at 900 um; integration notes, section 3.2
+   * - CI14
+     - ``.ci/run`` on a clean checkout of 07f0d8a (``make ci`` without the mutant draw), empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - exit status 0 in 327 s; bench 16 of 16, coverage passed; ``narrow_gap`` passes; unit proofs of mutants 4, 13 and 26 PROVED
