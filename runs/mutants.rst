@@ -403,6 +403,14 @@ its time-out multiplied, sign-off would have replaced mutant 4 by another
 draw, whose verdict is not known. Run M8 ran the check again with the same
 version of sign-off (1.6d) on R11's RTL and bench: the same 30 mutants, the
 same five survivors and the same CPU limit of 20 s in every proof's
-command file. The mutant item is therefore listed open
+command file. Of the ten runs of the check on this RTL (M6, M8 and the
+release runs of C14 to C16), only the 120 MHz release run S63 saw the
+proof of mutant 4 end within 20 s. Sign-off then replaced it by mutant 30
+(``bgest_decimate.sv``, line 258, bit 0 of the constant in
+``out_rows_done + 5'd1``), which hangs the ``resets`` run, and S63 ended
+``SIGNOFF PASS`` with 26 of 30 (86.7%). The proof model (``proof.blif``)
+was the same in the three release runs of C15, so the verdict follows the
+CPU time of that one proof. The
+mutant item is therefore listed open
 in ``tb/pending`` with a reason that starts with ``tool:``, and the unit
 proofs above stand in for the three equivalent survivors.

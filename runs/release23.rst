@@ -521,13 +521,44 @@ estimates without glitch power. Against R9 the power rose 0.5%, with the
    S59     115 MHz    FAIL, mutants   +1.245    +0.065    46.69 mW  406.2 pJ   0.063%  79,941
    ======  =========  ==============  ========  ========  ========  =========  ======  ======
 
+Run C15 repeated the release run from a clean checkout of 37c6263, whose
+RTL, constraints and flow are those of cef2cc7, with an empty build folder
+and HOME. It built R11 again (routed DEF and filled GDS byte for byte
+C14's), passed the project's own checks, and every figure of its release
+runs equals C14's. The 120 MHz run S63 ended ``SIGNOFF PASS``: there the
+equivalence proof of mutant 4 ended within its 20 s of CPU ("Networks are
+equivalent"), so sign-off replaced the mutant by mutant 30, which the
+``resets`` run catches, and the draw scored 26 of 30 (86.7%). In S62 and S64
+the same proof, on the same proof model (``proof.blif`` equal in the three
+runs), was stopped at 20 s, and both ended ``SIGNOFF FAIL`` on the mutant
+item alone. Run C16 repeated the 115 and 133 MHz release runs in C15's
+checkout, with ten jobs on the machine in place of fifteen, and both
+failed again in the same way (S65, S66).
+
+.. code-block:: text
+
+   S63  SIGNOFF PASS mctf_eco120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   S62  SIGNOFF FAIL mctf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+   S64  SIGNOFF FAIL mctf_133 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   S65  SIGNOFF FAIL mctf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+   S66  SIGNOFF FAIL mctf_133 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The proof of mutant 4 thus ends in time in one of the ten runs of the
+check on this RTL (M6, M8, C14's three, C15's three and C16's two), and the
+verdict of a release run rests on it alone. S63 printed that nothing failed
+under its pending row and that the row can go if its fault is mended. The
+fault, a proof limit of 20 s of CPU in place of about a minute times
+``patience``, is not mended, so the row stays for every grade.
+
 8 Open
 ======
 
 * Sign-off's mutants check: 25 of 30 caught, with the item listed under a
   ``tool:`` reason and the unit proofs of ``make mutant-proofs`` standing in
   for three survivors (*Surviving mutants and bench time*, section 6). A
-  release run fails while the item is open (section 7).
+  release run fails while the item is open (section 7). The 120 MHz grade
+  was signed off in S63, where the proof of mutant 4 ended in time; the
+  115 and 133 MHz grades were not (S62, S64 to S66).
 * The worst SRAM output load is 63.2 fF against 64 fF (section 4.2).
 * The skew at the slow corner is 0.665 ns, inside 0.7 ns but not by the
   0.05 ns that the fill estimate aims at. With the fill grounded it is
